@@ -74,32 +74,187 @@ tx_grant[31:0]      in   on the first beat: the START word's grant field
 
 The transmitter adds START, END, IDLE and TRAIN words and the CRC.
 
-Parser to ledger engine
------------------------
+Event stream into the ledger engine
+-----------------------------------
 
-One operation per item, per port, in core_clk.
+Each port's engine takes one stream of operations. The event merge builds it
+from the parser's operations and the scheduler's and release receiver's
+requests, and stamps the latter itself (see "Event merge" below).
 
 ==================  ===  =====================================================
 Signal              Dir  Meaning
 ==================  ===  =====================================================
 op_valid            in   an operation is offered
 op_ready            out  the engine takes it
-op_kind[1:0]        in   0 arrival, 1 cancel, 2 grant, 3 good end
-op_sender[15:0]     in   sender identifier
-op_class[2:0]       in   traffic class
+op_kind[2:0]        in   0 arrival, 1 cancel, 2 grant, 3 good end,
+                         4 release, 5 sweep
+op_sender[15:0]     in   sender identifier (arrival, cancel, grant)
+op_class[2:0]       in   traffic class (arrival), class (release)
 op_epoch[3:0]       in   epoch the packet carries
 op_seq[15:0]        in   sequence number
 op_length[12:0]     in   packet length in bytes, saturated at 8,191
-op_remaining[31:0]  in   bytes still to send
+op_remaining[31:0]  in   bytes still to send (arrival), cumulative freed
+                         bytes (release)
 op_stamp[31:0]      in   core time stamp of the event
 op_tag[5:0]         in   packet tag, echoed with the fate
 ==================  ===  =====================================================
 
 A cancel carries the sender and tag of the packet it undoes. It always undoes
 the newest arrival of its port, because a port's packets do not overlap. A
-good end closes the port's open packet and changes no ledger. The scheduler
-needs it for its open-packet rule. A length above 8,191 comes only from a
-bad frame, which is cancelled anyway.
+good end closes the port's open packet and changes no ledger. A length above
+8,191 comes only from a bad frame, which is cancelled anyway.
+
+A grant serves the sender at the head of the request queue. A release and a
+sweep carry no sender and read no ledger. They pass the ledger stage in
+order with the other operations, which is where the scheduler applies them.
+The engine notes at acceptance whether a grant's sender is the sender of the
+port's open packet, which is the open-packet rule.
+
+The base product has four classes. The parser passes the header's class
+modulo 4, and every class table has four entries (``CLASSES = 4``).
+
+Event merge
+-----------
+
+The merge gives the parser's operations priority. It stamps a scheduler or
+release request in a cycle where the parser holds no operation and takes
+none from its FIFO, registers it, and offers it in the next cycle ahead of
+anything the parser offers then. Every operation that the parser stamps
+later has a larger stamp, so the stream stays in stamp order, and an arrival
+with the same stamp as a grant is never behind it.
+
+Ledger stage to scheduler
+-------------------------
+
+The engine reports every operation that passes its ledger stage except a
+good end, one cycle after the ledger stage, in order.
+
+=========================  ===  ==============================================
+Signal                     Dir  Meaning
+=========================  ===  ==============================================
+event_valid                out  an operation passed the ledger stage
+event_kind[2:0]            out  as ``op_kind``
+event_sender[15:0]         out  sender
+event_judged               out  arrival passed the window step (it was not
+                                dropped as DUP or WINDOW), so its class and
+                                demand apply
+event_old_class[2:0]       out  ledger class before the arrival
+event_class[2:0]           out  arrival: packet class; grant: ledger class;
+                                release: class
+event_request              out  arrival: bytes remain, request credit
+event_withdraw             out  arrival: none remain under the current epoch
+event_unsolicited[15:0]    out  arrival: bytes taken from meter and pool;
+                                cancel: bytes to return
+event_outcome[1:0]         out  grant: 0 pass, 1 new epoch, 2 resend, 3 wait
+event_units[10:0]          out  grant: units of a new epoch
+event_discarded[15:0]      out  grant: ``credit_prev`` discarded by a new
+                                epoch
+event_uncached             out  grant: the ledger came from SRAM
+event_count[31:0]          out  release: cumulative freed bytes
+=========================  ===  ==============================================
+
+Scheduler to engine
+-------------------
+
+These are registers in the scheduler, updated from the event one cycle after
+each ledger stage, so they are current at the next ledger stage.
+
+=========================  ===  ==============================================
+Signal                     Dir  Meaning
+=========================  ===  ==============================================
+grant_pending              in   ``pending`` of the grant in flight
+class_share[43:0]          in   per class, 11 bits: the fair share in units,
+                                ``min(1,023, (pool_size / 64) >>
+                                ceil(log2(max(1, n_c))))``
+class_pool[43:0]           in   per class, 11 bits: the pool in units,
+                                ``floor(pool / 64)`` limited to 0 to 1,024
+=========================  ===  ==============================================
+
+Scheduler to event merge
+------------------------
+
+==================  ===  =====================================================
+Signal              Dir  Meaning
+==================  ===  =====================================================
+sched_valid         out  a grant or sweep is requested
+sched_ready         in   the merge takes it
+sched_sweep         out  a sweep rather than a grant
+sched_sender[15:0]  out  the queue head, for a grant
+==================  ===  =====================================================
+
+The scheduler keeps one grant or sweep in flight at a time, so the head it
+names is still the head when the grant reaches the ledger stage. It requests
+nothing while the port is frozen, while ``grant_room`` is low, or within 20
+cycles after a grant that read its ledger from SRAM, which holds uncached
+grants to 3.75 M per second per port. It requests a sweep only with the
+queue empty and the engine idle (``engine_idle``), so that no arrival in
+flight can make the queue non-empty behind it.
+
+Engine to grant FIFO
+--------------------
+
+==================  ===  =====================================================
+Signal              Dir  Meaning
+==================  ===  =====================================================
+grant_valid         out  a grant was issued, new or resent
+grant_word[31:0]    out  the grant field of the link format
+==================  ===  =====================================================
+
+The cut-through buffer keeps these in a small FIFO and raises
+``grant_room`` while it has room for one more than the grants in flight. It
+puts the oldest grant into the next START it sends, and sends a grant-only
+frame when a grant waits and no packet beat is ready.
+
+Engine to meter
+---------------
+
+A port's ``class_meter`` holds one token bucket per class. The engine shows
+it the class and stamp of the arrival that it will take next at its source
+stage, and waits until the meter has the bucket refilled to that stamp.
+
+======================  ===  =================================================
+Signal                  Dir  Meaning
+======================  ===  =================================================
+meter_class[2:0]        in   class of the next arrival at the source stage
+meter_stamp[31:0]       in   its stamp
+meter_tokens[31:0]      out  bucket of that class refilled to that stamp,
+                             1/256 byte
+meter_current           out  ``meter_tokens`` follows the present inputs and
+                             every earlier commit and restore
+meter_commit            in   an arrival was checked against the meter; its
+                             class's bucket takes ``meter_commit_tokens`` and
+                             its refill time becomes ``meter_commit_stamp``
+meter_commit_class[2:0] in
+meter_commit_stamp      in
+meter_commit_tokens     in   refilled tokens, less 256 times the bytes taken
+meter_restore           in   a cancel returns 256 times
+                             ``meter_restore_bytes`` to
+                             ``meter_restore_class``, without the burst cap
+======================  ===  =================================================
+
+Configuration
+-------------
+
+The register file drives each port's configuration as plain registers in
+core_clk. A write takes effect at the stamp where the event merge applies it
+(see the interface note). Class values are packed with class 0 in the low
+bits.
+
+========================  ====================================================
+Signal                    Content
+========================  ====================================================
+cfg_default_credit[15:0]  bytes per epoch of a default ledger
+cfg_hole_timeout[23:0]    core cycles
+cfg_age_period[15:0]      core cycles per age tick
+cfg_age_magic[32:0]       ``floor(2^(32 + k) / age_period) + 1`` with
+                          ``k = ceil(log2(age_period))``, computed by the
+                          register file after a write
+cfg_age_shift[5:0]        ``32 + k``
+cfg_meter_rate[63:0]      per class, 16 bits, 1/256 byte per core cycle
+cfg_meter_burst[95:0]     per class, 24 bits, bytes
+cfg_trim_enable[3:0]      per class
+cfg_pool_size[95:0]       per class, 24 bits, bytes
+========================  ====================================================
 
 Ledger engine to fate
 ---------------------
@@ -110,7 +265,7 @@ Signal              Dir  Meaning
 fate_valid          out  a fate is ready, one per arrival, in arrival order
 fate_tag[5:0]       out  packet tag
 fate_code[1:0]      out  0 forward, 1 trim to header, 2 drop
-fate_reason[3:0]    out  reason code, as in the credit rules
+fate_reason[3:0]    out  0 CREDIT, 1 METER, 2 OVER, 3 DUP, 4 WINDOW
 ==================  ===  =====================================================
 
 Ledger engine to SRAM controller
