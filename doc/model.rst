@@ -27,9 +27,18 @@ selftest.sh         smoke check with hand-derived expected outputs
 
 ``Model::apply`` takes one event at a time. The trace run reads the whole
 trace, checks every line, collects the events of one stamp and hands them to
-the model in the order that the trace format gives (FREEZE and UNFREEZE, END,
-ARR, REL, INJ, GOPP), keeping file order within a kind. The incast run calls
-the same ``Model`` directly, so the two can never drift apart.
+the model in the order that the trace format gives (LOAD, FREEZE and
+UNFREEZE, CFG, END, ARR, REL, INJ, GOPP), keeping file order within a kind.
+The incast run calls the same ``Model`` directly, so the two can never drift
+apart.
+
+After each event ``Model::report`` gives what the ledger stage reports to
+the scheduler for it (whether an arrival was judged, its old and new class,
+request, withdrawal and metered bytes, a cancel's refund, a grant's outcome,
+units, discarded credit and SRAM read, a release's count, and whether the
+opportunity swept). Together with read access to the queue, the pending
+bits, the pools and the shares, this lets the scheduler's unit testbench
+take every outcome from the model.
 
 Per-port state
 --------------
@@ -37,10 +46,13 @@ Per-port state
 ===================  ========================================================
 State                Model
 ===================  ========================================================
+registers            the configuration in effect, changed by stamped CFG
+                     lines
 SRAM copy            65,536 ledgers and an injected-error count per ledger
 directory            1,024 sets of 4 ways: valid, dirty, sender, ledger,
                      window (64 bits), ``hole_stamp``, and 3 pseudo-LRU bits
-meters               tokens in 1/256 byte and the stamp of the last refill
+meters               tokens in 1/256 byte, and the stamp and cap of the last
+                     refill
 pools                signed byte count and the last release count per class
 scheduler            ``pending`` and ``queued`` bits, the class each pending
                      sender is counted in, 4,096-entry queue, pending count
@@ -112,20 +124,23 @@ Pools and scheduler:
   count alone, and so does an uncorrectable error that resets the ledger's
   class. In those two cases the count follows the class of the sender's
   newest judged packet, not the ledger, until the sender's next arrival.
-- The class of a grant is the ``class`` field of the ledger. The ledger is
-  read whenever the head of the queue is pending, also when the head is
-  left waiting for the pool, so that read expires holes and consumes an
-  injected error. A read of an uncached sender is always written back,
-  unchanged if no grant was made.
+- The class of a grant is the ``class`` field of the ledger, modulo the
+  number of classes. Only a LOAD can leave a class at or above that number
+  in a ledger. The ledger is read whenever the head of the queue is
+  pending, also when the head waits for the pool, so that read expires
+  holes and consumes an injected error. A read of an uncached sender is
+  always written back, unchanged if no grant was made.
 - The eligibility test takes ``(tick - seen_tick) mod 8`` with the tick of
   the opportunity's stamp. ``age_period`` must be at least 1, and a trace
   that sets it to 0 is refused.
 - A ``grant_level`` above 10 can come only from a LOAD. It is used as it is
   (``2^grant_level`` is then above 1,023) and a new grant leaves it
   unchanged rather than lowering it to 10.
-- The sweep pointer resets to 0. A sweep examines the senders from the pointer
-  to the pointer plus 63 and then advances the pointer by 64. It queues
-  pending senders until the queue is full and skips the rest.
+- The sweep pointer resets to 0.
+- A bucket is already full when it holds at least the burst in effect at the
+  refill, times 256. A refill after the burst was lowered therefore takes
+  the bucket down to the new burst, and one after it was raised adds the
+  usual refill.
 - With the scheduler switched off a GOPP does nothing at all, as on a frozen
   port. No sweep is made and no ledger is read.
 
@@ -135,9 +150,13 @@ Trace handling:
 - Tags of ARR lines must run 0, 1, 2 and so on per port. An ARR while a packet
   is open, and an END whose tag is not the open packet's, are errors.
 - Stamps and counts must fit 32 bits. The length of an ARR is taken as the
-  header's 16-bit field. Classes run from 0 to 7 and every class has its own
-  configuration.
-- A CFG line applies to both ports. An indexed register must carry its index.
+  header's 16-bit field. An ARR class runs from 0 to 7 and is taken modulo
+  the number of classes. The registers of the classes above that number are
+  accepted and never used, and a REL for such a class is refused.
+- A CFG line without a stamp applies to both ports, and a stamped one to its
+  own port. A stamped CFG line is traffic of its port, so a LOAD must come
+  before it. An indexed register must carry its index, and a value above the
+  register's width is refused.
 - Blank lines and a trailing carriage return are ignored.
 - Lines of one port, kind and stamp come in the order the model produced
   them.
@@ -178,7 +197,9 @@ are:
 - each class's pending count equals the number of pending senders counted
   in that class, the ``queued`` bits match the queue entries one for one, and
   the queue holds at most 4,096
-- no meter holds more than its burst
+- no meter holds more than the cap of its last refill
+- the queue is never empty while a pending sender is unqueued, which the
+  credit rules show must hold
 - with the window or the scheduler off, no window or request exists
 
 Incast closed loop
@@ -264,8 +285,8 @@ The model exits with 2 and a message ``file:line: reason`` on any line it
 cannot take. With ``--counters`` it prints each port's counters (arrivals,
 cancels, fates, all-holes arrivals, arrivals judged without a window,
 protocol errors, ECC events, grants, uncached grants, opportunities left
-waiting for the pool, installs, write-backs and hole expiries) to standard
-error at the end of the trace.
+waiting for the pool, installs, write-backs, hole expiries and sweeps) to
+standard error at the end of the trace.
 The self test prints ``N passed, N failed`` and exits non-zero if any check
 failed. ``make -C model incast`` runs the eight incast cases of the run
 record, replays each generated trace through the plain model and stops on an

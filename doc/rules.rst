@@ -88,7 +88,10 @@ Arrival
 -------
 
 An arrival of sender S with class c, epoch p, sequence q, length L and
-remaining bytes R at stamp t is judged in these steps.
+remaining bytes R at stamp t is judged in these steps. The class c is the
+header's class modulo the number of classes. The base product has four
+classes, so the parser passes class bits 1:0 and bit 2 is zero, and the field
+upgrade has eight.
 
 1. Lookup. S hits in the directory, or is installed, or takes the all-holes
    path. A fetched ledger with an uncorrectable error becomes the default.
@@ -154,33 +157,50 @@ transmitter offers as it has room for them. A port issues at most one grant
 per opportunity and none while frozen.
 
 Each port keeps, in block RAM, a ``pending`` bit and a ``queued`` bit per
-sender, and a request queue of 4,096 sender identifiers.
+sender, a request queue of 4,096 sender identifiers and a sweep pointer.
 
 - A request sets ``pending`` and, if ``queued`` is clear and the queue has
   room, pushes the sender and sets ``queued``. A withdrawal clears
   ``pending``. ``n_c`` is the number of pending senders whose ledger class is
   c. An arrival that changes a pending sender's class moves it from the old
   class's count to the new one.
-- At an opportunity, if pending senders are not queued and the queue has
-  room, the sweep first examines the next 64 senders after its pointer and
-  queues each one that is pending and not queued.
-- The head of the queue is then served. A sender whose ``pending`` is clear
-  leaves the queue (``queued`` is cleared) and the opportunity passes.
+- An opportunity of a running port first serves the head of the queue and
+  then runs the sweep. With the queue empty, nothing is served.
+- A head whose ``pending`` is clear leaves the queue (``queued`` is cleared).
+  Any other head is sent a new epoch, is sent its current grant again, or
+  waits, as described below. In all three cases it goes back to the tail of
+  the queue, so a head that waits for its own class's pool never holds up
+  the senders behind it.
+- The sweep runs if some pending senders are not queued and the queue has
+  room. It examines the 64 senders from the pointer on (pointer, pointer + 1
+  and so on to pointer + 63, modulo 65,536) and queues the first one that is
+  pending and not queued, and the pointer moves to the sender after it. If
+  none qualifies, the pointer moves on by 64.
 - The sender is eligible for a new epoch when ``seen`` is set, the age tick
   has moved on by at least 3 since ``seen_tick`` (modulo 8), and it is not
   the sender of the port's open packet (a packet whose end has not arrived
   yet). The age tick is ``floor(t / age_period) mod 8``.
-- An eligible sender's grant size is
-  ``G = min(2^grant_level, 1,023, floor(pool_size_c / (64 * max(1, n_c))))``
-  units. If the pool holds less than ``64 G`` bytes, or G is zero, the sender
-  stays at the head and the opportunity passes. Otherwise the scheduler
-  issues ``epoch + 1`` with G units, ``credit_prev`` takes ``credit_cur``,
-  ``credit_cur`` takes ``64 G``, ``seen`` is cleared, ``grant_level`` grows by
-  one up to 10, and the pool loses ``64 G`` and regains the discarded
-  ``credit_prev``.
+- An eligible sender's grant size is ``G = min(2^grant_level, share_c)``
+  units, with the fair share
+  ``share_c = min(1,023, floor(pool_size_c / 64) >> ceil(log2(max(1, n_c))))``.
+  If the pool holds less than ``64 G`` bytes, or G is zero, the sender
+  waits and nothing is sent. Otherwise the scheduler issues ``epoch + 1``
+  with G units, ``credit_prev`` takes ``credit_cur``, ``credit_cur`` takes
+  ``64 G``, ``seen`` is cleared, ``grant_level`` grows by one up to 10, and
+  the pool loses ``64 G`` and regains the discarded ``credit_prev``.
 - A sender that is not eligible is sent its current grant again, with epoch
   E and ``max(1, credit_cur / 64)`` units, and its ledger is unchanged.
-- The served sender goes back to the tail of the queue.
+
+The shift takes the place of a divider. It rounds ``n_c`` up to a power of
+two, so the shares of a class's pending senders add up to between about half
+and all of its pool.
+
+Every opportunity that leaves room in the queue sweeps while a pending sender
+is unqueued. A sender can only become unqueued while the queue is full, and
+to empty the queue from full takes at least 4,096 sweeps that find nobody,
+which together examine every sender. The queue is therefore never empty while
+a pending sender is unqueued, and an opportunity with an empty queue does
+nothing.
 
 Issuing ``e + 1`` only after a packet carrying ``e`` has arrived keeps at most
 two epochs in use at the sender, and both are held in the ledger. The sender
@@ -198,7 +218,7 @@ than two periods. A ``seen_tick`` older than 8 ticks can read as younger,
 which only delays the grant, by three ticks at most.
 
 The grant level makes every sender start small and double its grant at each
-new epoch, up to its fair share ``pool_size_c / n_c``. A sender alone reaches
+new epoch, up to its fair share. A sender alone reaches
 line rate within a few epochs, and senders of an incast, which arrive within
 a few microseconds of each other, stay within one or two doublings of each
 other. Without it, the first sender of an incast takes the whole pool before
@@ -215,7 +235,9 @@ Releases
 A release message carries the cumulative count of freed bytes of one class
 of one port, modulo 2^32. The pool of that class gains the difference from
 the previous count. A repeated message adds nothing and a lost one is made
-up by the next.
+up by the next. A message for a class that the product does not have
+(4 to 7 in the base product) is dropped by the release receiver and never
+reaches these rules.
 
 Every gain of a pool (release, regained credit, cancel) is capped at the
 class's ``pool_size``. A pool can go below zero through metered bytes. A
@@ -234,34 +256,50 @@ nor flooded.
 Configuration
 -------------
 
-These are the reset values of the configuration registers. The model reads
-the same values from a trace's CFG lines.
+These are the configuration registers and their reset values. The model reads
+the same values from a trace's CFG lines. Every class has its own copy of the
+indexed registers.
 
-=====================  ==============  =======================================
-Name                   Reset value     Meaning
-=====================  ==============  =======================================
-default_credit         4,096           bytes for each epoch of a default ledger
-hole_timeout           7,500           core cycles (100 us)
-age_period             375             core cycles (5 us), half the network
-                                       delay bound of 10 us (assumed)
-meter_rate[c]          64              1/256 byte per core cycle (0.25 B)
-meter_burst[c]         8,192           bytes
-trim_enable[c]         1               trim (1) or drop (0) over-limit packets
-pool_size[c]           16,384          bytes of receive buffer per class
-=====================  ==============  =======================================
+=====================  =====  ==============  ==================================
+Name                   Bits   Reset value     Meaning
+=====================  =====  ==============  ==================================
+default_credit         16     4,096           bytes for each epoch of a default
+                                              ledger
+hole_timeout           24     7,500           core cycles (100 us)
+age_period             16     375             core cycles (5 us), half the
+                                              network delay bound of 10 us
+                                              (assumed), at least 1
+meter_rate[c]          16     64              1/256 byte per core cycle
+                                              (0.25 B)
+meter_burst[c]         24     8,192           bytes
+trim_enable[c]         1      1               trim (1) or drop (0) over-limit
+                                              packets
+pool_size[c]           24     16,384          bytes of receive buffer per class
+=====================  =====  ==============  ==================================
+
+A register written in mid-traffic takes effect for every later event of its
+port. A write of ``pool_size`` leaves the pool as it is and changes only
+later caps and shares. The age tick of an event uses the ``age_period`` in
+effect for that event, whatever period set ``seen_tick``. A write of
+``meter_rate`` or ``meter_burst`` leaves the bucket alone and applies from
+its next refill, whose cap is then the new burst.
 
 The pool size sets both the largest grant and the fairness of an incast. A
 sender's admitted bytes differ from its fair share by at most about one grant,
 because the queue serves senders in turn with equal grants. With 64 senders
-of one class a grant is ``16,384 / 64 = 256`` bytes, one round of the queue
-admits 16 kB, or 27 us at the port's 600 MB/s, and 1 ms holds about 37
-rounds, so one grant is 2.7% of a sender's share. A sender alone may take
-256 units (16 kB) per epoch, which covers line rate over an epoch turn of up
-to 27 us.
+of one class a grant is ``(16,384 / 64) >> 6 = 4`` units (256 bytes), one
+round of the queue admits 16 kB, or 27 us at the port's 600 MB/s, and 1 ms
+holds about 37 rounds, so one grant is 2.7% of a sender's share. A sender
+alone may take 256 units (16 kB) per epoch, which covers line rate over an
+epoch turn of up to 27 us.
 
-A meter holds tokens in 1/256 byte units. Refill at stamp t adds
-``meter_rate * (t - t_last)`` and saturates at ``meter_burst * 256``. A meter
-starts full.
+A meter holds tokens in 1/256 byte units, in 32 bits, and starts full. The
+refill at stamp t, with ``elapsed = t - t_last``, makes the bucket full
+(``meter_burst * 256``) when ``elapsed`` is at least 2^18 core cycles
+(3.5 ms) or the bucket already holds that much. Otherwise it becomes
+``min(meter_burst * 256, tokens + meter_rate * elapsed)``. A meter left
+alone for 2^18 cycles is therefore full whatever its rate, which keeps the
+product within 16 by 18 bits.
 
 Units not yet built
 -------------------

@@ -20,10 +20,15 @@ Input events:
 =========================================================  ==================================
 Line                                                       Meaning
 =========================================================  ==================================
-``CFG <name> <value>``                                     configuration register (before
-                                                           any event); indexed names are
-                                                           written ``meter_rate.2``
-``CFG feature <window|meter|scheduler> <0|1>``             turn a unit's rules on or off
+``CFG <name> <value>``                                     configuration register of both
+                                                           ports, before any event; indexed
+                                                           names are written ``meter_rate.2``
+``CFG classes <4|8>``                                      number of classes (default 4),
+                                                           before any event
+``CFG feature <window|meter|scheduler> <0|1>``             turn a unit's rules on or off,
+                                                           before any event
+``<stamp> <port> CFG <name> <value>``                      register write in mid-traffic,
+                                                           for every later event of the port
 ``<stamp> <port> LOAD <sender> <ledger>``                  SRAM copy of a ledger, written
                                                            by the testbench before traffic
 ``<stamp> <port> ARR <tag> <sender> <class> <epoch>``      header of a packet
@@ -36,6 +41,12 @@ Line                                                       Meaning
 ``<stamp> <port> FREEZE``                                  port frozen
 ``<stamp> <port> UNFREEZE``                                port running again
 =========================================================  ==================================
+
+A value above its register's width (see the credit rules) is an error. A
+stamped CFG line takes only the registers of the credit rules, never
+``classes`` or a feature switch. An ARR may carry a class from 0 to 7, which
+is taken modulo the number of classes. A REL must name a class below the
+number of classes.
 
 Output events:
 
@@ -59,10 +70,27 @@ Order
 -----
 
 Stamps never decrease. Events of one port with the same stamp are taken in
-this order: LOAD, FREEZE and UNFREEZE, END, ARR, REL, INJ, GOPP. Events of
-different ports are independent. The testbench injects bit errors only into
-the SRAM copy of a sender that is not cached, has no operation in flight and
-no write-back queued, so that the stamp of an INJ is exact.
+this order: LOAD, FREEZE and UNFREEZE, CFG, END, ARR, REL, INJ, GOPP. Events
+of different ports are independent. The testbench injects bit errors only
+into the SRAM copy of a sender that is not cached, has no operation in flight
+and no write-back queued, so that the stamp of an INJ is exact.
+
+Traces from the RTL
+-------------------
+
+The testbench writes the scheduler's and the register port's events with the
+stamps that the event merge gave them.
+
+- A GOPP line for every grant or sweep operation that the merge takes. The
+  RTL requests an operation only when the model's opportunity would do
+  something, so an opportunity with an empty queue and no unqueued pending
+  sender never appears.
+- A REL line for every release that the merge takes. The RTL keeps only the
+  newest count of each class, because counts are cumulative and capped
+  gains add exactly, so counts that were overtaken never appear.
+- A CFG line for every register write, with the stamp of the cycle in which
+  the merge applied it. The merge applies a write only while the port's
+  engine holds no operation.
 
 Comparison
 ----------

@@ -16,6 +16,33 @@ Config::Config()
     }
 }
 
+const char *setting_name(Setting setting)
+{
+    switch (setting) {
+    case Setting::DefaultCredit: return "default_credit";
+    case Setting::HoleTimeout: return "hole_timeout";
+    case Setting::AgePeriod: return "age_period";
+    case Setting::MeterRate: return "meter_rate";
+    case Setting::MeterBurst: return "meter_burst";
+    case Setting::TrimEnable: return "trim_enable";
+    case Setting::PoolSize: return "pool_size";
+    }
+    return "?";
+}
+
+void apply_setting(Config &config, Setting setting, unsigned index, uint32_t value)
+{
+    switch (setting) {
+    case Setting::DefaultCredit: config.default_credit = value; break;
+    case Setting::HoleTimeout: config.hole_timeout = value; break;
+    case Setting::AgePeriod: config.age_period = value; break;
+    case Setting::MeterRate: config.meter_rate[index] = value; break;
+    case Setting::MeterBurst: config.meter_burst[index] = value; break;
+    case Setting::TrimEnable: config.trim_enable[index] = value; break;
+    case Setting::PoolSize: config.pool_size[index] = value; break;
+    }
+}
+
 // PSEUDO-LRU
 // Bit 0 names the pair holding the victim (1 for ways 2 and 3), bit 1 the
 // victim within ways 0 and 1, bit 2 the victim within ways 2 and 3.
@@ -42,6 +69,7 @@ Model::Model(const Config &config, Sink sink)
     : config_(config), sink_(std::move(sink)), ports_(kPorts)
 {
     for (Port &port : ports_) {
+        port.config = config;
         port.sets.resize(kSets);
         port.sram.assign(kSenders, kDefaultLedger);
         port.sram_errors.assign(kSenders, 0);
@@ -49,7 +77,8 @@ Model::Model(const Config &config, Sink sink)
         port.queued.assign(kSenders, 0);
         port.counted_class.assign(kSenders, 0);
         for (int c = 0; c < kClasses; c++) {
-            port.meter[c].tokens = uint64_t{config_.meter_burst[c]} * 256;
+            port.meter[c].cap = uint64_t{config_.meter_burst[c]} * 256;
+            port.meter[c].tokens = port.meter[c].cap;
             port.meter[c].last = 0;
             port.pool[c] = config_.pool_size[c];
             port.released[c] = 0;
@@ -61,6 +90,8 @@ Model::Model(const Config &config, Sink sink)
 void Model::apply(const Event &event)
 {
     Port &port = ports_[event.port];
+    report_ = StageReport();
+    report_.kind = event.kind;
     switch (event.kind) {
     case EventKind::Load:
         load(port, event);
@@ -72,6 +103,10 @@ void Model::apply(const Event &event)
     case EventKind::Unfreeze:
         port.frozen = false;
         port.traffic = true;
+        break;
+    case EventKind::Configure:
+        port.traffic = true;
+        apply_setting(port.config, event.setting, event.index, event.value);
         break;
     case EventKind::End:
         end(port, event);
@@ -137,7 +172,7 @@ void Model::inject(Port &port, const Event &event)
 // HOLE EXPIRY
 void Model::expire(Port &port, Way &way, uint64_t stamp)
 {
-    if (way.window == 0 || stamp - way.hole_stamp < config_.hole_timeout)
+    if (way.window == 0 || stamp - way.hole_stamp < port.config.hole_timeout)
         return;
 
     const int highest = 63 - __builtin_clzll(way.window);
@@ -164,20 +199,21 @@ int Model::choose_victim(const Set &set) const
 }
 
 // METERS
+// The cap and rate are the ones in effect now, so a burst lowered since the
+// last refill takes a full bucket down to the new burst here.
 void Model::refill(Port &port, unsigned traffic_class, uint64_t stamp)
 {
     Meter &meter = port.meter[traffic_class];
-    const uint64_t cap = uint64_t{config_.meter_burst[traffic_class]} * 256;
-    const uint64_t rate = config_.meter_rate[traffic_class];
+    const uint64_t cap = uint64_t{port.config.meter_burst[traffic_class]} * 256;
+    const uint64_t rate = port.config.meter_rate[traffic_class];
     const uint64_t elapsed = stamp - meter.last;
     meter.last = stamp;
+    meter.cap = cap;
 
-    if (meter.tokens >= cap)
-        return;
-    if (rate != 0 && elapsed >= (cap - meter.tokens + rate - 1) / rate)
+    if (elapsed >= kMeterFullCycles || meter.tokens >= cap)
         meter.tokens = cap;
     else
-        meter.tokens += rate * elapsed;
+        meter.tokens = std::min(cap, meter.tokens + rate * elapsed);
 }
 
 // ARRIVAL
@@ -196,7 +232,9 @@ void Model::arrival(Port &port, const Event &event)
     port.counters.arrivals++;
 
     const uint64_t stamp = event.stamp;
-    const unsigned traffic_class = event.traffic_class;
+    const unsigned traffic_class = event.traffic_class % config_.classes;
+    report_.sender = event.sender;
+    report_.traffic_class = traffic_class;
 
     // Lookup, install or all-holes path
     Set &set = port.sets[event.sender % kSets];
@@ -236,6 +274,8 @@ void Model::arrival(Port &port, const Event &event)
     Way *way = index >= 0 ? &set.way[index] : nullptr;
     uint64_t ledger = way ? way->ledger : read_sram(port, event.port, event.sender, stamp);
 
+    report_.old_class = get(ledger, kClass) % config_.classes;
+
     Undo &undo = port.undo;
     undo = Undo();
     undo.valid = true;
@@ -259,8 +299,8 @@ void Model::arrival(Port &port, const Event &event)
     if (get(ledger, kUnsync)) {
         put(ledger, kEpoch, event.epoch);
         put(ledger, kNextSeq, event.seq);
-        put(ledger, kCreditCur, config_.default_credit);
-        put(ledger, kCreditPrev, config_.default_credit);
+        put(ledger, kCreditCur, port.config.default_credit);
+        put(ledger, kCreditPrev, port.config.default_credit);
         put(ledger, kSeen, 0);
         put(ledger, kUnsync, 0);
     }
@@ -305,6 +345,7 @@ void Model::arrival(Port &port, const Event &event)
         }
         in_window = offset < kWindow;
     }
+    report_.judged = true;
 
     // Epoch
     const unsigned epoch = get(ledger, kEpoch);
@@ -313,7 +354,7 @@ void Model::arrival(Port &port, const Event &event)
         credit_field = &kCreditCur;
         if (!get(ledger, kSeen)) {
             put(ledger, kSeen, 1);
-            put(ledger, kSeenTick, age_tick(stamp));
+            put(ledger, kSeenTick, age_tick(port, stamp));
         }
     } else if (event.epoch == ((epoch + 15) & 15)) {
         credit_field = &kCreditPrev;
@@ -342,8 +383,9 @@ void Model::arrival(Port &port, const Event &event)
             port.pool[traffic_class] -= static_cast<int64_t>(unsolicited);
             undo.traffic_class = traffic_class;
             undo.unsolicited = unsolicited;
+            report_.unsolicited = static_cast<uint32_t>(unsolicited);
         } else {
-            fate.fate = config_.trim_enable[traffic_class] ? Fate::Trim : Fate::Drop;
+            fate.fate = port.config.trim_enable[traffic_class] ? Fate::Trim : Fate::Drop;
             fate.reason = Reason::Over;
         }
     }
@@ -378,9 +420,11 @@ void Model::arrival(Port &port, const Event &event)
         }
         if (event.remaining > 0) {
             request(port, event.sender, traffic_class);
+            report_.request = true;
         } else if (event.epoch == get(ledger, kEpoch)) {
             withdraw(port, event.sender);
             put(ledger, kGrantLevel, 0);
+            report_.withdraw = true;
         }
     }
 
@@ -401,6 +445,10 @@ void Model::end(Port &port, const Event &event)
     Undo &undo = port.undo;
     if (event.status != EndStatus::Good && undo.valid) {
         port.counters.cancels++;
+        report_.cancel = true;
+        report_.sender = undo.sender;
+        report_.traffic_class = undo.traffic_class;
+        report_.unsolicited = static_cast<uint32_t>(undo.unsolicited);
         if (undo.way >= 0) {
             Way &way = port.sets[undo.sender % kSets].way[undo.way];
             if (!way.valid || way.sender != undo.sender)
@@ -426,6 +474,11 @@ void Model::release(Port &port, const Event &event)
 {
     port.traffic = true;
     const unsigned traffic_class = event.traffic_class;
+    if (traffic_class >= config_.classes)
+        throw TraceError(event.line, "REL of class " + decimal(traffic_class) + " with " +
+                                         decimal(config_.classes) + " classes");
+    report_.traffic_class = traffic_class;
+    report_.count = event.count;
     const uint32_t freed = event.count - port.released[traffic_class];
     port.released[traffic_class] = event.count;
     gain(port, traffic_class, freed);
@@ -434,7 +487,7 @@ void Model::release(Port &port, const Event &event)
 void Model::gain(Port &port, unsigned traffic_class, int64_t bytes)
 {
     const int64_t pool = port.pool[traffic_class] + bytes;
-    port.pool[traffic_class] = std::min<int64_t>(pool, config_.pool_size[traffic_class]);
+    port.pool[traffic_class] = std::min<int64_t>(pool, port.config.pool_size[traffic_class]);
 }
 
 // SCHEDULER
@@ -464,17 +517,38 @@ void Model::withdraw(Port &port, uint32_t sender)
         port.unqueued--;
 }
 
+// The sweep queues the first pending sender that is not queued, so a sender
+// queued by it is served before the sweep looks further.
 void Model::sweep(Port &port)
 {
+    port.counters.sweeps++;
+    report_.swept = true;
     for (unsigned i = 0; i < kSweepLength; i++) {
         const uint32_t sender = (port.sweep + i) % kSenders;
-        if (port.pending[sender] && !port.queued[sender] && port.queue.size() < kQueueDepth) {
+        if (port.pending[sender] && !port.queued[sender]) {
             port.queue.push_back(sender);
             port.queued[sender] = 1;
             port.unqueued--;
+            port.sweep = (sender + 1) % kSenders;
+            report_.queued_by_sweep = static_cast<int>(sender);
+            return;
         }
     }
     port.sweep = (port.sweep + kSweepLength) % kSenders;
+}
+
+static unsigned share_of(const Config &config, int64_t pending, unsigned traffic_class)
+{
+    unsigned shift = 0;
+    while ((int64_t{1} << shift) < pending)
+        shift++;
+    const uint64_t units = (config.pool_size[traffic_class] / kUnitBytes) >> shift;
+    return static_cast<unsigned>(std::min<uint64_t>(units, kMaxUnits));
+}
+
+unsigned Model::share(int port, unsigned traffic_class) const
+{
+    return share_of(ports_[port].config, ports_[port].pending_count[traffic_class], traffic_class);
 }
 
 void Model::opportunity(Port &port, const Event &event)
@@ -483,17 +557,30 @@ void Model::opportunity(Port &port, const Event &event)
     if (port.frozen || !config_.scheduler)
         return;
 
-    if (port.unqueued > 0 && port.queue.size() < kQueueDepth)
+    if (!port.queue.empty()) {
+        report_.opportunity = true;
+        report_.grant = true;
+        serve(port, event);
+    }
+    if (port.unqueued > 0 && port.queue.size() < kQueueDepth) {
+        report_.opportunity = true;
         sweep(port);
-    if (port.queue.empty())
-        return;
+    }
+}
 
+// Every head that is still pending goes back to the tail, also one left
+// waiting for its pool, so that it never holds up the senders behind it.
+void Model::serve(Port &port, const Event &event)
+{
     const uint32_t sender = port.queue.front();
+    port.queue.pop_front();
+    report_.sender = sender;
     if (!port.pending[sender]) {
-        port.queue.pop_front();
         port.queued[sender] = 0;
+        report_.outcome = Outcome::Pass;
         return;
     }
+    port.queue.push_back(sender);
 
     // Ledger read, cached or straight from SRAM
     Set &set = port.sets[sender % kSets];
@@ -509,6 +596,7 @@ void Model::opportunity(Port &port, const Event &event)
     } else {
         ledger = read_sram(port, event.port, sender, event.stamp);
         port.counters.uncached_grants++;
+        report_.uncached = true;
     }
 
     auto commit = [&]() {
@@ -528,19 +616,20 @@ void Model::opportunity(Port &port, const Event &event)
     grant.sender = sender;
 
     // Eligibility
-    const unsigned ticks = (age_tick(event.stamp) - get(ledger, kSeenTick)) % kAgeTicks;
+    const unsigned traffic_class = get(ledger, kClass) % config_.classes;
+    report_.traffic_class = traffic_class;
+    const unsigned ticks = (age_tick(port, event.stamp) - get(ledger, kSeenTick)) % kAgeTicks;
     const bool open = port.open && port.open_sender == sender;
     const bool eligible = get(ledger, kSeen) && ticks >= kEligibleTicks && !open;
 
     if (eligible) {
         // Grant size
-        const unsigned traffic_class = get(ledger, kClass);
         const unsigned level = get(ledger, kGrantLevel);
-        const int64_t senders = std::max<int64_t>(1, port.pending_count[traffic_class]);
-        const int64_t share = config_.pool_size[traffic_class] / (kUnitBytes * senders);
-        const int64_t units = std::min<int64_t>({int64_t{1} << level, kMaxUnits, share});
+        const unsigned share = share_of(port.config, port.pending_count[traffic_class], traffic_class);
+        const int64_t units = std::min<int64_t>(int64_t{1} << level, share);
         if (units == 0 || port.pool[traffic_class] < units * kUnitBytes) {
             port.counters.grants_waiting++;
+            report_.outcome = Outcome::Wait;
             commit();
             return;
         }
@@ -559,22 +648,23 @@ void Model::opportunity(Port &port, const Event &event)
         grant.units = static_cast<unsigned>(units);
         grant.fresh = true;
         port.counters.grants_new++;
+        report_.outcome = Outcome::Fresh;
+        report_.units = grant.units;
+        report_.discarded = discarded;
     } else {
         grant.epoch = get(ledger, kEpoch);
         grant.units = std::max(1u, get(ledger, kCreditCur) / kUnitBytes);
         grant.fresh = false;
         port.counters.grants_resend++;
+        report_.outcome = Outcome::Resend;
     }
     commit();
     emit(grant);
-
-    port.queue.pop_front();
-    port.queue.push_back(sender);
 }
 
-unsigned Model::age_tick(uint64_t stamp) const
+unsigned Model::age_tick(const Port &port, uint64_t stamp) const
 {
-    return static_cast<unsigned>(stamp / config_.age_period % kAgeTicks);
+    return static_cast<unsigned>(stamp / port.config.age_period % kAgeTicks);
 }
 
 // CONSISTENCY CHECKS
@@ -613,11 +703,11 @@ std::string Model::check_scheduler(const Port &port, bool full) const
     std::ostringstream why;
     if (port.queue.size() > kQueueDepth)
         why << "queue holds " << port.queue.size() << " entries; ";
-    for (int c = 0; c < kClasses; c++) {
-        const uint64_t cap = uint64_t{config_.meter_burst[c]} * 256;
-        if (port.meter[c].tokens > cap)
+    if (port.queue.empty() && port.unqueued > 0)
+        why << "queue empty with " << port.unqueued << " pending senders unqueued; ";
+    for (int c = 0; c < kClasses; c++)
+        if (port.meter[c].tokens > port.meter[c].cap)
             why << "meter " << c << " above its burst; ";
-    }
     if (!full)
         return why.str();
 
@@ -729,7 +819,7 @@ std::string format_counters(int port, const PortCounters &counters)
          << counters.ecc_uncorrectable << " grants_new " << counters.grants_new << " grants_resend "
          << counters.grants_resend << " uncached_grants " << counters.uncached_grants << " grants_waiting "
          << counters.grants_waiting << " installs " << counters.installs << " write_backs " << counters.write_backs
-         << " hole_expiries " << counters.hole_expiries;
+         << " hole_expiries " << counters.hole_expiries << " sweeps " << counters.sweeps;
     return line.str();
 }
 

@@ -10,7 +10,7 @@
 namespace policer {
 
 constexpr int kPorts = 2;
-constexpr int kClasses = 8;
+constexpr int kClasses = 8;                 // table size, the largest class count
 constexpr int kSenders = 65536;
 constexpr int kSets = 1024;
 constexpr int kWays = 4;
@@ -22,6 +22,14 @@ constexpr unsigned kUnitBytes = 64;
 constexpr unsigned kMaxGrantLevel = 10;
 constexpr unsigned kAgeTicks = 8;
 constexpr unsigned kEligibleTicks = 3;
+constexpr uint64_t kMeterFullCycles = uint64_t{1} << 18;
+
+// Register widths of the configuration port
+constexpr uint32_t kAgePeriodMax = 0xFFFF;
+constexpr uint32_t kHoleTimeoutMax = 0xFFFFFF;
+constexpr uint32_t kMeterRateMax = 0xFFFF;
+constexpr uint32_t kMeterBurstMax = 0xFFFFFF;
+constexpr uint32_t kPoolSizeMax = 0xFFFFFF;
 
 struct Config {
     uint32_t default_credit = 4096;
@@ -31,6 +39,7 @@ struct Config {
     uint32_t meter_burst[kClasses];         // bytes
     uint32_t trim_enable[kClasses];
     uint32_t pool_size[kClasses];           // bytes
+    unsigned classes = 4;                   // 4 or 8, never changed in traffic
     bool window = true;
     bool meter = true;
     bool scheduler = true;
@@ -38,7 +47,13 @@ struct Config {
     Config();
 };
 
-enum class EventKind { Load, Freeze, Unfreeze, End, Arrival, Release, Inject, Opportunity };
+// Registers that a stamped CFG line may write
+enum class Setting { DefaultCredit, HoleTimeout, AgePeriod, MeterRate, MeterBurst, TrimEnable, PoolSize };
+
+const char *setting_name(Setting setting);
+void apply_setting(Config &config, Setting setting, unsigned index, uint32_t value);
+
+enum class EventKind { Load, Freeze, Unfreeze, Configure, End, Arrival, Release, Inject, Opportunity };
 enum class EndStatus { Good, Bad, Trunc };
 
 struct Event {
@@ -56,6 +71,9 @@ struct Event {
     uint32_t count = 0;
     unsigned bits = 0;
     uint64_t ledger = 0;
+    Setting setting = Setting::DefaultCredit;
+    unsigned index = 0;                     // class of an indexed register
+    uint32_t value = 0;
     long line = 0;
 };
 
@@ -99,7 +117,33 @@ struct PortCounters {
     uint64_t grants_resend = 0;
     uint64_t uncached_grants = 0;
     uint64_t grants_waiting = 0;            // eligible head left waiting for the pool
+    uint64_t sweeps = 0;
     uint64_t fates[3] = {0, 0, 0};
+};
+
+// What the ledger stage reports to the scheduler for one event, so that a
+// testbench of the scheduler can take its outcomes from the model.
+enum class Outcome { None, Pass, Fresh, Resend, Wait };
+
+struct StageReport {
+    EventKind kind = EventKind::Load;
+    bool cancel = false;                    // an END that undid its arrival
+    bool opportunity = false;               // a GOPP that served a head or swept
+    bool grant = false;                     // the queue had a head to serve
+    uint32_t sender = 0;
+    bool judged = false;                    // arrival passed the window step
+    unsigned old_class = 0;                 // ledger class before the arrival
+    unsigned traffic_class = 0;
+    bool request = false;
+    bool withdraw = false;
+    uint32_t unsolicited = 0;
+    Outcome outcome = Outcome::None;
+    unsigned units = 0;
+    uint32_t discarded = 0;
+    bool uncached = false;
+    uint32_t count = 0;
+    bool swept = false;                     // the sweep step ran
+    int queued_by_sweep = -1;
 };
 
 class Model {
@@ -117,6 +161,23 @@ public:
     std::string check_after(const Event &event) const;
 
     const PortCounters &counters(int port) const { return ports_[port].counters; }
+
+    // Scheduler state, read by the scheduler testbench
+    const StageReport &report() const { return report_; }
+    bool pending(int port, uint32_t sender) const { return ports_[port].pending[sender] != 0; }
+    bool queued(int port, uint32_t sender) const { return ports_[port].queued[sender] != 0; }
+    size_t queue_size(int port) const { return ports_[port].queue.size(); }
+    uint32_t queue_head(int port) const { return ports_[port].queue.front(); }
+    uint32_t unqueued(int port) const { return ports_[port].unqueued; }
+    uint32_t sweep_pointer(int port) const { return ports_[port].sweep; }
+    int64_t pool(int port, unsigned traffic_class) const { return ports_[port].pool[traffic_class]; }
+    int64_t pending_count(int port, unsigned traffic_class) const
+    {
+        return ports_[port].pending_count[traffic_class];
+    }
+    unsigned counted_class(int port, uint32_t sender) const { return ports_[port].counted_class[sender]; }
+    unsigned share(int port, unsigned traffic_class) const;
+    const Config &config(int port) const { return ports_[port].config; }
 
 private:
     struct Way {
@@ -136,6 +197,7 @@ private:
     struct Meter {
         uint64_t tokens = 0;                // 1/256 byte
         uint64_t last = 0;
+        uint64_t cap = 0;                   // burst x 256 at the last refill
     };
 
     struct Undo {
@@ -150,6 +212,7 @@ private:
     };
 
     struct Port {
+        Config config;                      // registers in effect for the next event
         std::vector<Set> sets;
         std::vector<uint64_t> sram;
         std::vector<uint8_t> sram_errors;
@@ -181,6 +244,7 @@ private:
     void release(Port &port, const Event &event);
     void inject(Port &port, const Event &event);
     void opportunity(Port &port, const Event &event);
+    void serve(Port &port, const Event &event);
 
     uint64_t read_sram(Port &port, int port_index, uint32_t sender, uint64_t stamp);
     void write_sram(Port &port, uint32_t sender, uint64_t ledger);
@@ -190,16 +254,17 @@ private:
     void request(Port &port, uint32_t sender, unsigned traffic_class);
     void withdraw(Port &port, uint32_t sender);
     void gain(Port &port, unsigned traffic_class, int64_t bytes);
-    unsigned age_tick(uint64_t stamp) const;
+    unsigned age_tick(const Port &port, uint64_t stamp) const;
     void sweep(Port &port);
     void emit(const Output &output) { sink_(output); }
 
     std::string check_set(const Port &port, unsigned index) const;
     std::string check_scheduler(const Port &port, bool full) const;
 
-    Config config_;
+    Config config_;                         // classes and feature switches
     Sink sink_;
     std::vector<Port> ports_;
+    StageReport report_;
 };
 
 const char *fate_name(Fate fate);

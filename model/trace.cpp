@@ -63,6 +63,45 @@ static void expect_fields(const std::vector<std::string> &fields, size_t count, 
 }
 
 // CONFIGURATION
+// A register name and value, as a CFG line gives them before or during traffic
+static void parse_setting(const std::string &name, const std::string &value, long line, Event &event)
+{
+    struct Register {
+        const char *name;
+        Setting setting;
+        bool indexed;
+        uint64_t max;
+    };
+    static const Register registers[] = {
+        {"default_credit", Setting::DefaultCredit, false, kCreditMax},
+        {"hole_timeout", Setting::HoleTimeout, false, kHoleTimeoutMax},
+        {"age_period", Setting::AgePeriod, false, kAgePeriodMax},
+        {"meter_rate", Setting::MeterRate, true, kMeterRateMax},
+        {"meter_burst", Setting::MeterBurst, true, kMeterBurstMax},
+        {"trim_enable", Setting::TrimEnable, true, 1},
+        {"pool_size", Setting::PoolSize, true, kPoolSizeMax},
+    };
+
+    const size_t dot = name.find('.');
+    const std::string base = name.substr(0, dot);
+    for (const Register &reg : registers) {
+        if (base != reg.name)
+            continue;
+        if (reg.indexed != (dot != std::string::npos))
+            throw TraceError(line, reg.indexed ? "register '" + name + "' needs a class index"
+                                               : "register '" + name + "' takes no class index");
+        event.setting = reg.setting;
+        event.index = reg.indexed
+            ? static_cast<unsigned>(parse_number(name.substr(dot + 1), kClasses - 1, line, "class index"))
+            : 0;
+        event.value = static_cast<uint32_t>(parse_number(value, reg.max, line, reg.name));
+        if (reg.setting == Setting::AgePeriod && event.value == 0)
+            throw TraceError(line, "age_period must be at least 1");
+        return;
+    }
+    throw TraceError(line, "unknown configuration register '" + name + "'");
+}
+
 void parse_config(const std::vector<std::string> &fields, long line, Config &config)
 {
     if (fields.size() != 3 && !(fields.size() == 4 && fields[1] == "feature"))
@@ -83,38 +122,17 @@ void parse_config(const std::vector<std::string> &fields, long line, Config &con
         return;
     }
 
-    const std::string &name = fields[1];
-    const std::string &value = fields[2];
-    if (name == "default_credit") {
-        config.default_credit = static_cast<uint32_t>(parse_number(value, kCreditMax, line, "default_credit"));
-        return;
-    }
-    if (name == "age_period") {
-        config.age_period = static_cast<uint32_t>(parse_number(value, 0xFFFFFFFFu, line, "age_period"));
-        if (config.age_period == 0)
-            throw TraceError(line, "age_period must be at least 1");
-        return;
-    }
-    if (name == "hole_timeout") {
-        config.hole_timeout = static_cast<uint32_t>(parse_number(value, 0xFFFFFFFFu, line, "hole_timeout"));
+    if (fields[1] == "classes") {
+        const uint64_t classes = parse_number(fields[2], kClasses, line, "classes");
+        if (classes != 4 && classes != 8)
+            throw TraceError(line, "classes must be 4 or 8");
+        config.classes = static_cast<unsigned>(classes);
         return;
     }
 
-    const size_t dot = name.find('.');
-    if (dot == std::string::npos)
-        throw TraceError(line, "unknown configuration register '" + name + "'");
-    const std::string base = name.substr(0, dot);
-    const unsigned index = static_cast<unsigned>(parse_number(name.substr(dot + 1), kClasses - 1, line, "class index"));
-    if (base == "meter_rate")
-        config.meter_rate[index] = static_cast<uint32_t>(parse_number(value, 0xFFFFFFFFu, line, "meter_rate"));
-    else if (base == "meter_burst")
-        config.meter_burst[index] = static_cast<uint32_t>(parse_number(value, 0xFFFFFFFFu, line, "meter_burst"));
-    else if (base == "trim_enable")
-        config.trim_enable[index] = static_cast<uint32_t>(parse_number(value, 1, line, "trim_enable"));
-    else if (base == "pool_size")
-        config.pool_size[index] = static_cast<uint32_t>(parse_number(value, 0xFFFFFFFFu, line, "pool_size"));
-    else
-        throw TraceError(line, "unknown configuration register '" + name + "'");
+    Event event;
+    parse_setting(fields[1], fields[2], line, event);
+    apply_setting(config, event.setting, event.index, event.value);
 }
 
 // INPUT EVENTS
@@ -170,6 +188,10 @@ Event parse_event(const std::vector<std::string> &fields, long line)
         event.bits = static_cast<unsigned>(parse_number(fields[4], 2, line, "bit count"));
         if (event.bits == 0)
             throw TraceError(line, "INJ takes 1 or 2 bits");
+    } else if (keyword == "CFG") {
+        expect_fields(fields, 5, line);
+        event.kind = EventKind::Configure;
+        parse_setting(fields[3], fields[4], line, event);
     } else if (keyword == "FREEZE" || keyword == "UNFREEZE") {
         expect_fields(fields, 3, line);
         event.kind = keyword == "FREEZE" ? EventKind::Freeze : EventKind::Unfreeze;
@@ -212,6 +234,13 @@ std::string format_event(const Event &event)
         break;
     case EventKind::Unfreeze:
         line << "UNFREEZE";
+        break;
+    case EventKind::Configure:
+        line << "CFG " << setting_name(event.setting);
+        if (event.setting == Setting::MeterRate || event.setting == Setting::MeterBurst ||
+            event.setting == Setting::TrimEnable || event.setting == Setting::PoolSize)
+            line << '.' << event.index;
+        line << ' ' << event.value;
         break;
     }
     return line.str();
@@ -284,13 +313,14 @@ int event_rank(EventKind kind)
     case EventKind::Load: return 0;
     case EventKind::Freeze:
     case EventKind::Unfreeze: return 1;
-    case EventKind::End: return 2;
-    case EventKind::Arrival: return 3;
-    case EventKind::Release: return 4;
-    case EventKind::Inject: return 5;
-    case EventKind::Opportunity: return 6;
+    case EventKind::Configure: return 2;
+    case EventKind::End: return 3;
+    case EventKind::Arrival: return 4;
+    case EventKind::Release: return 5;
+    case EventKind::Inject: return 6;
+    case EventKind::Opportunity: return 7;
     }
-    return 7;
+    return 8;
 }
 
 // TRACE RUN
@@ -343,7 +373,7 @@ int run_trace(std::istream &input, const std::string &name, std::ostream &output
 
             if (fields[0] == "CFG") {
                 if (events_started)
-                    throw TraceError(line_number, "CFG after the first event");
+                    throw TraceError(line_number, "CFG without a stamp and port after the first event");
                 parse_config(fields, line_number, config);
                 continue;
             }

@@ -47,7 +47,8 @@ def queue_full_sweep():
         '4,097 senders ask for credit and the request queue holds 4,096, so',
         'sender 5, the last to ask, is pending but not queued. Sender 64',
         'withdraws and leaves the queue at the first opportunity, and the',
-        'sweep at the second queues sender 5 behind everyone still waiting.',
+        'sweep of that opportunity queues sender 5 behind everyone still',
+        'waiting.',
         'Every grant resends epoch 1 with 640 / 64 = 10 units.'])
     trace.load(queued + [5])
     for sender in queued + [5]:
@@ -64,7 +65,8 @@ def queue_full_request():
     queued = list(range(64, 4160))
     trace = Trace([
         'Sender 60000 asks for credit while the request queue is full. When',
-        'sender 64 has left the queue, the next request of 60000 queues it',
+        'sender 64 has left the queue, the sweep of that opportunity finds no',
+        'one in senders 0 to 63, and the next request of 60000 queues it',
         'directly, long before a sweep would reach it.',
         'Every grant resends epoch 1 with 640 / 64 = 10 units.'])
     trace.load(queued + [60000])
@@ -84,10 +86,11 @@ def queue_sweep_limit():
     trace = Trace([
         'A sweep examines 64 senders per opportunity. The queue is full when',
         'senders 5 and 200 ask for credit, and senders 1000 to 1003 then',
-        'withdraw. They leave one per opportunity, and each opportunity with',
-        'room sweeps the next 64 senders: 5 is queued by the first sweep and',
-        '200 by the fourth. Sender 7000 asks in between and is queued at once,',
-        'so it is served before 200.',
+        'withdraw. They leave one per opportunity, and each opportunity then',
+        'sweeps: the first queues 5 and moves the pointer to 6, the next',
+        'three examine 6 to 197. Sender 7000 asks in between and is queued at',
+        'once. At the fifth opportunity 1004 is served and goes to the tail',
+        'before the sweep of 198 to 261 queues 200 behind it.',
         'Every grant resends epoch 1 with 640 / 64 = 10 units.'])
     trace.load(queued + [5, 200, 7000])
     for sender in queued + [5, 200]:
@@ -100,7 +103,59 @@ def queue_sweep_limit():
     trace.opportunity()
     trace.packet(7000, 0, 0, 1000)
     trace.opportunity()
-    for sender in queued[4:] + [5, 7000, 200, queued[4]]:
+    for sender in queued[4:] + [5, 7000, queued[4], 200]:
+        trace.opportunity(sender)
+    return trace
+
+
+def sweep_first_only():
+    queued = list(range(1000, 5096))
+    trace = Trace([
+        'A sweep queues only the first pending sender that it finds and moves',
+        'its pointer to the sender after it. The queue is full when senders 5',
+        'and 9 ask for credit, and senders 1000 and 1001 then withdraw. At the',
+        'first opportunity 1000 leaves and the sweep of 0 to 63 queues 5 and',
+        'stops at 6. At the second 1001 leaves and the sweep of 6 to 69 queues',
+        '9. Every later opportunity serves the head.',
+        'Every grant resends epoch 1 with 640 / 64 = 10 units.'])
+    trace.load(queued + [5, 9])
+    for sender in queued + [5, 9]:
+        trace.packet(sender, 0, 0, 1000)
+    for sender in queued[:2]:
+        trace.packet(sender, 1, 1, 0)
+
+    trace.opportunity()
+    trace.opportunity()
+    for sender in queued[2:] + [5, 9, queued[2]]:
+        trace.opportunity(sender)
+    return trace
+
+
+def sweep_pointer_wrap():
+    queued = list(range(10000, 14096))
+    trace = Trace([
+        'The sweep pointer wraps modulo 65,536. The queue is full when sender',
+        '65530 asks for credit, and every queued sender then withdraws, so',
+        'each opportunity lets one leave and sweeps. The first sweep examines',
+        '0 to 63, after which sender 20000 fills the queue again and sender 2',
+        'asks while it is full. Sweeps 2 to 1,023 find nobody, and the',
+        '1,024th examines 65472 to 65535 and queues 65530, which moves the',
+        'pointer to 65531. The next examines 65531 to 65535 and 0 to 58 and',
+        'queues 2. Once the withdrawn senders have left, 20000, 65530 and 2',
+        'are served in that order.',
+        'Every grant resends epoch 1 with 640 / 64 = 10 units.'])
+    trace.load(queued + [65530, 20000, 2])
+    for sender in queued + [65530]:
+        trace.packet(sender, 0, 0, 1000)
+    for sender in queued:
+        trace.packet(sender, 1, 1, 0)
+
+    trace.opportunity()
+    trace.packet(20000, 0, 0, 1000)
+    trace.packet(2, 0, 0, 1000)
+    for _ in range(len(queued) - 1):
+        trace.opportunity()
+    for sender in [20000, 65530, 2, 20000]:
         trace.opportunity(sender)
     return trace
 
@@ -174,7 +229,7 @@ def main():
     os.makedirs(args.outdir, exist_ok=True)
 
     for build in (queue_full_sweep, queue_full_request, queue_sweep_limit,
-                  window_full_shift, grant_levels):
+                  sweep_first_only, sweep_pointer_wrap, window_full_shift, grant_levels):
         trace = build()
         base = os.path.join(args.outdir, build.__name__)
         with open(base + '.trace', 'w') as f:
