@@ -7,7 +7,9 @@ transmit pins, byte for byte. It is written from the specification and not
 from the RTL. Three things are taken from inside the design:
 
 - probes bound into every ``header_parser``, ``ledger_engine`` and
-  ``rx_gear_seq`` instance, which capture the event trace,
+  ``rx_gear_seq`` instance, which capture the event trace, and for the grant
+  path also into ``event_merge`` and the grant outputs of ``ledger_engine``
+  (see "Building for the grant path"),
 - the drive enable and output of the SRAM data pads, so that the SRAM model
   can report contention instead of resolving it,
 - forces on named signals for the shortcuts listed under "Testbench
@@ -47,6 +49,17 @@ Trace capture        Builds the input trace and the RTL output trace per
 Pin checker          Matches every transmitted frame to the packet sent and
                      the fate the model decided, and measures header
                      latency.
+Grant tap            Reads the grant field of every START at the transmit
+                     pins and tells grant-only frames from packets.
+Reactive senders     One per port and sender identifier. Each takes the
+                     grants that reach it from the transmit pins and sends
+                     under the credit it holds, through a network with
+                     delay, reordering and loss.
+NIC engine           Frees the bytes of every packet forwarded to it and
+                     reports the cumulative counts on the release bus.
+Release bus driver   Drives ``rel_clk``, ``rel_valid`` and ``rel_data``.
+QSPI host            Drives the register port in SPI mode 0 and samples
+                     read data.
 ===================  ==========================================================
 
 Link driver
@@ -121,6 +134,103 @@ The model reports as a failure:
 At the end of a run every ledger in the array is decoded, and any word with
 bad check bits that is not an unrepaired injection fails the run.
 
+Reactive senders
+~~~~~~~~~~~~~~~~
+
+A sender keeps the credit of its newest epoch and of the one before it. It
+takes a grant whose epoch is one above its newest, which turns its newest
+credit into the previous one. It ignores a grant equal to its newest or up to
+13 below it, and counts one that is two above as a failure (the credit rules,
+"Grants"). A grant reaches the sender only from a frame that ended with a
+good CRC, one network delay after the END word.
+
+The sender spends the previous epoch's credit first. Once a packet has gone
+out under the newest epoch, the previous one is never used again, so every
+packet under ``e - 1`` leaves ahead of the first one under ``e``. This is what
+the grant rules assume of a sender. Each packet carries the sender's own
+sequence number, the epoch it is sent under, and in ``remaining`` the bytes
+the sender still wants to send after it, counting packets waiting to be sent
+again.
+
+Packets go through the network one delay plus a random jitter later, and a
+chosen fraction is held back further so that later packets of the same
+sender pass it. A lost packet never reaches the pins, and the sender sends
+it again after its retransmission time with the same sequence number. The
+fate that the ledger engine gives a packet reaches the sender one network
+delay later. A trimmed, dropped or cancelled packet is sent again, and so is
+a packet without a fate after the fate time-out. The credit of a packet
+that the ledger was not charged for is given back when the packet goes out
+again, as long as its epoch is still held. An overrun since the packet was
+sent voids that refund, because the overrun may have used the same credit
+in the ledger.
+
+When out of credit, a sender waits for a grant or a refund. With an overrun
+chance set, it instead sends beyond its credit with that chance, trying
+again every few microseconds, so that meters, trimming, dropping and the
+resend path see traffic. A packet sent beyond the credit is marked, and
+every other packet is within the sender's credit.
+
+====================  ============================================  ============
+Option                Meaning                                       Default
+====================  ============================================  ============
+total bytes           bytes to send                                 64 kB
+packet sizes          picked at random for each new packet          64
+traffic class                                                       0
+delay                 network delay, each way                       1 us
+jitter                uniform extra delay                           0
+reorder               fraction held back, and by how long           0
+loss                  fraction lost in the network                  0
+overrun               chance to send beyond the credit              0
+retransmission time   for a lost packet                             20 us
+fate time-out         a packet without a fate is sent again         200 us
+epoch, credit         newest epoch and its credit at the start      0, 4,096
+burst, gap            new packets back to back, then a pause        1, 0
+start, stop           sending window                                whole run
+====================  ============================================  ============
+
+The initial state matches a default ledger, which takes its epoch and the
+default credit from the sender's first packet. The sender's credit is never
+more than the ledger's, so a packet within it must be judged forward for
+credit. A packet within credit that is judged METER or OVER, or is a
+protocol error, is counted as charged and fails the run.
+
+NIC engine and release bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The NIC engine model counts the bytes of every frame that leaves the
+transmit pins with a good CRC and no FILLER words, per port and class. The
+bytes are freed a drain time after the frame (1 us in every scenario). Every
+release period (1 us) the model sends the cumulative count of each class
+whose count changed, and every count again every eighth period, so that a
+lost message is made up.
+
+The release bus driver runs ``rel_clk`` at 150 MHz with its first rising
+edge at 1.234 ns, which is unrelated to the oscillator's phase. It changes
+``rel_valid`` and ``rel_data`` on the falling edge, so each byte is centred
+on the rising edge. A message is six bytes with its CRC-8 (polynomial 0x07,
+initial value 0), and messages are separated by at least one idle cycle. The
+driver can repeat or lose a chosen fraction of messages, send any bytes as a
+malformed message, and hold back every message inside a stall window. It
+logs every message in the order it left the pins.
+
+QSPI host
+~~~~~~~~~
+
+The host drives ``qspi_sck`` at 15 MHz in SPI mode 0. It lowers ``qspi_cs_n``
+half a clock before the first rising edge, changes its outputs on the
+falling edges, and raises ``qspi_cs_n`` half a clock after the last falling
+edge. Command and address go out on IO0 with the other lines driven low. A
+write (0x32) follows with 8 nibbles per word. A read (0x0B) releases the
+lines after the address and gives 8 dummy clocks. The host samples each read
+nibble as the pins stood 10 ns before the rising edge, which stands for the
+clock's path out to the policer and the data's path back (assumed). A write
+can be cut short by ``qspi_cs_n`` after a chosen number of nibbles.
+
+A register write made through ``write_register`` also queues the line that
+the trace will carry (``meter_rate.2`` and so on, with the value masked to
+the register's width), and each apply pulse of the port's event merge takes
+the oldest one.
+
 The check bits are computed from the construction documented with the
 encoder (data bits 0 to 55 take the weight-3 columns in lexicographic order,
 bits 56 to 63 the rotations of rows 0 to 4, check bit ``j`` is row ``j``).
@@ -148,20 +258,45 @@ per core reset period:
 - ``INJ`` with the stamp read from the parser probe at the injection.
 - ``FATE`` from the fate port, stamped with its arrival. ``fate_reason``
   values 0 to 5 are taken in the order the credit rules list the reasons.
-- ``ECC`` from the engine's ``ecc_valid``, stamped with the arrival whose
-  fate comes in the same cycle. The protocol error flag of a ``FATE`` line
-  is the engine's ``count_proto`` in the cycle of the fate.
+- ``ECC`` from the engine's ``ecc_valid``. It takes the stamp of the
+  arrival whose fate comes in the same cycle if that arrival is of the same
+  sender, else of a grant that read the sender after its newest arrival,
+  else of that newest arrival. An error that comes with the fate of another
+  sender and matches no grant fails the run. The protocol error flag of a
+  ``FATE`` line is the engine's ``count_proto`` in the cycle of the fate.
 
-The model runs with the window, meter and scheduler features off, and
+With the event merge (``POLICER_MERGE``) the engine probe also takes
+operations of kinds 2 to 5:
+
+- ``GOPP`` for every grant (2) or sweep (5), with ``op_stamp``.
+- ``REL`` for every release (4), with the class from ``op_class`` and the
+  cumulative count from ``op_remaining``.
+- A good end (3) must carry the stamp of the closing beat of the port's
+  next good packet, or the run fails. It writes no line.
+- ``CFG <name> <value>`` from each ``cfg_apply`` pulse of the port's
+  ``event_merge``, stamped with ``cfg_stamp``.
+
+With the grant outputs (``POLICER_GRANTS``) the output trace also carries
+``GRANT`` from every cycle with ``grant_valid``, stamped with
+``grant_stamp``, with sender, epoch and units from ``grant_word`` and NEW
+for ``grant_fresh``. GRANT lines follow the ECC lines of the same stamp.
+Events of one port with the same stamp are written in the order LOAD,
+FREEZE and UNFREEZE, CFG, END, ARR, REL, INJ, GOPP.
+
+The ``CFG feature`` lines of the input trace follow ``--features`` (all off
+by default, as the RTL of this release has none of the units), and
 ``policer_model compare`` decides the result. A period cut short by a core
-reset keeps only the packets that were closed and decided before the reset.
+reset keeps only the packets that were closed and decided before the reset,
+and of the other events only those stamped before its first undecided
+arrival and taken more than 1 us before the reset.
 
 The capture also checks the interface rules it relies on: one fate per
 arrival in arrival order with the arrival's tag, a cancel only for the
 newest arrival and with its sender, a cancel for every bad or truncated
 packet and for no good one, no tag reused while its fate is pending, no
-operation or fate during reset, and no operation kind other than arrival and
-cancel.
+operation, fate or grant during reset, no operation kind other than arrival
+and cancel unless the testbench is built with the event merge, and a
+register write pending for every ``cfg_apply`` pulse.
 
 Pin checks
 ~~~~~~~~~~
@@ -179,8 +314,14 @@ arrival. Then:
 - Packets leave in arrival order, each once.
 - A frame sent while its port was up reaches the ledger engine.
 - A good frame is recorded as ``END GOOD`` and a faulty frame never is.
-- No START carries a grant and no grant-only frame is sent, because this
-  release has no scheduler.
+- Built without the grant path, no START carries a grant and no grant-only
+  frame is sent.
+- Built with it, a grant-only frame is not a packet. It must carry the grant
+  valid bit and end with a good CRC, and every grant must have 1 to 1,023
+  units. Every grant the engine issued must leave the pins exactly once, in
+  issue order and not before its issue. A grant may go missing only where
+  frames may be lost (below) and within 5 us before a core reset, and a grant
+  issued less than 20 us before the end of the run may still be waiting.
 - The END CRC covers the START field and the DATA words. A CRC that also
   covers the FILLER words is reported as a failure of its own.
 
@@ -191,7 +332,10 @@ transmit backlog that at line rate drains only through the ingress idles,
 144 ppm of the words, so later frames are not timed. A testbench copy of the
 cache directory (4-way tree pseudo-LRU, lowest invalid way first) names each
 arrival a hit or a miss. A hit must leave within 400 ns, and misses are
-reported. The log splits the mean latency into receive pins to operation
+reported. Two kinds of hits are also reported on their own: a hit whose
+arrival follows, within 1 us and at most one packet apart, a miss of another
+sender on the same set, and a hit with a grant or sweep operation taken
+since the previous arrival. The log gives the worst of each. The log splits the mean latency into receive pins to operation
 taken, engine, and fate to transmit pins, and ``<scenario>.latency.txt`` lists
 every timed packet.
 
@@ -261,7 +405,112 @@ ecc_inject               One- and two-bit errors injected      ECC lines match t
                          into quiet, uncached senders before   corrected ledger is written back
                          their first packet, then each is      with good check bits
                          evicted
+reactive_senders         12 reactive senders per port on       No packet within credit is charged,
+                         default ledgers, 64 to 512 bytes,     every fate belongs to a packet in
+                         all four classes, 5% loss, 20%        flight, no grant two epochs ahead
+                         reordered by 2 us, overrun chance
+                         0.3, the NIC engine releasing
+hit_latency              Per round and port four residents     Worst hit behind a same-set miss
+                         of a set, then three times a new      printed
+                         sender on the set and a resident
+                         that survived it, one round every
+                         2.5 us, with 8 reactive senders per
+                         port
+line_rate_all_miss       64-byte packets at line rate on       No hit in the directory mirror,       R10
+                         both ports, every one a miss (128     rate at the pins printed, port A's
+                         sets in the short form, so victims    engine at least 9.375 Mpps while it
+                         are dirty after 512 packets), and a   drains the stall's backlog
+                         1 us forced stall of port A
+saturated_backlog        Saturated ingress, port B 100 ppm     Header latency in the last tenth of   R15
+                         fast, 64-byte packets and one of      the packets at most 50 ns above the
+                         1,024 bytes in 16, all asking for     first tenth
+                         credit
 =======================  ====================================  ====================================  =========
+
+An egress 100 ppm short of a saturated ingress would add 100 ns of header
+latency per millisecond. The ingress of ``saturated_backlog`` is saturated
+for 5.3 ms in the long form and 0.66 ms in the short form, which would show
+about 530 ns and 66 ns of growth against the 50 ns allowed.
+
+Scenarios for the grant path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These scenarios need the grant scheduler, grant insertion, the release bus
+receiver and the register port. They are not in the default list of
+``run.sh``. ``run.sh --grants waiting`` runs them all, and each can be run by
+name. Their senders start from default ledgers with a random epoch, send
+64-byte packets unless the table says otherwise, see a 1 us network delay,
+and the NIC engine releases every microsecond. Each runs the common checks
+and the sender checks of ``reactive_senders``, and built with the grant path
+also the grant checks at the pins, the GRANT, GOPP, REL and CFG lines, and
+the release check (every applied count of a port and class was sent, in the
+order sent, and the last count sent is applied).
+
+=====================  ======================================  ======================================
+Scenario               Drives                                  Checks beyond the common ones
+=====================  ======================================  ======================================
+incast_spread          64 senders into each port, each on      Each sender's admitted bytes against
+                       its own set, for 150 us (long form      the fair share (the port's total over
+                       1 ms)                                   64), written to
+                                                               ``<scenario>.fairness.txt``. The long
+                                                               form fails beyond 5%
+incast_one_set         As above, all 64 senders on set 5       As above
+grant_race             8 senders per port, 64 to 1,024         No packet within credit charged while
+                       bytes, delay 4 us with 2 us jitter,     grants and packets under the previous
+                       30% held back 3 us, 1% loss             epoch cross
+sender_bursts          24 senders per port on 4 sets, bursts   As the common ones, with bursts meeting
+                       of 8 back-to-back packets every 3 to    fetches, write-backs and grants to
+                       5 us                                    uncached senders
+release_stalls         16 senders per port over 4 classes,     A grant at each port's pins within
+                       20% of release messages repeated and    40 us after each stall ends
+                       20% lost, the bus silent for 30 us
+                       twice
+clock_loss_grants      16 senders per port, port A's clock     Relock within 100 us, port B never
+                       stopped for 5 us at 80 us               freezes, no grant issued or at the
+                                                               pins while port A is frozen
+ecc_grants             8 senders per port, each with four      ECC lines stamped by the arrival or
+                       set-mates that keep evicting it. One    grant that read the ledger
+                       bit, then two, injected when a grant
+                       to the sender has just left the pins
+                       and it is neither cached nor touched
+                       for 2 us. Delay 3 us
+cfg_writes             8 senders per port over 4 classes,      CFG lines match the model, every write
+                       64 to 1,024 bytes, overrun chance 0.2,  applied, identifier read back as
+                       six register writes at 20 us and two    0x52494F31
+                       more at 60 us
+=====================  ======================================  ======================================
+
+Built without the grant path they also run on today's RTL, where every
+sender lives on its default credit. There ``release_stalls`` fails (no grant
+follows a stall) and ``cfg_writes`` fails (the identifier reads back as 0).
+The other six pass, but test nothing of the grant path.
+
+Figures from this release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These come from the short runs with seed 1, and from the long forms where
+the table says so.
+
+==========================================  ====================  ==============
+Figure                                      Scenario              Value
+==========================================  ====================  ==============
+Worst hit header latency                    r1_evict_contention   397.4 ns
+Worst hit behind a same-set miss            r1_evict_contention   397.4 ns
+Worst hit behind a same-set miss (899)      hit_latency           394.5 ns
+Worst miss, all missing, long form          line_rate_all_miss    363.3 ns
+Rate at the receive pins, long form         line_rate_all_miss    8.20 Mpps
+Engine rate draining a stall, long form     line_rate_all_miss    27.8 Mpps
+Hits in 40,000 arrivals, long form          line_rate_all_miss    0
+Latency max, first and last tenth, A        saturated_backlog     337.2, 297.7 ns
+Latency max, first and last tenth, B        saturated_backlog     350.3, 298.3 ns
+==========================================  ====================  ==============
+
+The worst hits come right behind misses on their own set and leave only
+2.6 ns of the 400 ns budget. No grant operation could be placed in front of
+them, because this release issues none, and the latency budget gives a
+grant ahead of a miss 40 ns. The engine rate is taken over the 10 arrivals
+that the parser's queue holds after a 1 us stall, so it is coarse, but it is
+three times the 9.375 Mpps that every unit is sized for.
 
 Every scenario also runs the common checks: the model comparison, the pin
 checks, the interface rules of the trace capture, the SRAM model's checks
@@ -273,7 +522,8 @@ Resets
 Only some clock domain resets can be reached from the pins:
 
 - The core domain, with the release bus domain that follows it, is reset by
-  ``reset_n``. Frames, release bus writes and QSPI clocks are present on the
+  ``reset_n``. Frames, release messages (one every 50 ns from 1 us before
+  the reset to 3.5 us after it) and QSPI reads of the identifier are on the
   pins during the reset and through the first cycles after it. The release
   bus receiver and the QSPI port are not built in this release, so for them
   this only shows that their pins are harmless.
@@ -308,6 +558,12 @@ Relock limit                                100 us
 Backlog drain limit after a forced stall    20 us
 Loss window before a freeze                 5 us
 Egress clock gap that drops alignment       20 ns
+Network delay, each way                     1 us unless a scenario sets it
+Network delay bound                         10 us
+Release bus clock phase                     first rising edge at 1.234 ns
+NIC engine drain time, release period       1 us, 1 us
+QSPI clock                                  15 MHz
+QSPI round trip, clock out and data back    10 ns
 ==========================================  ==================================
 
 Testbench shortcuts
@@ -340,24 +596,107 @@ latency     hit limit set to 50 ns                   header latency
 ecc         one column of the testbench code moved   SRAM check bits
 relock      relock limit set to 1 us                 relock time
 drain       drain limit set to 10 ns                 backlog drain
+cancel      a good packet expected cancelled         cancel check
+lost        an arrival left out of the matching      frame never reached the
+                                                     engine
+charged     one reactive sender believes it holds    charged packets
+            8,192 bytes of default credit
+grant       one issued grant left out (built with    grants at the pins
+            the grant path only)
 ==========  =======================================  ============================
 
 The link driver, decoder and SRAM model have their own self-test
 (``infra_selftest``), which runs first and needs no RTL: the driver looped
 into the decoder with and without skew, offset, drift, faults, stops and
 slips, and the SRAM model against a reference array with random reads,
-writes, bursts in both orders and clock-enable stalls.
+writes, bursts in both orders and clock-enable stalls. It also covers the
+parts for the grant path:
+
+- The grant tap on frames from the link driver: grant fields, START times,
+  grant-only frames told from packets, and a grant-only frame with a bad CRC
+  or no valid bit flagged.
+- The grant matching on made-up lists, which must flag a lost grant, one
+  that leaves twice, two out of order and one at the pins before its issue,
+  and excuse a loss inside a lossy window.
+- A reactive sender against a small stand-in ledger that issues a new epoch
+  8 us after a packet under the current one and resends in between, with
+  reordering and 2% loss: 200 kB delivered, each sequence number once, no
+  packet under ``e - 1`` after one under ``e``, nothing charged. Also the
+  grant epoch rules, overruns trimmed and sent again, and a packet within
+  credit that is judged OVER counted as charged.
+- The release bus driver into a pin monitor: 150 MHz, message bytes and
+  CRC-8 (check value 0xF4), no message inside a stall, and the rates of
+  repeated and lost messages.
+- The QSPI host against a register target at the pins: a write, a write cut
+  short, which must not land, and a read back, with the target's data 5 ns
+  and 20 ns after the falling edge. With 28 ns the read must come back
+  wrong, which shows that the host samples 10 ns before the rising edge.
 
 Running
 -------
 
 ``tb/top/run.sh --short`` builds into ``build/tb_top/`` and runs every
-scenario in its short form, which takes about 3 minutes on one core. The
+scenario in its short form, which takes about 4 minutes on one core after a
+2 minute build. The
 long form of ``short_frames`` also runs the full ledger initialization. ``--long`` runs the long form, ``--plants`` the
-checker self-test, and scenario names pick a subset. The script ends with
+checker self-test, and scenario names pick a subset (``waiting`` picks the
+scenarios for the grant path). ``--merge`` and ``--grants`` build for the
+grant path (next section) into their own folders, ``--features
+window,meter,scheduler`` turns the units on in the model, and ``--seed N``
+changes the random choices. The script ends with
 one line ``N passed, M failed`` and exits non-zero on any failure, a missing
 tool or a missing model binary. Each scenario's log, traces and model output
 are kept in ``build/tb_top/``.
+
+Building for the grant path
+---------------------------
+
+The probes that need signals this release does not have are built only on
+request, so that the testbench still builds on today's RTL.
+
+=================  ============================================================
+Option             Effect
+=================  ============================================================
+``--merge``        Defines ``POLICER_MERGE`` for Verilator and the C++ code.
+                   Binds a probe into every ``event_merge``, takes operation
+                   kinds 2 to 5, writes GOPP, REL and CFG lines, checks the
+                   release counts and the register writes, and moves the
+                   forced stall between the merge and the engine.
+``--grants``       Also defines ``POLICER_GRANTS``. Binds a probe to the grant
+                   outputs of every ``ledger_engine``, writes GRANT lines,
+                   allows grants at the pins and checks them there, and adds
+                   the ``grant`` plant.
+=================  ============================================================
+
+The design must then provide:
+
+- ``policer_core`` holds each port as ``port_a`` and ``port_b``, each with
+  its ``header_parser`` named ``parser``, ``event_merge`` named ``merge``
+  and ``ledger_engine`` named ``engine``. Other names go into
+  ``tb/top/tb_paths.svh``, and a probe tells its port from an owner named
+  ``a_...`` or ``b_...`` or a path that contains ``port_a``, ``porta``,
+  ``port_b`` or ``portb``.
+- ``ledger_engine``: ``clk``, ``rst``, ``op_valid``, ``op_ready``,
+  ``op_kind[2:0]`` and the other operation fields, ``fate_*``,
+  ``count_proto``, ``ecc_valid``, ``ecc_sender``, ``ecc_uncorrectable``,
+  ``init_done`` as today, and the outputs ``grant_valid``,
+  ``grant_word[31:0]`` (the grant field of the link format), ``grant_fresh``
+  (1 for NEW) and ``grant_stamp[31:0]`` (the stamp of the grant operation),
+  all valid in the cycle of ``grant_valid``.
+- ``event_merge``: ``clk``, ``reset``, ``op_ready`` as its input from the
+  engine, and ``cfg_apply`` high for one cycle per register write it
+  applies, in the order the writes completed on the register port, with
+  ``cfg_stamp[31:0]`` valid in that cycle.
+- A good end operation (kind 3), where the design sends one, carries the
+  stamp of the packet's closing beat.
+- An ECC error found by a grant's ledger read is reported on ``ecc_valid``
+  without a fate of another sender in the same cycle, after the grant
+  operation has been taken.
+
+Then every scenario is run with ``--grants --features
+window,meter,scheduler``, the scenarios of "Scenarios for the grant path"
+move into the default list of ``run.sh``, and ``scripts/tb_check.py`` takes
+the same options.
 
 Netlist smoke test
 ------------------

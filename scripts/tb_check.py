@@ -3,7 +3,8 @@
 
 A scenario that fails only with messages matching a known-miss pattern of
 tests/known_misses.txt is a known miss. Any other failure fails the check, and
-so does a known-miss pattern that no scenario shows any more.
+so does a known-miss pattern that no scenario shows any more. Other arguments
+go to the testbench's run script (for example --grants).
 """
 import re
 import subprocess
@@ -30,7 +31,7 @@ def main():
     if len(sys.argv) == 3 and sys.argv[1] == "--reuse":
         output = Path(sys.argv[2]).read_text()
     else:
-        output = subprocess.run([str(ROOT / "tb" / "top" / "run.sh"), "--short"], cwd=ROOT,
+        output = subprocess.run([str(ROOT / "tb" / "top" / "run.sh"), "--short"] + sys.argv[1:], cwd=ROOT,
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True).stdout
     print(output)
     patterns = known_patterns()

@@ -16,7 +16,6 @@ Bench* bench = nullptr;
 static svScope parser_scope[2] = {nullptr, nullptr};
 
 static const ps_t OSC_HALF_PS = 5000;        // 100 MHz board oscillator
-static const ps_t REL_HALF_PS = 3333;        // release bus clock, about 150 MHz
 
 // PROBE CALLS
 
@@ -82,6 +81,8 @@ extern "C" void tb_parser_event(int port, int what, int stamp, int arg)
             }
             b->core_in_reset = false;
             b->core_reset_end = now;
+            b->live[0] = Directory();
+            b->live[1] = Directory();
             b->init_done[0] = b->init_done[1] = false;
             b->frozen[0] = b->frozen[1] = true;
         }
@@ -134,6 +135,18 @@ extern "C" void tb_gear_event(int port, int what)
     b->rx_reset_marks[port].push_back({b->now, what == 1});
 }
 
+static PacketHeader header_of(const Arrival& arrival)
+{
+    PacketHeader header;
+    header.sender = arrival.sender;
+    header.traffic_class = arrival.traffic_class;
+    header.epoch = arrival.epoch;
+    header.seq = arrival.seq;
+    header.length = arrival.length;
+    header.remaining = arrival.remaining;
+    return header;
+}
+
 extern "C" void tb_op(int port, int kind, int sender, int op_class, int epoch, int seq, int length, int remaining,
                       int stamp, int tag)
 {
@@ -163,6 +176,8 @@ extern "C" void tb_op(int port, int kind, int sender, int op_class, int epoch, i
         }
         trace.by_rtl_tag[tag & 63] = (int)arrival.tag;
         trace.arrivals.push_back(arrival);
+        b->live[port].access(arrival.sender);
+        b->last_op[(uint32_t)port << 16 | arrival.sender] = b->now;
         return;
     }
 
@@ -186,10 +201,28 @@ extern "C" void tb_op(int port, int kind, int sender, int op_class, int epoch, i
         }
         arrival.cancelled = true;
         arrival.cancel_stamp = (uint32_t)stamp;
+        auto found = b->sender_of.find((uint32_t)port << 16 | arrival.sender);
+        if (found != b->sender_of.end())
+            found->second->cancel(header_of(arrival));
         return;
     }
 
-    snprintf(text, sizeof text, "port %c: operation kind %d seen, and this release has no scheduler",
+#ifdef POLICER_MERGE
+    if (kind >= 2 && kind <= 5) {
+        OtherOp op;
+        op.kind = kind;
+        op.sender = (uint16_t)sender;
+        op.traffic_class = op_class;
+        op.count = (uint32_t)remaining;
+        op.stamp = (uint32_t)stamp;
+        op.time = b->now;
+        trace.ops.push_back(op);
+        if (kind == 2)
+            b->last_op[(uint32_t)port << 16 | op.sender] = b->now;
+        return;
+    }
+#endif
+    snprintf(text, sizeof text, "port %c: operation kind %d seen, and the testbench was built without the event merge",
              port ? 'B' : 'A', kind);
     b->probe_errors.push_back(text);
 }
@@ -216,10 +249,14 @@ extern "C" void tb_fate(int port, int tag, int code, int reason, int proto)
     arrival.reason = reason;
     arrival.proto = proto;
     arrival.fate_time = b->now;
+    auto found = b->sender_of.find((uint32_t)port << 16 | arrival.sender);
+    if (found != b->sender_of.end())
+        found->second->fate(header_of(arrival), code, reason, proto != 0);
 }
 
 // The engine reports an ECC error of a fetched ledger with the fate of the
-// operation that used it
+// arrival that used it. An error without that fate belongs to the newest
+// arrival or grant of its sender.
 extern "C" void tb_ecc(int port, int sender, int uncorrectable, int with_fate)
 {
     Bench* b = bench;
@@ -234,13 +271,59 @@ extern "C" void tb_ecc(int port, int sender, int uncorrectable, int with_fate)
     event.time = b->now;
     event.stamp = 0;
     event.arrival = -1;
-    if (with_fate && trace.next_fate > 0)
+    event.from_grant = false;
+    if (with_fate && trace.next_fate > 0 && trace.arrivals[trace.next_fate - 1].sender == (uint16_t)sender) {
         event.arrival = (int)trace.next_fate - 1;
-    else
-        for (int k = (int)trace.arrivals.size() - 1; k >= 0 && event.arrival < 0; k--)
-            if (trace.arrivals[k].sender == (uint16_t)sender)
-                event.arrival = k;
+        seg.ecc.push_back(event);
+        return;
+    }
+    int newest = -1;
+    for (int k = (int)trace.arrivals.size() - 1; k >= 0 && newest < 0; k--)
+        if (trace.arrivals[k].sender == (uint16_t)sender)
+            newest = k;
+    for (int k = (int)trace.ops.size() - 1; k >= 0; k--) {
+        const OtherOp& op = trace.ops[k];
+        if (op.kind != 2 || op.sender != (uint16_t)sender)
+            continue;
+        if (newest < 0 || trace.arrivals[newest].time < op.time) {
+            event.from_grant = true;
+            event.stamp = op.stamp;
+        }
+        break;
+    }
+    if (!event.from_grant)
+        event.arrival = with_fate && trace.next_fate > 0 ? (int)trace.next_fate - 1 : newest;
     seg.ecc.push_back(event);
+}
+
+// Grants as the engine issues them, and configuration writes as the event
+// merge applies them
+extern "C" void tb_grant(int port, int word, int fresh, int stamp)
+{
+    Bench* b = bench;
+    if (!b)
+        return;
+    IssuedGrant grant;
+    grant.stamp = (uint32_t)stamp;
+    grant.time = b->now;
+    grant.word = (uint32_t)word;
+    grant.fresh = fresh != 0;
+    b->segment().port[port].grants.push_back(grant);
+}
+
+extern "C" void tb_cfg_apply(int port, int stamp)
+{
+    Bench* b = bench;
+    if (!b)
+        return;
+    if (b->config_writes[port].empty()) {
+        b->probe_errors.push_back(std::string(port ? "port B" : "port A") +
+                                  ": configuration applied with no register write outstanding");
+        return;
+    }
+    ConfigWrite write = b->config_writes[port].front();
+    b->config_writes[port].pop_front();
+    b->segment().port[port].cfg.push_back({(uint32_t)stamp, b->now, write.name, write.value});
 }
 
 extern "C" void tb_init_done(int port, int done)
@@ -251,7 +334,8 @@ extern "C" void tb_init_done(int port, int done)
 
 // BENCH
 
-Bench::Bench(const Options& opts, const std::string& scenario) : options(opts), name(scenario), rng(opts.seed)
+Bench::Bench(const Options& opts, const std::string& scenario)
+    : options(opts), name(scenario), rng(opts.seed), release(opts.seed * 13 + 5)
 {
     bench = this;
     context = new VerilatedContext;
@@ -345,11 +429,17 @@ void Bench::apply_inputs(ps_t t)
         top->osc_100m = osc_level;
         osc_next += OSC_HALF_PS;
     }
-    if (t == rel_next) {
-        rel_level ^= 1;
-        top->rel_clk = rel_level;
-        rel_next += REL_HALF_PS;
-    }
+    uint8_t rel_clk = top->rel_clk, rel_valid = top->rel_valid, rel_data = top->rel_data;
+    release.apply(t, rel_clk, rel_valid, rel_data);
+    top->rel_clk = rel_clk;
+    top->rel_valid = rel_valid;
+    top->rel_data = rel_data;
+    uint8_t sck = top->qspi_sck, cs_n = top->qspi_cs_n, out = top->qspi_out, out_en = top->qspi_out_en;
+    qspi.apply(t, sck, cs_n, out, out_en);
+    top->qspi_sck = sck;
+    top->qspi_cs_n = cs_n;
+    top->qspi_out = out;
+    top->qspi_out_en = out_en;
     uint8_t clock = top->porta_rx_clk, frame = top->porta_rx_frame, data = top->porta_rx_data;
     driver[0]->apply(t, clock, frame, data);
     top->porta_rx_clk = clock;
@@ -393,6 +483,10 @@ void Bench::observe()
     pins.rtl_drive = top->sram_rtl_drive;
     pins.rtl_value = top->sram_rtl_value;
     sram.observe(now, pins);
+    qspi.observe(now, top->qspi_in);
+    for (int port = 0; port < 2; port++)
+        if (frames_seen[port] < decoder[port]->frames.size())
+            take_frames(port);
 }
 
 void Bench::step(ps_t limit)
@@ -401,7 +495,8 @@ void Bench::step(ps_t limit)
     if (top->eventsPending())
         t = std::min(t, (ps_t)top->nextTimeSlot());
     t = std::min(t, osc_next);
-    t = std::min(t, rel_next);
+    t = std::min(t, release.next_time());
+    t = std::min(t, qspi.next_time());
     t = std::min(t, driver[0]->next_time());
     t = std::min(t, driver[1]->next_time());
     t = std::min(t, sram.next_time());
@@ -460,7 +555,6 @@ bool Bench::start()
     if (options.fast_init)
         sram.fill_default();
     osc_next = 0;
-    rel_next = 1234;
     top->eval();
 
     at(200000, [this]() { top->reset_n = 1; });
@@ -499,4 +593,100 @@ void Bench::force_stall(int port, bool on)
         top->tb_stall_a = on;
     else
         top->tb_stall_b = on;
+}
+
+// REACTIVE SENDERS AND THE NIC ENGINE
+
+uint64_t Bench::deliver(int port, const PacketHeader& header, ps_t when)
+{
+    uint64_t handle = delivered.size();
+    delivered.push_back(nullptr);
+    at(when, [this, port, header, handle]() {
+        delivered[handle] = packet(port, header.sender, header.length, header.traffic_class, (int)header.epoch,
+                                   header.seq, header.remaining);
+    });
+    return handle;
+}
+
+ps_t Bench::wire_time(uint64_t handle) const
+{
+    const TxFrame* frame = handle < delivered.size() ? delivered[handle] : nullptr;
+    return frame && frame->started ? frame->start_time : NEVER;
+}
+
+ReactiveSender* Bench::add_sender(int port, uint16_t id, const SenderConfig& config)
+{
+    senders.emplace_back(new ReactiveSender(*this, port, id, config));
+    ReactiveSender* sender = senders.back().get();
+    sender_of[(uint32_t)port << 16 | id] = sender;
+    sender->start();
+    return sender;
+}
+
+bool Bench::senders_done() const
+{
+    for (auto& sender : senders)
+        if (!sender->done())
+            return false;
+    return true;
+}
+
+void Bench::write_register(int port, uint16_t offset, uint32_t value)
+{
+    uint32_t mask = 0;
+    std::string name = register_name(offset, &mask);
+    if (!name.empty())
+        config_writes[port].push_back({name, value & mask});
+    qspi.write((uint16_t)((port & 1) << 12 | (offset & 0x0FFF)), {value});
+}
+
+void Bench::start_nic(ps_t period, ps_t drain)
+{
+    nic_on = true;
+    nic_period = period;
+    nic_drain = drain;
+    at(now + period, [this]() { nic_tick(); });
+}
+
+// Changed counts go out every period, and every count again every 8 periods,
+// so that a lost message is made up
+void Bench::nic_tick()
+{
+    nic_ticks++;
+    for (int port = 0; port < 2; port++)
+        for (int c = 0; c < options.classes; c++)
+            if (nic_freed[port][c] != nic_reported[port][c] || (nic_ticks % 8 == 0 && nic_freed[port][c])) {
+                release.send(port, c, nic_freed[port][c]);
+                nic_reported[port][c] = nic_freed[port][c];
+            }
+    at(now + nic_period, [this]() { nic_tick(); });
+}
+
+void Bench::take_frames(int port)
+{
+    while (frames_seen[port] < decoder[port]->frames.size()) {
+        const RxFrame& frame = decoder[port]->frames[frames_seen[port]++];
+        bool grant_only = tap[port].take(frame);
+
+        // The NIC engine keeps a grant only from a frame with a good CRC
+        GrantField field = decode_grant(frame.start_data);
+        if (field.valid && frame.end == END_GOOD) {
+            auto found = sender_of.find((uint32_t)port << 16 | field.sender);
+            if (found != sender_of.end()) {
+                ReactiveSender* sender = found->second;
+                ps_t delay = sender->config.delay_ps;
+                if (sender->config.jitter_ps)
+                    delay += rng() % (sender->config.jitter_ps + 1);
+                unsigned epoch = field.epoch, units = field.units;
+                at(std::max(now, frame.end_time + delay), [sender, epoch, units]() { sender->grant(epoch, units); });
+            }
+        }
+
+        // Forwarded packets fill the NIC engine's buffer
+        if (nic_on && !grant_only && frame.end == END_GOOD && frame.filler_words == 0 && frame.bytes.size() >= 16) {
+            int traffic_class = (frame.bytes[2] >> 5) % options.classes;
+            uint32_t length = (uint32_t)frame.bytes.size();
+            at(now + nic_drain, [this, port, traffic_class, length]() { nic_freed[port][traffic_class] += length; });
+        }
+    }
 }

@@ -1,6 +1,7 @@
 #pragma once
 
 #include <cstdint>
+#include <deque>
 #include <functional>
 #include <map>
 #include <memory>
@@ -8,7 +9,9 @@
 #include <string>
 #include <vector>
 
+#include "buses.h"
 #include "link.h"
+#include "senders.h"
 #include "sram.h"
 
 class Vtb_top;
@@ -67,6 +70,24 @@ struct EccEvent {
     uint16_t sender;
     int arrival;                     // arrival whose fate came with the error
     bool corrected;
+    bool from_grant;                 // read by a grant, stamped with it
+};
+
+// Operations other than arrivals and cancels
+struct OtherOp {
+    int kind;                        // 2 grant, 3 good end, 4 release, 5 sweep
+    uint16_t sender;
+    int traffic_class;
+    uint32_t count;
+    uint32_t stamp;
+    ps_t time;
+};
+
+struct CfgLine {
+    uint32_t stamp;
+    ps_t time;
+    std::string name;
+    uint32_t value;
 };
 
 struct Inject {
@@ -86,6 +107,9 @@ struct PortTrace {
     std::vector<Arrival> arrivals;
     std::vector<Admitted> admitted;
     std::vector<PortMark> marks;
+    std::vector<OtherOp> ops;
+    std::vector<IssuedGrant> grants;
+    std::vector<CfgLine> cfg;
     int by_rtl_tag[64];
     size_t next_fate = 0;
     PortTrace()
@@ -105,6 +129,63 @@ struct Segment {
     ps_t end = 0;
 };
 
+// DIRECTORY MIRROR
+// Tree pseudo-LRU, bit 0 picks the pair, bits 1 and 2 the way within it. Each
+// bit points at the side to replace next.
+struct Directory {
+    struct Set {
+        bool valid[4] = {false, false, false, false};
+        uint8_t tag[4] = {0, 0, 0, 0};
+        uint8_t plru = 0;
+    };
+    std::vector<Set> sets = std::vector<Set>(1024);
+
+    static int victim(uint8_t plru)
+    {
+        if (plru & 1)
+            return (plru & 4) ? 3 : 2;
+        return (plru & 2) ? 1 : 0;
+    }
+
+    static uint8_t touch(uint8_t plru, int way)
+    {
+        if (way < 2)
+            return (uint8_t)((plru & 4) | 1 | (way == 0 ? 2 : 0));
+        return (uint8_t)((plru & 2) | (way == 2 ? 4 : 0));
+    }
+
+    bool access(uint16_t sender)
+    {
+        Set& set = sets[sender & 1023];
+        uint8_t tag = (uint8_t)(sender >> 10);
+        for (int w = 0; w < 4; w++) {
+            if (set.valid[w] && set.tag[w] == tag) {
+                set.plru = touch(set.plru, w);
+                return true;
+            }
+        }
+        int way = -1;
+        for (int w = 0; w < 4 && way < 0; w++)
+            if (!set.valid[w])
+                way = w;
+        if (way < 0)
+            way = victim(set.plru);
+        set.valid[way] = true;
+        set.tag[way] = tag;
+        set.plru = touch(set.plru, way);
+        return false;
+    }
+
+    bool cached(uint16_t sender) const
+    {
+        const Set& set = sets[sender & 1023];
+        for (int w = 0; w < 4; w++)
+            if (set.valid[w] && set.tag[w] == (uint8_t)(sender >> 10))
+                return true;
+        return false;
+    }
+};
+
 // CHECK RESULTS
 struct Result {
     std::vector<std::string> failures;
@@ -120,10 +201,19 @@ struct Options {
     std::string model;
     std::string plant;               // checker self-test fault
     bool fast_init = true;
+    bool window = false;             // model features, as the RTL has them
+    bool meter = false;
+    bool scheduler = false;
+    int classes = 4;
+};
+
+struct ConfigWrite {
+    std::string name;
+    uint32_t value;
 };
 
 // BENCH
-class Bench {
+class Bench : public SenderHost {
 public:
     Bench(const Options& options, const std::string& scenario);
     ~Bench();
@@ -154,11 +244,41 @@ public:
     std::vector<std::pair<ps_t, bool>> rx_reset_marks[2];
     std::vector<std::string> probe_errors;
     int probes_seen = 0;
+    Directory live[2];               // directory mirror as arrivals are taken
+    std::map<uint32_t, ps_t> last_op;  // newest operation on a port and sender
     int pending_work = 0;            // scenario actions still to add traffic
 
     // TRAFFIC
     TxFrame* packet(int port, uint16_t sender, int length, int traffic_class, int epoch, uint16_t seq,
                     uint32_t remaining);
+
+    // REACTIVE SENDERS, NIC ENGINE AND HOST BUSES
+    ReleaseDriver release;
+    QspiHost qspi;
+    GrantTap tap[2];
+    std::vector<std::unique_ptr<ReactiveSender>> senders;
+    std::map<uint32_t, ReactiveSender*> sender_of;
+    ReactiveSender* add_sender(int port, uint16_t id, const SenderConfig& config);
+    bool senders_done() const;
+    void write_register(int port, uint16_t offset, uint32_t value);
+    std::deque<ConfigWrite> config_writes[2];
+
+    // NIC engine: frees the bytes of every packet forwarded to it after a
+    // drain time and reports them on the release bus
+    bool nic_on = false;
+    ps_t nic_period = 1000000;
+    ps_t nic_drain = 0;
+    uint32_t nic_freed[2][8] = {{0}};
+    uint32_t nic_reported[2][8] = {{0}};
+    uint64_t nic_ticks = 0;
+    void start_nic(ps_t period, ps_t drain);
+
+    ps_t time() const override { return now; }
+    void later(ps_t when, std::function<void()> action) override { at(when, action); }
+    uint64_t deliver(int port, const PacketHeader& header, ps_t when) override;
+    ps_t wire_time(uint64_t handle) const override;
+    std::vector<TxFrame*> delivered;                // by handle, null until queued
+    uint64_t random() override { return rng(); }
     void load(int port, uint16_t sender, uint64_t ledger);
     void inject(int port, uint16_t sender, int bits);
     uint32_t stamp_now();
@@ -179,11 +299,18 @@ public:
     void check_trace();
     void check_pins();
     void check_misc();
+    void check_grants();
+    void check_releases();
+    void check_senders(bool grants_expected);
     bool passed() const { return result.failures.empty(); }
     void print_summary();
 
     double max_hit_ns = 0, max_miss_ns = 0;
     int hits = 0, misses = 0;
+    double max_behind_set_ns = 0, max_behind_grant_ns = 0;
+    int behind_set = 0, behind_grant = 0;
+    int grants_matched = 0;
+    double max_grant_delay_ns = 0;
     int split_count = 0;
     double split_in_ns = 0, split_engine_ns = 0, split_out_ns = 0;
     std::vector<std::pair<ps_t, ps_t>> stall_windows[2];
@@ -193,16 +320,17 @@ public:
 private:
     std::multimap<ps_t, std::function<void()>> actions;
     ps_t osc_next = 0;
-    ps_t rel_next = 0;
     uint8_t osc_level = 0;
-    uint8_t rel_level = 0;
     uint64_t sram_q = 0;
     uint8_t sram_q_en = 0;
     uint64_t next_id = 1;
 
+    size_t frames_seen[2] = {0, 0};
     void step(ps_t limit);
     void observe();
     void apply_inputs(ps_t t);
+    void take_frames(int port);
+    void nic_tick();
 };
 
 extern Bench* bench;

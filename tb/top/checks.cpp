@@ -56,54 +56,6 @@ static int run_command(const std::string& command, std::string* output)
     return WIFEXITED(status) ? WEXITSTATUS(status) : -1;
 }
 
-// DIRECTORY MIRROR
-// Tree pseudo-LRU, bit 0 picks the pair, bits 1 and 2 the way within it. Each
-// bit points at the side to replace next.
-struct Directory {
-    struct Set {
-        bool valid[4] = {false, false, false, false};
-        uint8_t tag[4] = {0, 0, 0, 0};
-        uint8_t plru = 0;
-    };
-    std::vector<Set> sets = std::vector<Set>(1024);
-
-    static int victim(uint8_t plru)
-    {
-        if (plru & 1)
-            return (plru & 4) ? 3 : 2;
-        return (plru & 2) ? 1 : 0;
-    }
-
-    static uint8_t touch(uint8_t plru, int way)
-    {
-        if (way < 2)
-            return (uint8_t)((plru & 4) | 1 | (way == 0 ? 2 : 0));
-        return (uint8_t)((plru & 2) | (way == 2 ? 4 : 0));
-    }
-
-    bool access(uint16_t sender)
-    {
-        Set& set = sets[sender & 1023];
-        uint8_t tag = (uint8_t)(sender >> 10);
-        for (int w = 0; w < 4; w++) {
-            if (set.valid[w] && set.tag[w] == tag) {
-                set.plru = touch(set.plru, w);
-                return true;
-            }
-        }
-        int way = -1;
-        for (int w = 0; w < 4 && way < 0; w++)
-            if (!set.valid[w])
-                way = w;
-        if (way < 0)
-            way = victim(set.plru);
-        set.valid[way] = true;
-        set.tag[way] = tag;
-        set.plru = touch(set.plru, way);
-        return false;
-    }
-};
-
 // TRACES AND MODEL
 
 static bool file_exists(const std::string& path)
@@ -122,6 +74,18 @@ void Bench::check_trace()
         result.fail("ledger engine probes not bound, no fate can be captured");
         return;
     }
+#ifdef POLICER_GRANTS
+    if (!(probes_seen & 64) || !(probes_seen & 128)) {
+        result.fail("grant probes not bound, no GRANT line can be captured");
+        return;
+    }
+#endif
+#ifdef POLICER_MERGE
+    if (!(probes_seen & 256) || !(probes_seen & 512)) {
+        result.fail("event merge probes not bound, no CFG line can be captured");
+        return;
+    }
+#endif
     if (!file_exists(options.model)) {
         result.fail("reference model " + options.model + " is missing");
         return;
@@ -131,6 +95,7 @@ void Bench::check_trace()
         Segment& seg = segments[index];
         std::vector<std::pair<std::pair<uint64_t, int>, std::string>> events;
         std::vector<std::pair<uint64_t, std::string>> outputs;
+        std::vector<std::pair<uint64_t, std::string>> grant_lines;
         bool ended_by_reset = index + 1 < segments.size();
 
         for (int port = 0; port < 2; port++) {
@@ -170,14 +135,14 @@ void Bench::check_trace()
                 if (options.plant == "cancel" && port == 0 && k == 10)
                     a.end = STATUS_BAD;
 
-                events.push_back({{a.stamp, 3}, text_of("%u %c ARR %llu %u %u %u %u %u %u", a.stamp, p,
+                events.push_back({{a.stamp, 4}, text_of("%u %c ARR %llu %u %u %u %u %u %u", a.stamp, p,
                                                         (unsigned long long)a.tag, a.sender, a.traffic_class,
                                                         a.epoch, a.seq, a.length, a.remaining)});
                 if (a.end == STATUS_GOOD) {
                     if (a.cancelled)
                         result.fail(text_of("port %c tag %llu: cancelled, but its frame ended good", p,
                                             (unsigned long long)a.tag));
-                    events.push_back({{a.end_stamp, 2},
+                    events.push_back({{a.end_stamp, 3},
                                       text_of("%u %c END %llu GOOD", a.end_stamp, p, (unsigned long long)a.tag)});
                 } else if (a.end != STATUS_NONE) {
                     uint32_t stamp = a.end_stamp;
@@ -189,7 +154,7 @@ void Bench::check_trace()
                     if (a.cancelled && a.cancel_stamp != a.end_stamp && a.cancel_stamp != a.stamp + 1)
                         result.fail(text_of("port %c tag %llu: cancel stamped %u, its frame ended at %u", p,
                                             (unsigned long long)a.tag, a.cancel_stamp, a.end_stamp));
-                    events.push_back({{stamp, 2}, text_of("%u %c END %llu %s", stamp, p, (unsigned long long)a.tag,
+                    events.push_back({{stamp, 3}, text_of("%u %c END %llu %s", stamp, p, (unsigned long long)a.tag,
                                                           status_name(a.end))});
                 } else if (k + 1 < usable) {
                     result.fail(text_of("port %c tag %llu: never closed, yet a later packet arrived", p,
@@ -211,13 +176,64 @@ void Bench::check_trace()
 
             for (const PortMark& mark : trace.marks)
                 events.push_back({{mark.stamp, 1}, text_of("%u %c %s", mark.stamp, p, mark.frozen ? "FREEZE" : "UNFREEZE")});
+
+            // A segment cut by a core reset keeps the other events up to its
+            // first undecided arrival, and none taken in its last microsecond
+            uint64_t cutoff = ~0ull;
+            ps_t late = NEVER;
+            if (ended_by_reset) {
+                if (usable < trace.admitted.size())
+                    cutoff = trace.admitted[usable].stamp;
+                late = seg.end > 1000000 ? seg.end - 1000000 : 0;
+            }
+            auto kept = [&](uint32_t stamp, ps_t time) { return stamp < cutoff && time < late; };
+
+            size_t good_end = 0;
+            for (const OtherOp& op : trace.ops) {
+                if (!kept(op.stamp, op.time))
+                    continue;
+                if (op.kind == 2 || op.kind == 5)
+                    events.push_back({{op.stamp, 7}, text_of("%u %c GOPP", op.stamp, p)});
+                else if (op.kind == 4)
+                    events.push_back({{op.stamp, 5}, text_of("%u %c REL %d %u", op.stamp, p, op.traffic_class,
+                                                             op.count)});
+                else if (op.kind == 3) {
+                    // Good ends as operations must follow the closing beats
+                    while (good_end < usable && trace.arrivals[good_end].end != STATUS_GOOD)
+                        good_end++;
+                    if (good_end >= usable)
+                        result.fail(text_of("port %c: good end operation at stamp %u with no good packet end left", p,
+                                            op.stamp));
+                    else if (trace.arrivals[good_end].end_stamp != op.stamp)
+                        result.fail(text_of("port %c tag %zu: good end operation stamped %u, closing beat %u", p,
+                                            good_end, op.stamp, trace.arrivals[good_end].end_stamp));
+                    good_end++;
+                }
+            }
+            for (const CfgLine& line : trace.cfg)
+                if (kept(line.stamp, line.time))
+                    events.push_back({{line.stamp, 2}, text_of("%u %c CFG %s %u", line.stamp, p, line.name.c_str(),
+                                                               line.value)});
+            for (const IssuedGrant& grant : trace.grants) {
+                if (!kept(grant.stamp, grant.time))
+                    continue;
+                GrantField field = decode_grant(grant.word);
+                grant_lines.push_back({grant.stamp, text_of("%u %c GRANT %u %u %u %s", grant.stamp, p, field.sender,
+                                                            field.epoch, field.units, grant.fresh ? "NEW" : "RESEND")});
+            }
         }
 
         for (const Inject& inj : seg.injects)
-            events.push_back({{inj.stamp, 5}, text_of("%u %c INJ %u %d", inj.stamp, port_letter(inj.port), inj.sender, inj.bits)});
+            events.push_back({{inj.stamp, 6}, text_of("%u %c INJ %u %d", inj.stamp, port_letter(inj.port), inj.sender, inj.bits)});
 
-        // ECC lines take the stamp of the arrival whose fate came with the error
+        // ECC lines take the stamp of the arrival whose fate came with the
+        // error, or of the grant that read the ledger
         for (EccEvent& ecc : seg.ecc) {
+            if (ecc.from_grant) {
+                outputs.push_back({ecc.stamp, text_of("%u %c ECC %u %s", ecc.stamp, port_letter(ecc.port), ecc.sender,
+                                                      ecc.corrected ? "COR" : "UNC")});
+                continue;
+            }
             const auto& arrivals = seg.port[ecc.port].arrivals;
             const Arrival* source =
                 ecc.arrival >= 0 && ecc.arrival < (int)arrivals.size() ? &arrivals[ecc.arrival] : nullptr;
@@ -232,6 +248,9 @@ void Bench::check_trace()
             outputs.push_back({source->stamp, text_of("%u %c ECC %u %s", source->stamp, port_letter(ecc.port),
                                                       ecc.sender, ecc.corrected ? "COR" : "UNC")});
         }
+
+        // GRANT lines after the ECC lines of the same stamp
+        outputs.insert(outputs.end(), grant_lines.begin(), grant_lines.end());
 
         std::stable_sort(events.begin(), events.end(),
                          [](const std::pair<std::pair<uint64_t, int>, std::string>& x,
@@ -248,7 +267,8 @@ void Bench::check_trace()
         {
             std::ofstream input(input_path);
             input << "# " << name << " segment " << index << ", captured from the RTL\n";
-            input << "CFG feature window 0\nCFG feature meter 0\nCFG feature scheduler 0\n";
+            input << "CFG feature window " << options.window << "\nCFG feature meter " << options.meter
+                  << "\nCFG feature scheduler " << options.scheduler << "\n";
             uint64_t first = events.empty() ? 0 : events.front().first.first;
             for (const Load& l : seg.loads)
                 input << text_of("%llu %c LOAD %u %016llx\n", (unsigned long long)first, port_letter(l.port),
@@ -325,6 +345,9 @@ void Bench::check_pins()
     std::ofstream latency(options.build_dir + "/" + name + ".latency.txt");
     latency << "# port tag sender hit header_ns pins_to_operation_ns engine_ns fate_to_pins_ns\n";
 
+    // The parser passes the header's class modulo the number of classes
+    uint32_t classes = (uint32_t)options.classes;
+
     for (int port = 0; port < 2; port++) {
         char p = port_letter(port);
         LinkDecoder& dec = *decoder[port];
@@ -364,8 +387,9 @@ void Bench::check_pins()
                     if (f->delivered.size() < 16)
                         continue;
                     uint32_t w0 = word_at(f->bytes, 0), w1 = word_at(f->bytes, 1), w2 = word_at(f->bytes, 2);
-                    if ((w0 >> 16) == a.sender && (w0 >> 13 & 7) == a.traffic_class && (w0 >> 9 & 15) == a.epoch &&
-                        (w1 >> 16) == a.seq && std::min<uint32_t>(w1 & 0xFFFF, 8191) == a.length && w2 == a.remaining)
+                    if ((w0 >> 16) == a.sender && (w0 >> 13 & 7) % classes == a.traffic_class &&
+                        (w0 >> 9 & 15) == a.epoch && (w1 >> 16) == a.seq &&
+                        std::min<uint32_t>(w1 & 0xFFFF, 8191) == a.length && w2 == a.remaining)
                         break;
                 }
                 if (k >= limit) {
@@ -406,6 +430,15 @@ void Bench::check_pins()
                                     (unsigned long long)f->id, f->start_time / 1e6));
         }
 
+        std::map<const Arrival*, size_t> position;
+        for (size_t k = 0; k < order.size(); k++)
+            position[order[k]] = k;
+        std::vector<ps_t> grant_ops;
+        for (Segment& seg : segments)
+            for (const OtherOp& op : seg.port[port].ops)
+                if (op.kind == 2 || op.kind == 5)
+                    grant_ops.push_back(op.time);
+
         // Expected egress: every arrival not dropped, in arrival order
         std::vector<Arrival*> expected;
         std::vector<Arrival*> dropped;
@@ -422,12 +455,13 @@ void Bench::check_pins()
             std::swap(expected[6], expected[7]);
 
         // The first three header words as the parser saw them
-        auto header_of = [](const RxFrame& g, const Arrival* a) {
+        auto header_of = [classes](const RxFrame& g, const Arrival* a) {
             if (g.bytes.size() < 12)
                 return false;
             uint32_t w0 = word_at(g.bytes, 0), w1 = word_at(g.bytes, 1), w2 = word_at(g.bytes, 2);
-            return (w0 >> 16) == a->sender && (w0 >> 13 & 7) == a->traffic_class && (w0 >> 9 & 15) == a->epoch &&
-                   (w1 >> 16) == a->seq && std::min<uint32_t>(w1 & 0xFFFF, 8191) == a->length && w2 == a->remaining;
+            return (w0 >> 16) == a->sender && (w0 >> 13 & 7) % classes == a->traffic_class &&
+                   (w0 >> 9 & 15) == a->epoch && (w1 >> 16) == a->seq &&
+                   std::min<uint32_t>(w1 & 0xFFFF, 8191) == a->length && w2 == a->remaining;
         };
 
         size_t next = 0;
@@ -453,13 +487,19 @@ void Bench::check_pins()
         };
 
         for (const RxFrame& g : dec.frames) {
+#ifdef POLICER_GRANTS
+            // Grant-only frames are checked with the grants, and are no packets
+            if (tap[port].is_grant_only(g))
+                continue;
+#else
             if ((g.start_data >> 31) & 1)
-                report(text_of("port %c: START at %.3f us carries a grant, and this release has no scheduler", p,
-                               g.start_time / 1e6));
-            if (g.data_words == 0 && g.filler_words == 0 && g.end != END_CUT) {
+                report(text_of("port %c: START at %.3f us carries a grant, and the testbench was built without "
+                               "grants", p, g.start_time / 1e6));
+            if (tap[port].is_grant_only(g)) {
                 report(text_of("port %c: grant-only frame at %.3f us", p, g.start_time / 1e6));
                 continue;
             }
+#endif
             bool damaged_ok = inside(lossy, g.start_time) || g.end == END_CUT;
 
             // Next expected packet, or one a little further on after packets that went missing
@@ -578,6 +618,26 @@ void Bench::check_pins()
                     if (ns > limit_ns)
                         report(text_of("port %c tag %llu: hit header latency %.1f ns exceeds %.0f ns", p,
                                        (unsigned long long)a->tag, ns, limit_ns));
+
+                    // Hits right behind a miss on the same set, or behind a grant operation
+                    size_t i = position[a];
+                    bool set_miss = false;
+                    for (size_t back = 1; back <= 2 && back <= i; back++) {
+                        const Arrival* before = order[i - back];
+                        set_miss |= !before->hit && (before->sender & 1023) == (a->sender & 1023) &&
+                                    before->sender != a->sender && a->time - before->time < 1000000;
+                    }
+                    ps_t since = i > 0 ? order[i - 1]->time : (a->time > 1000000 ? a->time - 1000000 : 0);
+                    auto grant_op = std::upper_bound(grant_ops.begin(), grant_ops.end(), since);
+                    bool after_grant = grant_op != grant_ops.end() && *grant_op <= a->time;
+                    if (set_miss) {
+                        behind_set++;
+                        max_behind_set_ns = std::max(max_behind_set_ns, ns);
+                    }
+                    if (after_grant) {
+                        behind_grant++;
+                        max_behind_grant_ns = std::max(max_behind_grant_ns, ns);
+                    }
                 } else {
                     misses++;
                     max_miss_ns = std::max(max_miss_ns, ns);
@@ -635,11 +695,131 @@ void Bench::check_misc()
 void Bench::finish()
 {
     segment().end = now;
-    for (int port = 0; port < 2; port++)
+    for (int port = 0; port < 2; port++) {
         decoder[port]->finish(now);
+        take_frames(port);
+    }
     check_trace();
     check_pins();
     check_misc();
+#ifdef POLICER_GRANTS
+    check_grants();
+#endif
+#ifdef POLICER_MERGE
+    check_releases();
+#endif
+}
+
+// GRANTS AT THE PINS
+// Every grant the engine issued leaves exactly once and in order, except where
+// its port was frozen or the core reset.
+void Bench::check_grants()
+{
+    for (int port = 0; port < 2; port++) {
+        char p = port_letter(port);
+        std::vector<std::pair<ps_t, ps_t>> lossy = tolerate[port];
+        for (Segment& seg : segments) {
+            ps_t frozen_since = seg.start;
+            bool is_frozen = true;
+            for (const PortMark& mark : seg.port[port].marks) {
+                if (mark.frozen && !is_frozen)
+                    frozen_since = mark.time;
+                if (!mark.frozen && is_frozen)
+                    lossy.push_back({frozen_since > 5000000 ? frozen_since - 5000000 : 0, mark.time});
+                is_frozen = mark.frozen;
+            }
+            if (is_frozen)
+                lossy.push_back({frozen_since > 5000000 ? frozen_since - 5000000 : 0, NEVER});
+            lossy.push_back({seg.end > 5000000 ? seg.end - 5000000 : 0, seg.end + 3000000});
+        }
+
+        std::vector<IssuedGrant> issued;
+        for (Segment& seg : segments)
+            issued.insert(issued.end(), seg.port[port].grants.begin(), seg.port[port].grants.end());
+        if (options.plant == "grant" && port == 0 && issued.size() > 3)
+            issued.erase(issued.begin() + 2);
+        std::vector<std::string> failures;
+        GrantMatch match = match_grants(issued, tap[port].grants, [&](ps_t t) { return inside(lossy, t); }, now,
+                                        failures);
+        grants_matched += match.matched;
+        max_grant_delay_ns = std::max(max_grant_delay_ns, match.max_delay_ns);
+        for (size_t k = 0; k < failures.size() && k < 10; k++)
+            result.fail(text_of("port %c: %s", p, failures[k].c_str()));
+        if (failures.size() > 10)
+            result.fail(text_of("port %c: %zu grant mismatches at the pins in all", p, failures.size()));
+        for (size_t k = 0; k < tap[port].errors.size() && k < 5; k++)
+            result.fail(text_of("port %c: %s", p, tap[port].errors[k].c_str()));
+
+        // Grant fields as issued
+        for (const IssuedGrant& grant : issued) {
+            GrantField field = decode_grant(grant.word);
+            if (!field.valid || field.units == 0 || field.units > 1023) {
+                result.fail(text_of("port %c: engine issued grant word %08X at stamp %u", p, grant.word, grant.stamp));
+                break;
+            }
+        }
+    }
+}
+
+// RELEASE MESSAGES
+// Each applied count of a port and class is one that was sent, in the order
+// sent, and the last count sent is applied once the bus has been quiet.
+void Bench::check_releases()
+{
+    for (int port = 0; port < 2; port++) {
+        for (int c = 0; c < 8; c++) {
+            std::vector<const SentRelease*> sent;
+            for (const SentRelease& message : release.log)
+                if (message.good && message.port == port && message.traffic_class == c)
+                    sent.push_back(&message);
+            std::vector<const OtherOp*> applied;
+            for (Segment& seg : segments)
+                for (const OtherOp& op : seg.port[port].ops)
+                    if (op.kind == 4 && op.traffic_class == c)
+                        applied.push_back(&op);
+            size_t cursor = 0;
+            for (const OtherOp* op : applied) {
+                while (cursor < sent.size() && (sent[cursor]->count != op->count || sent[cursor]->time > op->time))
+                    cursor++;
+                if (cursor == sent.size()) {
+                    result.fail(text_of("port %c class %d: release count %u applied at stamp %u was never sent, or "
+                                        "applied out of order", port_letter(port), c, op->count, op->stamp));
+                    break;
+                }
+            }
+            if (!sent.empty() && sent.back()->time + 5000000 < now && !release.busy() &&
+                (applied.empty() || applied.back()->count != sent.back()->count))
+                result.fail(text_of("port %c class %d: last release count %u sent at %.3f us was never applied",
+                                    port_letter(port), c, sent.back()->count, sent.back()->time / 1e6));
+        }
+    }
+    for (int port = 0; port < 2; port++)
+        if (!config_writes[port].empty())
+            result.fail(text_of("port %c: %zu configuration writes never applied, first %s", port_letter(port),
+                                config_writes[port].size(), config_writes[port].front().name.c_str()));
+}
+
+// REACTIVE SENDERS
+// Bytes sent within a grant never count as unsolicited, no grant runs two
+// epochs ahead of its sender, and every fate belongs to a packet in flight.
+void Bench::check_senders(bool grants_expected)
+{
+    uint64_t charged = 0, ahead = 0, unmatched = 0, taken = 0;
+    for (auto& sender : senders) {
+        charged += sender->charged;
+        ahead += sender->grants_ahead;
+        unmatched += sender->unmatched;
+        taken += sender->grants_taken;
+    }
+    if (charged)
+        result.fail(text_of("%llu packets sent within credit were charged as unsolicited or as protocol errors",
+                            (unsigned long long)charged));
+    if (ahead)
+        result.fail(text_of("%llu grants reached a sender two epochs ahead of its newest", (unsigned long long)ahead));
+    if (unmatched)
+        result.fail(text_of("%llu fates matched no packet of their sender in flight", (unsigned long long)unmatched));
+    if (grants_expected && !taken)
+        result.fail("no sender ever took a new grant");
 }
 
 void Bench::print_summary()
@@ -658,6 +838,12 @@ void Bench::print_summary()
     if (hits + misses)
         printf("%s: header latency max hit %.1f ns (%d), max miss %.1f ns (%d)\n", name.c_str(), max_hit_ns, hits,
                max_miss_ns, misses);
+    if (hits)
+        printf("%s: hit latency behind a same-set miss %.1f ns (%d), behind a grant operation %.1f ns (%d)\n",
+               name.c_str(), max_behind_set_ns, behind_set, max_behind_grant_ns, behind_grant);
+    if (grants_matched)
+        printf("%s: grants at the pins %d, issue to pins at most %.1f ns\n", name.c_str(), grants_matched,
+               max_grant_delay_ns);
     if (split_count)
         printf("%s: mean split: pins to operation taken %.1f ns, engine %.1f ns, fate to pins %.1f ns\n",
                name.c_str(), split_in_ns / split_count, split_engine_ns / split_count, split_out_ns / split_count);

@@ -10,19 +10,33 @@ seed=1
 picked=()
 
 all=(short_frames mixed_lengths stalls crc_retry lane_slip clock_loss resets
-     r1_evict_contention r2_set_collision r10_all_miss r12_backlog_drain ecc_inject)
+     r1_evict_contention r2_set_collision r10_all_miss r12_backlog_drain ecc_inject
+     reactive_senders hit_latency line_rate_all_miss saturated_backlog)
+
+# Scenarios that need the grant scheduler, grant insertion, release receiver
+# and register port. They run only when named, or all of them as "waiting".
+waiting=(incast_spread incast_one_set grant_race sender_bursts release_stalls
+         clock_loss_grants ecc_grants cfg_writes)
+
+merge=0
+grants=0
+features=
 
 while [ $# -gt 0 ]; do
     case $1 in
         --short|--long) mode=$1 ;;
         --plants) plants=1 ;;
         --seed) seed=$2; shift ;;
+        --merge) merge=1 ;;
+        --grants) merge=1; grants=1 ;;
+        --features) features=$2; shift ;;
         -*) echo "unknown option $1" >&2; exit 2 ;;
         *) picked+=("$1") ;;
     esac
     shift
 done
 [ ${#picked[@]} -eq 0 ] && picked=("${all[@]}")
+[ "${picked[*]}" = waiting ] && picked=("${waiting[@]}")
 
 passed=0
 failed=0
@@ -55,7 +69,7 @@ else
 fi
 
 # INFRASTRUCTURE SELF-TEST
-sources="link.cpp sram.cpp"
+sources="link.cpp sram.cpp senders.cpp buses.cpp"
 if (cd "$root/tb/top" && g++ -std=c++17 -O2 -Wall -Wextra -DRTL_SECDED="\"$root/rtl/secded72.v\"" -o "$out/selftest" selftest.cpp $sources) \
         > "$out/selftest.log" 2>&1 && "$out/selftest" >> "$out/selftest.log" 2>&1; then
     pass infra_selftest
@@ -71,20 +85,31 @@ if grep -qs "policer_core" "$root/rtl/policer_top.v"; then
     defines+=(+define+TB_INTEGRATED)
     cflags+=" -DTB_INTEGRATED"
 fi
+obj=$out/obj
+if [ $merge -eq 1 ]; then
+    defines+=(+define+POLICER_MERGE)
+    cflags+=" -DPOLICER_MERGE"
+    obj=$out/obj_merge
+fi
+if [ $grants -eq 1 ]; then
+    defines+=(+define+POLICER_GRANTS)
+    cflags+=" -DPOLICER_GRANTS"
+    obj=$out/obj_grants
+fi
 
 verilator --cc --exe --build --timing -j 2 --top-module tb_top \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    --Mdir "$out/obj" -o tb_top \
+    --Mdir "$obj" -o tb_top \
     -I"$root/tb/top" -y "$root/rtl" -y "$root/rtl/sim" +libext+.v \
     -CFLAGS "$cflags" \
     "${defines[@]}" \
     "$root/tb/top/tb_top.sv" \
     "$root/tb/top/bench.cpp" "$root/tb/top/checks.cpp" "$root/tb/top/scenarios.cpp" \
-    "$root/tb/top/link.cpp" "$root/tb/top/sram.cpp" \
+    "$root/tb/top/link.cpp" "$root/tb/top/sram.cpp" "$root/tb/top/senders.cpp" "$root/tb/top/buses.cpp" \
     > "$out/verilator.log" 2>&1
 built=$?
 
-if [ $built -ne 0 ] || [ ! -x "$out/obj/tb_top" ]; then
+if [ $built -ne 0 ] || [ ! -x "$obj/tb_top" ]; then
     echo "testbench did not build, see $out/verilator.log"
     grep -m5 "%Error" "$out/verilator.log"
     for s in "${picked[@]}"; do fail "$s" "testbench did not build"; done
@@ -99,7 +124,10 @@ run_one() {
         echo "reference model missing" > "$log"
         return 1
     fi
-    timeout 1200 "$out/obj/tb_top" $mode --seed "$seed" --model "$model" --out "$out" "$@" "$name" > "$log" 2>&1
+    local extra=()
+    [ -n "$features" ] && extra+=(--features "$features")
+    timeout 3600 "$obj/tb_top" $mode --seed "$seed" --model "$model" --out "$out" "${extra[@]}" "$@" "$name" \
+        > "$log" 2>&1
 }
 
 if [ $plants -eq 0 ]; then
@@ -111,7 +139,7 @@ if [ $plants -eq 0 ]; then
         else
             fail "$s" "$(grep -m1 'FAIL' "$log" || tail -1 "$log")"
         fi
-        grep -E "latency max|split|relock [0-9.]+ us from|never unfroze|drained|model compare|in all of" "$log" | sed 's/^/    /'
+        grep -E "latency max|latency behind|grants at the pins|split|relock [0-9.]+ us from|never unfroze|drained|model compare|in all of|fairness|senders sent|Mpps|first tenth" "$log" | sed 's/^/    /'
     done
     finish
 fi
@@ -122,14 +150,18 @@ declare -A plant_scenario=(
     [fate]=short_frames [byte]=short_frames [crc]=short_frames [order]=short_frames
     [drop]=short_frames [filler]=short_frames [latency]=short_frames [ecc]=short_frames
     [relock]=clock_loss [drain]=r12_backlog_drain [cancel]=short_frames [lost]=short_frames
+    [charged]=reactive_senders [grant]=incast_spread
 )
 declare -A plant_message=(
     [fate]="different FATE" [byte]="differ from the bytes sent" [crc]="ended with a good CRC"
     [order]="out of order" [drop]="dropped packet appeared" [filler]="wrong number of FILLER words"
     [latency]="exceeds 50 ns" [ecc]="check bits" [relock]="over the 100 us limit"
     [drain]="over 20 us" [cancel]="never cancelled" [lost]="never reached the ledger engine"
+    [charged]="charged as unsolicited" [grant]="grant at the pins"
 )
-for plant in fate byte crc order drop filler latency ecc relock drain cancel lost; do
+plants_run=(fate byte crc order drop filler latency ecc relock drain cancel lost charged)
+[ $grants -eq 1 ] && plants_run+=(grant)
+for plant in "${plants_run[@]}"; do
     log=$out/plant_$plant.log
     if run_one "${plant_scenario[$plant]}" "$log" --plant "$plant"; then
         fail "plant_$plant" "checker did not fail"

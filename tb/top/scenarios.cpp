@@ -3,6 +3,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <map>
+#include <memory>
 #include <string>
 
 #include "Vtb_top.h"
@@ -284,24 +285,19 @@ static void resets(Bench& b, Traffic& t)
     ps_t stop = b.now + 10 * US;
     b.driver[1]->stop_clock(stop, stop + 2 * US);
 
-    // Core domain, with release bus and QSPI activity through the first cycles after it
+    // Core domain, with release messages and register reads through the
+    // reset and the first cycles after it
     ps_t reset_at = b.now + 130 * US;
     b.at(reset_at, [&b]() {
         b.reset_core(1 * US);
         if (b.options.fast_init)
             b.sram.fill_default();
-        b.top->rel_valid = 1;
-        b.top->qspi_cs_n = 0;
     });
-    for (int k = 0; k < 600; k++)
-        b.at(reset_at + (ps_t)k * 6667, [&b, k]() {
-            b.top->rel_data = (uint8_t)(k * 37);
-            b.top->qspi_sck = k & 1;
-        });
-    b.at(reset_at + 600 * 6667, [&b]() {
-        b.top->rel_valid = 0;
-        b.top->qspi_cs_n = 1;
-        b.top->qspi_sck = 0;
+    for (int k = 0; k < 90; k++)
+        b.at(reset_at - 1 * US + (ps_t)k * 50 * NS, [&b, k]() { b.release.send(k & 1, k % 4, 1000u * (uint32_t)k); });
+    b.at(reset_at - 1 * US, [&b]() {
+        for (int k = 0; k < 3; k++)
+            b.qspi.read(0x0000, 1, [](const std::vector<uint32_t>&) {});
     });
     b.tolerate[0].push_back({reset_at - 5 * US, reset_at + 3 * US});
     b.tolerate[1].push_back({reset_at - 5 * US, reset_at + 3 * US});
@@ -418,6 +414,438 @@ static void ecc_inject(Bench& b, Traffic& t)
     }
 }
 
+
+// REACTIVE SENDERS
+
+static SenderConfig sender_defaults(Bench& b)
+{
+    SenderConfig config;
+    config.total_bytes = 1ull << 30;
+    config.sizes = {64};
+    config.delay_ps = 1 * US;
+    config.epoch = (unsigned)(b.rng() % 16);
+    return config;
+}
+
+static void report_senders(Bench& b, const char* what)
+{
+    uint64_t sent = 0, resent = 0, lost = 0, admitted = 0, trimmed = 0, dropped = 0, taken = 0, overruns = 0;
+    for (auto& s : b.senders) {
+        sent += s->sent;
+        resent += s->resent;
+        lost += s->lost;
+        admitted += s->admitted_bytes;
+        trimmed += s->trimmed;
+        dropped += s->dropped;
+        taken += s->grants_taken;
+        overruns += s->overruns;
+    }
+    char text[300];
+    snprintf(text, sizeof text, "%s: %zu senders sent %llu packets (%llu again, %llu lost, %llu overruns), "
+             "admitted %llu bytes, %llu trimmed, %llu dropped, %llu new grants taken", what, b.senders.size(),
+             (unsigned long long)sent, (unsigned long long)resent, (unsigned long long)lost,
+             (unsigned long long)overruns, (unsigned long long)admitted, (unsigned long long)trimmed,
+             (unsigned long long)dropped, (unsigned long long)taken);
+    b.result.note(text);
+}
+
+// Admitted bytes of each sender of a port against the fair share, which is
+// the port's total over the number of senders
+static void check_fairness(Bench& b, ps_t from, bool enforce)
+{
+    char text[200];
+    for (int port = 0; port < 2; port++) {
+        std::vector<ReactiveSender*> group;
+        uint64_t total = 0;
+        for (auto& s : b.senders)
+            if (s->port == port) {
+                group.push_back(s.get());
+                total += s->admitted_bytes;
+            }
+        if (group.empty())
+            continue;
+        double fair = (double)total / (double)group.size();
+        double low = 1e9, high = -1e9;
+        uint16_t low_id = 0, high_id = 0;
+        std::string path = b.options.build_dir + "/" + b.name + ".fairness.txt";
+        FILE* out = fopen(path.c_str(), port ? "a" : "w");
+        if (out && port == 0)
+            fprintf(out, "# port sender admitted_bytes deviation_percent packets resent grants\n");
+        for (ReactiveSender* s : group) {
+            double deviation = fair > 0 ? 100.0 * ((double)s->admitted_bytes - fair) / fair : -100.0;
+            if (deviation < low) {
+                low = deviation;
+                low_id = s->id;
+            }
+            if (deviation > high) {
+                high = deviation;
+                high_id = s->id;
+            }
+            if (out)
+                fprintf(out, "%c %u %llu %+.2f %llu %llu %llu\n", port ? 'B' : 'A', s->id,
+                        (unsigned long long)s->admitted_bytes, deviation, (unsigned long long)s->admitted_packets,
+                        (unsigned long long)s->resent, (unsigned long long)s->grants_taken);
+        }
+        if (out)
+            fclose(out);
+        double seconds = (double)(b.now - from) / 1e12;
+        snprintf(text, sizeof text, "port %c fairness over %.0f us: %zu senders, fair share %.0f bytes, "
+                 "min %+.2f%% (sender %u), max %+.2f%% (sender %u), %.1f%% of line rate", port ? 'B' : 'A',
+                 seconds * 1e6, group.size(), fair, low, low_id, high, high_id,
+                 100.0 * (double)total / (seconds * 600e6));
+        b.result.note(text);
+        if (enforce && (low < -5.0 || high > 5.0 || total == 0))
+            b.result.fail(std::string(text) + ", beyond 5% of the fair share");
+    }
+}
+
+// Waits for the senders, then lets the pins settle
+static bool wait_senders(Bench& b, ps_t limit)
+{
+    return b.run_until(b.now + limit, [&]() {
+        return b.senders_done() && b.pending_work == 0 && !b.driver[0]->busy() && !b.driver[1]->busy();
+    });
+}
+
+// Default ledgers, loss, reordering and overruns. Without grants each sender
+// lives on its default credit, and overruns are trimmed and sent again.
+static void reactive_senders(Bench& b, Traffic&)
+{
+    ps_t until = b.now + (b.options.long_mode ? 2000 : 150) * US;
+    for (int port = 0; port < 2; port++) {
+        for (int k = 0; k < 12; k++) {
+            SenderConfig config = sender_defaults(b);
+            config.total_bytes = 3072 + 1024 * (uint64_t)(k % 4);
+            config.sizes = {64, 128, 256, 512};
+            config.traffic_class = k % 4;
+            config.jitter_ps = 500 * NS;
+            config.reorder = 0.2;
+            config.reorder_ps = 2 * US;
+            config.loss = 0.05;
+            config.retransmit_ps = 15 * US;
+            config.overrun = 0.3;
+            config.retry_ps = 3 * US;
+            config.start_ps = b.now + (ps_t)k * 700 * NS;
+            config.stop_ps = until;
+            // The planted sender believes it holds twice its default credit
+            if (b.options.plant == "charged" && port == 0 && k == 3)
+                config.credit = 8192;
+            b.add_sender(port, (uint16_t)(0x3100 + 5 * k + 64 * port), config);
+        }
+    }
+    b.start_nic(1 * US, 500 * NS);
+}
+
+// 64 senders into each port, spread over sets or all on one set
+static void incast(Bench& b, bool one_set)
+{
+    ps_t run = (b.options.long_mode ? 1000 : 150) * US;
+    ps_t start = b.now + 2 * US;
+    for (int port = 0; port < 2; port++) {
+        for (int k = 0; k < 64; k++) {
+            SenderConfig config = sender_defaults(b);
+            config.start_ps = start + (ps_t)(b.rng() % 2000) * NS;
+            config.stop_ps = start + run;
+            uint16_t id = one_set ? (uint16_t)(5 + 1024 * k) : (uint16_t)(0x40 + 13 * k);
+            b.add_sender(port, id, config);
+        }
+    }
+    b.start_nic(1 * US, 1 * US);
+    b.at(start + run, [&b, start]() { check_fairness(b, start, b.options.long_mode); });
+}
+
+static void incast_spread(Bench& b, Traffic&) { incast(b, false); }
+static void incast_one_set(Bench& b, Traffic&) { incast(b, true); }
+
+// A new grant in flight while packets under the previous epoch arrive, with
+// reordering up to the network delay bound
+static void grant_race(Bench& b, Traffic&)
+{
+    ps_t until = b.now + (b.options.long_mode ? 2000 : 200) * US;
+    for (int port = 0; port < 2; port++) {
+        for (int k = 0; k < 8; k++) {
+            SenderConfig config = sender_defaults(b);
+            config.sizes = {64, 128, 512, 1024};
+            config.delay_ps = 4 * US;
+            config.jitter_ps = 2 * US;
+            config.reorder = 0.3;
+            config.reorder_ps = 3 * US;
+            config.loss = 0.01;
+            config.retransmit_ps = 20 * US;
+            config.traffic_class = k % 2;
+            config.start_ps = b.now + (ps_t)k * 300 * NS;
+            config.stop_ps = until;
+            b.add_sender(port, (uint16_t)(0x5100 + 37 * k), config);
+        }
+    }
+    b.start_nic(1 * US, 1 * US);
+}
+
+// Bursts of 8 back-to-back packets per sender while its set is shared by six
+// senders, so that bursts meet fetches, write-backs and grants to uncached senders
+static void sender_bursts(Bench& b, Traffic&)
+{
+    ps_t until = b.now + (b.options.long_mode ? 2000 : 200) * US;
+    for (int port = 0; port < 2; port++) {
+        for (int k = 0; k < 24; k++) {
+            SenderConfig config = sender_defaults(b);
+            config.burst = 8;
+            config.burst_gap_ps = 3 * US + (ps_t)(b.rng() % 2000) * NS;
+            config.start_ps = b.now + (ps_t)k * 400 * NS;
+            config.stop_ps = until;
+            b.add_sender(port, (uint16_t)(0x200 + k % 4 + 1024 * (k / 4 + 1)), config);
+        }
+    }
+    b.start_nic(1 * US, 1 * US);
+}
+
+// The NIC engine's release messages stop for 30 us twice, and some are
+// repeated or lost. Grants must resume after each stall.
+static void release_stalls(Bench& b, Traffic&)
+{
+    ps_t start = b.now;
+    ps_t until = start + (b.options.long_mode ? 1500 : 260) * US;
+    for (int port = 0; port < 2; port++) {
+        for (int k = 0; k < 16; k++) {
+            SenderConfig config = sender_defaults(b);
+            config.start_ps = start + (ps_t)k * 200 * NS;
+            config.stop_ps = until;
+            config.traffic_class = k % 4;
+            b.add_sender(port, (uint16_t)(0x6100 + 3 * k), config);
+        }
+    }
+    b.release.repeat = 0.2;
+    b.release.loss = 0.2;
+    b.start_nic(1 * US, 1 * US);
+    int stalls = b.options.long_mode ? 10 : 2;
+    for (int k = 0; k < stalls; k++) {
+        ps_t from = start + 60 * US + (ps_t)k * 100 * US;
+        b.release.stall(from, from + 30 * US);
+        b.at(from + 30 * US + 40 * US, [&b, from]() {
+            for (int port = 0; port < 2; port++) {
+                int fresh = 0;
+                for (auto& g : b.tap[port].grants)
+                    fresh += g.time > from + 30 * US && g.good;
+                if (!fresh)
+                    b.result.fail(std::string("port ") + (port ? "B" : "A") +
+                                  ": no grant at the pins within 40 us after a release stall");
+            }
+        });
+    }
+}
+
+// Port A loses its clock with grants outstanding, port B runs on
+static void clock_loss_grants(Bench& b, Traffic&)
+{
+    ps_t start = b.now;
+    ps_t until = start + (b.options.long_mode ? 1000 : 250) * US;
+    for (int port = 0; port < 2; port++) {
+        for (int k = 0; k < 16; k++) {
+            SenderConfig config = sender_defaults(b);
+            config.start_ps = start + (ps_t)k * 200 * NS;
+            config.stop_ps = until;
+            config.fate_timeout_ps = 60 * US;
+            b.add_sender(port, (uint16_t)(0x7100 + 7 * k), config);
+        }
+    }
+    b.start_nic(1 * US, 1 * US);
+    ps_t stop = start + 80 * US;
+    ps_t restore = stop + 5 * US;
+    b.driver[0]->stop_clock(stop, restore);
+    b.tolerate[0].push_back({stop - 2 * US, restore + 2 * US});
+
+    // No grant leaves a frozen port
+    b.at(until, [&b]() {
+        for (auto& seg : b.segments) {
+            ps_t frozen_at = NEVER;
+            for (auto& mark : seg.port[0].marks) {
+                if (mark.frozen && mark.time > b.ready_time)
+                    frozen_at = mark.time;
+                if (!mark.frozen && frozen_at != NEVER) {
+                    for (auto& g : b.tap[0].grants)
+                        if (g.time > frozen_at + 1 * US && g.time < mark.time)
+                            b.result.fail("port A: grant at the pins while the port was frozen");
+                    for (auto& g : seg.port[0].grants)
+                        if (g.time > frozen_at && g.time < mark.time)
+                            b.result.fail("port A: engine issued a grant while the port was frozen");
+                    frozen_at = NEVER;
+                }
+            }
+        }
+    });
+}
+
+// One- and two-bit errors injected into senders that are not cached, while
+// a grant to them is on its way
+static void ecc_grants(Bench& b, Traffic&)
+{
+    ps_t start = b.now;
+    ps_t until = start + (b.options.long_mode ? 1000 : 250) * US;
+    std::vector<std::pair<int, uint16_t>> targets;
+    for (int port = 0; port < 2; port++) {
+        for (int k = 0; k < 8; k++) {
+            uint16_t id = (uint16_t)(0x300 + 9 * k + 1024);
+            targets.push_back({port, id});
+            SenderConfig config = sender_defaults(b);
+            config.delay_ps = 3 * US;
+            config.start_ps = start + (ps_t)k * 300 * NS;
+            config.stop_ps = until;
+            b.add_sender(port, id, config);
+
+            // Four set-mates keep evicting it
+            for (int w = 2; w < 6; w++) {
+                SenderConfig mate = sender_defaults(b);
+                mate.burst = 2;
+                mate.burst_gap_ps = 2 * US;
+                mate.start_ps = start + (ps_t)(b.rng() % 3000) * NS;
+                mate.stop_ps = until;
+                b.add_sender(port, (uint16_t)(id - 1024 + 1024 * w), mate);
+            }
+        }
+    }
+    b.start_nic(1 * US, 1 * US);
+
+    // Inject when a grant to the target has just left the pins and the
+    // target is neither cached nor touched for 2 us
+    auto injected = std::make_shared<std::map<uint32_t, int>>();
+    auto seen = std::make_shared<std::vector<size_t>>(2, 0);
+    b.pending_work++;
+    b.when([&b, targets, injected, seen, until]() {
+        for (int port = 0; port < 2; port++) {
+            for (; (*seen)[port] < b.tap[port].grants.size(); (*seen)[port]++) {
+                GrantField field = decode_grant(b.tap[port].grants[(*seen)[port]].word);
+                uint32_t key = (uint32_t)port << 16 | field.sender;
+                bool target = false;
+                for (auto& t : targets)
+                    target |= t.first == port && t.second == field.sender;
+                if (!target || (*injected)[key] >= 2 || b.live[port].cached(field.sender))
+                    continue;
+                auto last = b.last_op.find(key);
+                if (last != b.last_op.end() && last->second + 2 * US > b.now)
+                    continue;
+                int bits = 1 + (*injected)[key]++;
+                b.inject(port, field.sender, bits);
+            }
+        }
+        return b.now > until;
+    }, [&b]() { b.pending_work--; }, 200 * NS);
+}
+
+// Configuration writes through the register port in mid-traffic, and a read
+// of the identifier
+static void cfg_writes(Bench& b, Traffic&)
+{
+    ps_t start = b.now;
+    ps_t until = start + (b.options.long_mode ? 1000 : 200) * US;
+    for (int port = 0; port < 2; port++) {
+        for (int k = 0; k < 8; k++) {
+            SenderConfig config = sender_defaults(b);
+            config.sizes = {64, 256, 1024};
+            config.overrun = 0.2;
+            config.traffic_class = k % 4;
+            config.start_ps = start + (ps_t)k * 300 * NS;
+            config.stop_ps = until;
+            b.add_sender(port, (uint16_t)(0x8100 + 11 * k), config);
+        }
+    }
+    b.start_nic(1 * US, 1 * US);
+    b.at(start + 20 * US, [&b]() {
+        b.write_register(0, 0x100, 2048);             // meter_rate of class 0
+        b.write_register(0, 0x104, 1024);             // meter_burst of class 0
+        b.write_register(1, 0x108 + 0x10, 0);         // class 1 drops instead of trimming
+        b.write_register(1, 0x10C + 0x20, 4096);      // pool_size of class 2
+        b.write_register(0, 0x010, 200);              // age_period
+        b.write_register(1, 0x008, 1024);             // default_credit
+    });
+    b.at(start + 60 * US, [&b]() {
+        b.qspi.read(0x0000, 1, [&b](const std::vector<uint32_t>& words) {
+            if (words.size() != 1 || words[0] != 0x52494F31u)
+                b.result.fail("register port: id read back as " + std::to_string(words.empty() ? 0 : words[0]));
+        });
+        b.write_register(0, 0x104, 8192);
+        b.write_register(1, 0x108 + 0x10, 1);
+    });
+}
+
+// Both ports at line rate with 64-byte packets that all miss the cache. The
+// short form uses 128 sets, so that victims are dirty after 512 packets. A
+// forced stall of port A then shows the engine's rate above line rate.
+static void line_rate_all_miss(Bench& b, Traffic& t)
+{
+    int count = b.options.long_mode ? 20000 : 1500;
+    int sets = b.options.long_mode ? 1024 : 128;
+    for (int k = 0; k < count; k++) {
+        uint16_t sender = (uint16_t)((k % sets) + 1024 * ((k / sets) % 64));
+        for (int port = 0; port < 2; port++)
+            t.send(port, (uint16_t)(sender ^ (port ? 0x155 : 0)), 64, 1);
+    }
+    ps_t from = b.now + (b.options.long_mode ? 1500 : 150) * US;
+    b.at(from, [&b]() { b.force_stall(0, true); });
+    b.at(from + 1 * US, [&b]() { b.force_stall(0, false); });
+    b.forced[0].push_back({from, from + 1 * US});
+    b.stall_windows[0].push_back({from - 1 * US, NEVER});
+}
+
+// Hits right behind misses on their own set: four residents, then a new
+// sender on the set, then a resident that survived it. A copy of the
+// directory picks the survivor.
+static void hit_round(Traffic& t, std::vector<Directory>& mirror, int k)
+{
+    auto send = [&](int port, uint16_t sender) {
+        mirror[port].access(sender);
+        t.send(port, sender, 64, 1);
+    };
+    for (int port = 0; port < 2; port++) {
+        uint16_t set = (uint16_t)((37 * k + 11 * port) % 1024);
+        int tag = 1 + (k / 1024) * 16;
+        for (int w = 0; w < 4; w++)
+            send(port, (uint16_t)(set + 1024 * (tag + w)));
+        for (int n = 0; n < 3; n++) {
+            send(port, (uint16_t)(set + 1024 * (tag + 4 + n)));
+            if (n == 2)
+                send(port, (uint16_t)(set + 1024 * (tag + 8)));
+            for (int w = 0; w < 4; w++) {
+                uint16_t resident = (uint16_t)(set + 1024 * (tag + w));
+                if (mirror[port].cached(resident)) {
+                    send(port, resident);
+                    break;
+                }
+            }
+        }
+    }
+}
+
+static void hit_latency(Bench& b, Traffic& t)
+{
+    // One round every 2.5 us leaves room for the reactive senders' packets
+    int rounds = b.options.long_mode ? 2000 : 150;
+    auto mirror = std::make_shared<std::vector<Directory>>(2);
+    Traffic* traffic = &t;
+    for (int k = 0; k < rounds; k++)
+        b.at(b.now + (ps_t)k * 2500 * NS, [traffic, mirror, k]() { hit_round(*traffic, *mirror, k); });
+
+    // Reactive senders, so that grant operations fall between arrivals once the scheduler is built
+    for (int port = 0; port < 2; port++)
+        for (int k = 0; k < 8; k++) {
+            SenderConfig config = sender_defaults(b);
+            config.total_bytes = 16384;
+            config.start_ps = b.now + (ps_t)k * 500 * NS;
+            config.stop_ps = b.now + (b.options.long_mode ? 5000 : 400) * US;
+            b.add_sender(port, (uint16_t)(0xB000 + 3 * k), config);
+        }
+    b.start_nic(1 * US, 1 * US);
+}
+
+// Saturated ingress 100 ppm fast on port B. The egress keeps up with 144 ppm
+// to spare, so header latency must not creep up over the run.
+static void saturated_backlog(Bench& b, Traffic& t)
+{
+    int count = b.options.long_mode ? 24000 : 3000;
+    for (int k = 0; k < count; k++)
+        for (int port = 0; port < 2; port++)
+            t.send(port, (uint16_t)(0x9000 + t.pick(256)), k % 16 == 15 ? 1024 : 64, 1, t.pick(4), 65536);
+}
+
 struct Scenario {
     const char* name;
     void (*setup)(Bench&, Traffic&);
@@ -436,6 +864,18 @@ static const Scenario scenarios[] = {
     {"r10_all_miss", r10_all_miss},
     {"r12_backlog_drain", r12_backlog_drain},
     {"ecc_inject", ecc_inject},
+    {"reactive_senders", reactive_senders},
+    {"incast_spread", incast_spread},
+    {"incast_one_set", incast_one_set},
+    {"grant_race", grant_race},
+    {"sender_bursts", sender_bursts},
+    {"release_stalls", release_stalls},
+    {"clock_loss_grants", clock_loss_grants},
+    {"ecc_grants", ecc_grants},
+    {"cfg_writes", cfg_writes},
+    {"line_rate_all_miss", line_rate_all_miss},
+    {"hit_latency", hit_latency},
+    {"saturated_backlog", saturated_backlog},
 };
 
 // SCENARIO CHECKS BEYOND THE COMMON ONES
@@ -556,9 +996,93 @@ static void check_drain(Bench& b, bool line_rate)
     }
 }
 
+// Every arrival a miss, and the engine's rate while port A drains the backlog
+// of its forced stall
+static void check_all_miss(Bench& b)
+{
+    int hits = 0, arrivals = 0;
+    for (auto& seg : b.segments)
+        for (int port = 0; port < 2; port++)
+            for (auto& a : seg.port[port].arrivals) {
+                arrivals++;
+                hits += a.hit;
+            }
+    char text[200];
+    snprintf(text, sizeof text, "%d arrivals, %d hits in the directory mirror", arrivals, hits);
+    b.result.note(text);
+    if (hits)
+        b.result.fail(std::string(text) + ", where every packet should miss");
+
+    for (int port = 0; port < 2; port++) {
+        int frames = 0;
+        ps_t first = NEVER, last = 0;
+        for (auto& f : b.frames[port])
+            if (f->started) {
+                frames++;
+                first = std::min(first, f->start_time);
+                last = std::max(last, f->start_time);
+            }
+        if (frames > 1) {
+            snprintf(text, sizeof text, "port %c: %.3f Mpps at the receive pins", port ? 'B' : 'A',
+                     (frames - 1) / ((double)(last - first) / 1e6));
+            b.result.note(text);
+        }
+    }
+
+    // Arrivals taken from the end of the stall until the backlog is gone
+    for (auto& window : b.forced[0]) {
+        ps_t drained = NEVER;
+        for (auto& mark : b.backlog_marks[0])
+            if (!mark.second && mark.first > window.second) {
+                drained = mark.first;
+                break;
+            }
+        int taken = 0;
+        for (auto& seg : b.segments)
+            for (auto& a : seg.port[0].arrivals)
+                taken += a.time > window.second && a.time <= drained;
+        if (drained == NEVER || taken < 4) {
+            b.result.fail("port A: no backlog drain to measure the engine's rate");
+            continue;
+        }
+        double mpps = taken / ((double)(drained - window.second) / 1e6);
+        snprintf(text, sizeof text, "port A: engine took %d missing arrivals in %.0f ns after the stall, %.2f Mpps",
+                 taken, (drained - window.second) / 1e3, mpps);
+        b.result.note(text);
+        if (mpps < 9.375)
+            b.result.fail(std::string(text) + ", below 9.375 Mpps");
+    }
+}
+
+// Header latency at the end of a saturated run against its start
+static void check_latency_trend(Bench& b)
+{
+    for (int port = 0; port < 2; port++) {
+        std::vector<double> latency;
+        for (auto& seg : b.segments)
+            for (auto& a : seg.port[port].arrivals)
+                if (a.frame && a.frame->good() && a.out_time > a.frame->header_time)
+                    latency.push_back((double)(a.out_time - a.frame->header_time) / 1000.0);
+        if (latency.size() < 100) {
+            b.result.fail(std::string("port ") + (port ? "B" : "A") + ": too few timed packets for the latency trend");
+            continue;
+        }
+        size_t tenth = latency.size() / 10;
+        double early = *std::max_element(latency.begin(), latency.begin() + (long)tenth);
+        double late = *std::max_element(latency.end() - (long)tenth, latency.end());
+        char text[200];
+        snprintf(text, sizeof text, "port %c: header latency max %.1f ns in the first tenth, %.1f ns in the last",
+                 port ? 'B' : 'A', early, late);
+        b.result.note(text);
+        if (late - early > 50.0)
+            b.result.fail(std::string(text) + ", the egress backlog grows");
+    }
+}
+
 static void usage()
 {
-    fprintf(stderr, "usage: tb_top [--long] [--seed N] [--plant CHECK] [--full-init] --model PATH --out DIR SCENARIO\n");
+    fprintf(stderr, "usage: tb_top [--long] [--seed N] [--plant CHECK] [--full-init] [--features LIST] --model PATH "
+                    "--out DIR SCENARIO\n");
     fprintf(stderr, "scenarios:");
     for (auto& s : scenarios)
         fprintf(stderr, " %s", s.name);
@@ -581,7 +1105,12 @@ int main(int argc, char** argv)
             options.seed = strtoull(argv[++k], nullptr, 0);
         else if (arg == "--plant" && k + 1 < argc)
             options.plant = argv[++k];
-        else if (arg == "--model" && k + 1 < argc)
+        else if (arg == "--features" && k + 1 < argc) {
+            std::string list = argv[++k];
+            options.window = list.find("window") != std::string::npos;
+            options.meter = list.find("meter") != std::string::npos;
+            options.scheduler = list.find("scheduler") != std::string::npos;
+        } else if (arg == "--model" && k + 1 < argc)
             options.model = argv[++k];
         else if (arg == "--out" && k + 1 < argc)
             options.build_dir = argv[++k];
@@ -630,6 +1159,9 @@ int main(int argc, char** argv)
 
     if (b.start()) {
         scenario->setup(b, traffic);
+        bool reactive = !b.senders.empty();
+        if (reactive && !wait_senders(b, 20000 * US))
+            b.result.fail("senders did not finish in the time allowed");
         if (!wait_idle(b, 20000 * US))
             b.result.fail("traffic did not finish in the time allowed");
         b.run_until(b.now + 20 * US);
@@ -644,8 +1176,24 @@ int main(int argc, char** argv)
         }
         if (which == "clock_loss")
             check_first_access(b);
-        if (which == "stalls" || which == "r12_backlog_drain")
-            check_drain(b, which == "r12_backlog_drain");
+        if (which == "stalls" || which == "r12_backlog_drain" || which == "line_rate_all_miss")
+            check_drain(b, which != "stalls");
+        if (which == "clock_loss_grants") {
+            check_relock(b);
+            check_other_port_kept_running(b, 0);
+        }
+        if (which == "line_rate_all_miss")
+            check_all_miss(b);
+        if (which == "saturated_backlog")
+            check_latency_trend(b);
+        if (reactive) {
+#ifdef POLICER_GRANTS
+            b.check_senders(which != "reactive_senders");
+#else
+            b.check_senders(false);
+#endif
+            report_senders(b, "senders");
+        }
     } else {
         b.check_misc();
     }

@@ -6,7 +6,9 @@
 #include <random>
 #include <string>
 
+#include "buses.h"
 #include "link.h"
+#include "senders.h"
 #include "sram.h"
 
 #ifndef RTL_SECDED
@@ -652,6 +654,459 @@ static void test_sram_checks()
     expect(bench.sram.ecc.decode(got, got_check, &fixed) == 2, "two injected bits are uncorrectable");
 }
 
+
+// GRANTS AT THE PINS
+
+static void test_grant_tap()
+{
+    std::mt19937_64 rng(21);
+    Loop loop(5);
+    std::vector<uint32_t> words;
+    for (int k = 0; k < 12; k++) {
+        GrantField field;
+        field.valid = k % 3 != 2;
+        field.epoch = (unsigned)k & 15;
+        field.units = 1 + (unsigned)k * 80;
+        field.sender = (uint16_t)(0x1000 + k);
+        TxFrame* f = loop.add(64, (uint16_t)k, k, rng);
+        if (k % 2) {
+            f->bytes.clear();
+            field.valid = true;
+        }
+        f->link_field = encode_grant(field);
+        words.push_back(f->link_field);
+    }
+    // A grant-only frame with a bad CRC and one without the valid bit
+    TxFrame* bad = loop.add(64, 0, 12, rng);
+    bad->bytes.clear();
+    bad->link_field = 0x88010005u;
+    bad->fault = FAULT_CRC;
+    TxFrame* blank = loop.add(64, 0, 13, rng);
+    blank->bytes.clear();
+    blank->link_field = 0x00010005u;
+    loop.run_until(30000000ull);
+
+    GrantTap tap;
+    int grant_only = 0;
+    for (auto& frame : loop.decoder.frames)
+        grant_only += tap.take(frame);
+    expect(grant_only == 8, "grant-only frames told apart from packets");
+    expect(tap.grants.size() == 11, "every START with the valid bit gives a grant");
+    bool fields = tap.grants.size() == 11;
+    for (size_t k = 0, g = 0; fields && k < 12; k++) {
+        if (!(words[k] >> 31))
+            continue;
+        GrantField field = decode_grant(tap.grants[g].word);
+        fields &= tap.grants[g].word == words[k] && field.sender == 0x1000 + k && tap.grants[g].good &&
+                  tap.grants[g].grant_only == (k % 2 == 1) && tap.grants[g].time == loop.frames[k]->start_time;
+        g++;
+    }
+    expect(fields, "grant fields, frame kind and START time decoded");
+    int bad_crc = 0, no_valid = 0;
+    for (auto& e : tap.errors) {
+        bad_crc += e.find("without a good CRC") != std::string::npos;
+        no_valid += e.find("without the grant valid bit") != std::string::npos;
+    }
+    expect(bad_crc == 1 && no_valid == 1 && tap.errors.size() == 2,
+           "grant-only frame with a bad CRC or no valid bit is flagged");
+}
+
+static void test_grant_match()
+{
+    auto issued_at = [](uint32_t stamp, ps_t time, uint32_t word) {
+        IssuedGrant g;
+        g.stamp = stamp;
+        g.time = time;
+        g.word = word;
+        return g;
+    };
+    auto pin_at = [](ps_t time, uint32_t word) {
+        PinGrant p;
+        p.time = time;
+        p.word = word;
+        p.good = true;
+        return p;
+    };
+    std::vector<IssuedGrant> issued;
+    std::vector<PinGrant> pins;
+    for (uint32_t k = 0; k < 10; k++) {
+        issued.push_back(issued_at(100 + k, 1000000 * k, 0x80010000u | k));
+        pins.push_back(pin_at(1000000 * k + 300000, 0x80010000u | k));
+    }
+    auto never = [](ps_t) { return false; };
+    std::vector<std::string> failures;
+    GrantMatch m = match_grants(issued, pins, never, 100000000, failures);
+    expect(failures.empty() && m.matched == 10 && std::fabs(m.max_delay_ns - 300) < 1, "grants matched in order");
+
+    auto missing = pins;
+    missing.erase(missing.begin() + 4);
+    failures.clear();
+    match_grants(issued, missing, never, 100000000, failures);
+    expect(failures.size() == 1 && failures[0].find("stamp 104") != std::string::npos, "a lost grant is caught");
+
+    failures.clear();
+    match_grants(issued, missing, [](ps_t t) { return t >= 4000000 && t < 5000000; }, 100000000, failures);
+    expect(failures.empty(), "a grant lost in a lossy window is excused");
+
+    auto twice = pins;
+    twice.insert(twice.begin() + 3, pins[2]);
+    twice[3].time += 1;
+    failures.clear();
+    match_grants(issued, twice, never, 100000000, failures);
+    expect(!failures.empty(), "a grant that leaves twice is caught");
+
+    auto swapped = pins;
+    std::swap(swapped[5].word, swapped[6].word);
+    failures.clear();
+    match_grants(issued, swapped, never, 100000000, failures);
+    expect(!failures.empty(), "grants out of order are caught");
+
+    auto early = pins;
+    early[7].time = issued[7].time - 1;
+    failures.clear();
+    match_grants(issued, early, never, 100000000, failures);
+    expect(!failures.empty(), "a grant at the pins before its issue is caught");
+}
+
+// REACTIVE SENDER
+// A small stand-in for the policer: per sender the credit of the current and
+// the previous epoch, a new epoch issued some time after a packet under the
+// current one arrived, and fates returned at once.
+struct StubPort : SenderHost {
+    std::multimap<ps_t, std::function<void()>> events;
+    ps_t now = 0;
+    std::mt19937_64 rng{3};
+    ReactiveSender* sender = nullptr;
+    unsigned epoch = 0;
+    bool synced = false;
+    uint32_t credit_cur = 0, credit_prev = 0;
+    ps_t seen = NEVER;
+    ps_t grant_wait = 8000000;
+    unsigned units = 16;
+    bool trim_over = true;
+    double loss_on_link = 0;
+    std::vector<PacketHeader> arrivals;
+    int protocol_errors = 0, over = 0, forwarded = 0;
+    bool mixed_epochs = false;       // a packet under e - 1 after one under e
+    int last_epoch_sent = -1;
+
+    ps_t time() const override { return now; }
+    void later(ps_t when, std::function<void()> action) override { events.insert({when, action}); }
+    uint64_t random() override { return rng(); }
+    ps_t wire_time(uint64_t handle) const override { return (ps_t)handle; }
+    uint64_t deliver(int, const PacketHeader& header, ps_t when) override
+    {
+        if (last_epoch_sent >= 0 && (((unsigned)last_epoch_sent - header.epoch) & 15) == 1)
+            mixed_epochs = true;
+        last_epoch_sent = (int)header.epoch;
+        later(when, [this, header]() { arrive(header); });
+        return when;
+    }
+
+    void arrive(const PacketHeader& h)
+    {
+        arrivals.push_back(h);
+        if (!synced) {
+            synced = true;
+            epoch = h.epoch;
+            credit_cur = credit_prev = 4096;
+        }
+        uint32_t* credit = nullptr;
+        bool proto = false;
+        if (h.epoch == epoch) {
+            credit = &credit_cur;
+            if (seen == NEVER)
+                seen = now;
+        } else if (h.epoch == ((epoch + 15) & 15)) {
+            credit = &credit_prev;
+        } else {
+            proto = true;
+            protocol_errors++;
+        }
+        int code = 0, reason = 0;
+        if (credit && *credit >= (uint32_t)h.length) {
+            *credit -= (uint32_t)h.length;
+            forwarded++;
+        } else {
+            code = trim_over ? 1 : 2;
+            reason = 2;
+            over++;
+        }
+        sender->fate(h, code, reason, proto);
+    }
+
+    // New epochs after grant_wait, resends of the current grant in between
+    void grant_tick()
+    {
+        if (seen != NEVER && now >= seen + grant_wait) {
+            epoch = (epoch + 1) & 15;
+            credit_prev = credit_cur;
+            credit_cur = units * 64;
+            seen = NEVER;
+            unsigned e = epoch, u = units;
+            later(now + sender->config.delay_ps, [this, e, u]() { sender->grant(e, u); });
+        } else if (synced) {
+            unsigned e = epoch, u = std::max(1u, credit_cur / 64);
+            later(now + sender->config.delay_ps, [this, e, u]() { sender->grant(e, u); });
+        }
+        if (now < 3000000000ull)
+            later(now + 1000000, [this]() { grant_tick(); });
+    }
+
+    void run(ps_t until)
+    {
+        while (!events.empty() && events.begin()->first <= until) {
+            auto it = events.begin();
+            now = it->first;
+            auto action = it->second;
+            events.erase(it);
+            action();
+        }
+    }
+};
+
+static void test_sender_closed_loop()
+{
+    StubPort port;
+    SenderConfig config;
+    config.total_bytes = 200000;
+    config.sizes = {64, 128, 256, 1024};
+    config.delay_ps = 1000000;
+    config.jitter_ps = 500000;
+    config.reorder = 0.2;
+    config.reorder_ps = 2000000;
+    config.loss = 0.02;
+    config.retransmit_ps = 15000000;
+    config.epoch = 3;
+    ReactiveSender sender(port, 0, 77, config);
+    port.sender = &sender;
+    sender.start();
+    port.grant_tick();
+    port.run(3000000000ull);
+
+    expect(sender.done(), "sender finishes its bytes under grants");
+    expect(sender.admitted_bytes == config.total_bytes, "admitted bytes equal the bytes to send");
+    expect(port.protocol_errors == 0 && port.over == 0 && sender.charged == 0,
+           "a sender within its credit is never charged, with reordering and loss");
+    expect(!port.mixed_epochs, "no packet under e - 1 leaves after one under e");
+    expect(sender.lost > 0 && sender.resent >= sender.lost, "lost packets are sent again");
+    expect(sender.grants_taken > 10 && sender.grants_ignored > 10, "new grants taken and resent ones ignored");
+
+    // Every sequence number delivered once, and a lost one comes back with its number
+    std::map<uint16_t, int> seen;
+    for (auto& h : port.arrivals)
+        seen[h.seq]++;
+    bool all = true;
+    for (uint16_t q = 0; q < (uint16_t)sender.admitted_packets; q++)
+        all &= seen.count(q) == 1;
+    expect(all && seen.size() == sender.admitted_packets, "each sequence number arrives exactly once");
+
+    // The last packet tells the policer that nothing remains
+    expect(!port.arrivals.empty() && port.arrivals.back().remaining == 0, "last packet carries remaining 0");
+    bool declining = true;
+    for (size_t k = 1; k < port.arrivals.size(); k++)
+        declining &= port.arrivals[k].remaining <= port.arrivals[k - 1].remaining + 4096;
+    expect(declining, "remaining bytes go down as the sender progresses");
+}
+
+static void test_sender_overrun_and_rules()
+{
+    // Without grants, an overrunning sender goes beyond its credit, is
+    // trimmed, and sends those packets again
+    StubPort port;
+    SenderConfig config;
+    config.total_bytes = 8192;
+    config.sizes = {256};
+    config.overrun = 0.5;
+    config.retry_ps = 1000000;
+    config.stop_ps = 400000000;
+    ReactiveSender sender(port, 0, 5, config);
+    port.sender = &sender;
+    sender.start();
+    port.run(500000000ull);
+    expect(sender.admitted_bytes == 4096, "without grants the sender gets its first credit through");
+    expect(sender.overruns > 0 && sender.trimmed == sender.overruns && sender.resent > 0,
+           "overruns are trimmed and sent again");
+    expect(sender.charged == 0, "packets beyond the credit are not counted as charged");
+
+    // Grant epochs: the next is taken, the same or up to 13 below ignored, 2 ahead flagged
+    StubPort quiet;
+    SenderConfig held;
+    held.epoch = 5;
+    ReactiveSender s(quiet, 0, 6, held);
+    quiet.sender = &s;
+    s.grant(5, 10);
+    for (unsigned below = 1; below <= 13; below++)
+        s.grant((5 - below) & 15, 10);
+    expect(s.grants_ignored == 14 && s.newest == 5, "same epoch and 13 below are ignored");
+    s.grant(7, 10);
+    expect(s.grants_ahead == 1 && s.newest == 5, "an epoch two ahead is flagged");
+    s.grant(6, 10);
+    expect(s.grants_taken == 1 && s.newest == 6 && s.credit_newest == 640 && s.credit_previous == 4096,
+           "the next epoch is taken and the old credit kept as previous");
+
+    // The charge check must fire on a packet within credit that is judged OVER
+    StubPort loose;
+    SenderConfig one;
+    one.total_bytes = 64;
+    ReactiveSender t(loose, 0, 8, one);
+    loose.sender = &t;
+    loose.trim_over = true;
+    loose.synced = true;
+    loose.credit_cur = 0;
+    t.start();
+    loose.run(1500000);
+    expect(t.charged == 1, "a packet sent within credit and judged OVER is counted as charged");
+}
+
+// RELEASE BUS
+
+static void test_release_bus()
+{
+    expect(crc8((const uint8_t*)"123456789", 9) == 0xF4, "CRC-8 check value");
+
+    ReleaseDriver bus(4);
+    ReleaseMonitor monitor;
+    bus.phase_ps = 777;
+    for (int k = 0; k < 40; k++)
+        bus.send(k & 1, k % 4, 1000u * (uint32_t)k + 0xFFFFFF00u);
+    bus.send_raw({1, 2, 3});
+    bus.stall(2000000, 4000000);
+    uint8_t clock = 0, valid = 0, data = 0;
+    ps_t now = 0;
+    bool quiet_in_stall = true;
+    ps_t last_rise = 0;
+    bool period_ok = true;
+    while (now < 8000000) {
+        now = bus.next_time();
+        uint8_t was = clock;
+        bus.apply(now, clock, valid, data);
+        if (clock && !was) {
+            if (last_rise && std::llabs((long long)(now - last_rise) - 6667) > 1)
+                period_ok = false;
+            last_rise = now;
+            if (valid && now > 2000000 + 7000 && now < 4000000)
+                quiet_in_stall = false;
+        }
+        monitor.observe(now, clock, valid, data);
+    }
+    expect(period_ok, "release clock at 150 MHz");
+    expect(monitor.messages.size() == 41, "every queued release message leaves");
+    bool good = monitor.messages.size() == 41;
+    for (int k = 0; good && k < 40; k++) {
+        auto& m = monitor.messages[(size_t)k];
+        uint32_t count = 1000u * (uint32_t)k + 0xFFFFFF00u;
+        good &= m.size() == 6 && m[0] == ((k & 1) << 7 | (k % 4) << 4) && m[1] == (uint8_t)(count >> 24) &&
+                m[4] == (uint8_t)count && m[5] == crc8(m.data(), 5);
+    }
+    expect(good, "release messages carry port, class, count and CRC-8");
+    expect(monitor.messages.size() == 41 && monitor.messages[40].size() == 3, "a short message goes out as given");
+    expect(quiet_in_stall, "no message starts inside a stall");
+    expect(bus.log.size() == 41 && bus.log[3].count == 3000u + 0xFFFFFF00u, "driver log follows the pins");
+
+    ReleaseDriver lossy(5);
+    lossy.repeat = 0.3;
+    lossy.loss = 0.3;
+    for (int k = 0; k < 1000; k++)
+        lossy.send(0, 1, (uint32_t)k);
+    expect(lossy.lost > 200 && lossy.lost < 400 && lossy.repeated > 100 && lossy.repeated < 300,
+           "repeated and lost messages at the set rates");
+}
+
+// QSPI
+// Register target at the pins: samples on the rising edge, drives read data
+// tco after the falling edge.
+struct QspiTarget {
+    std::map<uint16_t, uint32_t> registers;
+    double tco_ps = 5000;
+    uint8_t last_sck = 0, last_cs = 1;
+    int clock = 0;
+    uint8_t command = 0;
+    uint16_t address = 0;
+    uint32_t word = 0;
+    int nibbles = 0;
+    uint8_t drive = 0;
+    std::deque<std::pair<ps_t, uint8_t>> pending;
+    uint8_t pin = 0;
+
+    void observe(ps_t now, uint8_t sck, uint8_t cs_n, uint8_t io)
+    {
+        while (!pending.empty() && pending.front().first <= now) {
+            pin = pending.front().second;
+            pending.pop_front();
+        }
+        if (cs_n) {
+            clock = 0;
+            nibbles = 0;
+        } else if (sck && !last_sck) {
+            if (clock < 8)
+                command = (uint8_t)(command << 1 | (io & 1));
+            else if (clock < 24)
+                address = (uint16_t)(address << 1 | (io & 1));
+            else if (command == 0x32) {
+                word = word << 4 | io;
+                if (++nibbles % 8 == 0)
+                    registers[(uint16_t)(address + 4 * (nibbles / 8 - 1))] = word;
+            }
+            clock++;
+        } else if (!sck && last_sck && command == 0x0B && clock >= 32) {
+            int n = clock - 32;
+            uint32_t value = registers[(uint16_t)(address + 4 * (n / 8))];
+            pending.push_back({now + (ps_t)tco_ps, (uint8_t)(value >> (28 - 4 * (n % 8)) & 15)});
+        }
+        last_sck = sck;
+        last_cs = cs_n;
+    }
+};
+
+static bool qspi_round(double tco_ps, double delay_ps, bool check_cut)
+{
+    QspiHost host;
+    QspiTarget target;
+    host.pin_delay_ps = delay_ps;
+    target.tco_ps = tco_ps;
+    std::vector<uint32_t> got;
+    bool wrote = false;
+    host.write(0x1104, {0x12345678u, 0x9ABCDEF0u}, [&]() { wrote = true; });
+    host.cut_write(0x0008, 0xCAFEF00Du, 5);
+    host.read(0x1104, 2, [&](const std::vector<uint32_t>& words) { got = words; });
+    uint8_t sck = 0, cs_n = 1, out = 0, out_en = 0;
+    ps_t now = 0;
+    double period_min = 1e12;
+    ps_t last_rise = 0;
+    while (now < 40000000) {
+        ps_t t = host.next_time();
+        ps_t next_pin = target.pending.empty() ? NEVER : target.pending.front().first;
+        now = std::min(t, next_pin);
+        if (now == NEVER)
+            break;
+        uint8_t was = sck;
+        host.apply(now, sck, cs_n, out, out_en);
+        target.observe(now, sck, cs_n, out_en ? out : target.pin);
+        host.observe(now, target.pin);
+        if (sck && !was) {
+            if (last_rise)
+                period_min = std::min(period_min, (double)(now - last_rise));
+            last_rise = now;
+        }
+    }
+    bool ok = wrote && got.size() == 2 && got[0] == 0x12345678u && got[1] == 0x9ABCDEF0u;
+    if (check_cut)
+        ok &= target.registers.count(0x0008) == 0 && period_min >= 66666 && host.transfers == 3;
+    return ok;
+}
+
+static void test_qspi()
+{
+    expect(qspi_round(5000, 10000, true), "QSPI write, cut write and read back at 15 MHz");
+    expect(qspi_round(20000, 10000, false), "QSPI read with data 20 ns after the falling edge");
+    expect(!qspi_round(28000, 10000, false), "QSPI read fails once data comes later than the pin delay allows");
+    uint32_t mask;
+    expect(register_name(0x1130, &mask) == "meter_rate.3" && mask == 0xFFFF, "register map, class register");
+    expect(register_name(0x000C, &mask) == "hole_timeout" && register_name(0x0200, &mask).empty(),
+           "register map, port register and counter");
+}
+
 int main(int argc, char** argv)
 {
     (void)argc;
@@ -670,6 +1125,12 @@ int main(int argc, char** argv)
     test_sram_window();
     test_sram_contention();
     test_sram_checks();
+    test_grant_tap();
+    test_grant_match();
+    test_sender_closed_loop();
+    test_sender_overrun_and_rules();
+    test_release_bus();
+    test_qspi();
     printf("selftest: %d checks, %d failed\n", checks, failures);
     return failures ? 1 : 0;
 }

@@ -119,7 +119,31 @@ module tb_top (
     end
 `endif
 
-`ifdef TB_ENGINE_A
+`ifdef TB_MERGE_A
+    // FORCED STALL
+    // The engine's view of op_valid and the event merge's view of op_ready
+    // are held low together, so neither side sees a transfer and the merge
+    // keeps any request it holds.
+    always @(tb_stall_a) begin
+        if (tb_stall_a) begin
+            force `TB_ENGINE_A.op_valid = 1'b0;
+            force `TB_MERGE_A.op_ready = 1'b0;
+        end else begin
+            release `TB_ENGINE_A.op_valid;
+            release `TB_MERGE_A.op_ready;
+        end
+    end
+
+    always @(tb_stall_b) begin
+        if (tb_stall_b) begin
+            force `TB_ENGINE_B.op_valid = 1'b0;
+            force `TB_MERGE_B.op_ready = 1'b0;
+        end else begin
+            release `TB_ENGINE_B.op_valid;
+            release `TB_MERGE_B.op_ready;
+        end
+    end
+`elsif TB_ENGINE_A
     // FORCED STALL
     // The engine's view of op_valid and the parser's view of op_ready are held
     // low together, so neither side sees a transfer.
@@ -218,7 +242,7 @@ module tb_ledger_probe (
     input wire         rst,
     input wire         op_valid,
     input wire         op_ready,
-    input wire [1:0]   op_kind,
+    input wire [2:0]   op_kind,
     input wire [15:0]  op_sender,
     input wire [2:0]   op_class,
     input wire [3:0]   op_epoch,
@@ -262,7 +286,7 @@ module tb_ledger_probe (
                 tb_probe_error(port, "fate presented while the engine is in reset");
         end else begin
             if (op_valid && op_ready)
-                tb_op(port, {30'd0, op_kind}, {16'd0, op_sender}, {29'd0, op_class}, {28'd0, op_epoch},
+                tb_op(port, {29'd0, op_kind}, {16'd0, op_sender}, {29'd0, op_class}, {28'd0, op_epoch},
                       {16'd0, op_seq}, {19'd0, op_length}, op_remaining, op_stamp, {26'd0, op_tag});
             if (fate_valid)
                 tb_fate(port, {26'd0, fate_tag}, {30'd0, fate_code}, {28'd0, fate_reason}, {31'd0, count_proto});
@@ -347,5 +371,75 @@ bind ledger_engine tb_ledger_probe ledger_probe (
     .ecc_sender        (ecc_sender),
     .ecc_uncorrectable (ecc_uncorrectable),
     .init_done         (init_done)
+);
+`endif
+
+`ifdef POLICER_GRANTS
+// GRANT PROBE
+module tb_grant_probe (
+    input wire         clk,
+    input wire         rst,
+    input wire         grant_valid,
+    input wire [31:0]  grant_word,
+    input wire         grant_fresh,
+    input wire [31:0]  grant_stamp
+);
+
+    import "DPI-C" context function int tb_probe_port(input string path, input int kind);
+    import "DPI-C" function void tb_grant(input int port, input int word, input int fresh, input int stamp);
+    import "DPI-C" function void tb_probe_error(input int port, input string text);
+
+    int port;
+
+    initial port = tb_probe_port($sformatf("%m"), 3);
+
+    always @(posedge clk) begin
+        if (rst && grant_valid)
+            tb_probe_error(port, "grant issued while the engine is in reset");
+        else if (grant_valid)
+            tb_grant(port, grant_word, {31'd0, grant_fresh}, grant_stamp);
+    end
+
+endmodule
+
+bind ledger_engine tb_grant_probe grant_probe (
+    .clk         (clk),
+    .rst         (rst),
+    .grant_valid (grant_valid),
+    .grant_word  (grant_word),
+    .grant_fresh (grant_fresh),
+    .grant_stamp (grant_stamp)
+);
+`endif
+
+`ifdef POLICER_MERGE
+// CONFIGURATION APPLY PROBE
+module tb_cfg_probe (
+    input wire         clk,
+    input wire         reset,
+    input wire         cfg_apply,
+    input wire [31:0]  cfg_stamp
+);
+
+    import "DPI-C" context function int tb_probe_port(input string path, input int kind);
+    import "DPI-C" function void tb_cfg_apply(input int port, input int stamp);
+
+    int port;
+    reg pending = 1'b0;
+
+    initial port = tb_probe_port($sformatf("%m"), 4);
+
+    // cfg_stamp is registered with cfg_apply, so both are read in the same cycle
+    always @(posedge clk)
+        if (!reset && cfg_apply)
+            tb_cfg_apply(port, cfg_stamp);
+
+endmodule
+
+bind event_merge tb_cfg_probe cfg_probe (
+    .clk       (clk),
+    .reset     (reset),
+    .cfg_apply (cfg_apply),
+    .cfg_stamp (cfg_stamp)
 );
 `endif
