@@ -3,7 +3,7 @@ MODEL := $(BUILD)/model/policer_model
 RTL := $(wildcard rtl/*.v)
 
 .PHONY: test lint model-bin model-test model-selftest pins unit-datapath unit-link \
-	unit-sram unit-ledger tb tb-long synth pack mutants model pnr cdc hold release clean \
+	unit-sram unit-ledger unit-meter unit-scheduler unit-release unit-counters unit-qspi tb tb-long synth pack mutants model pnr cdc hold release clean \
 	netlist-smoke xstate coverage
 
 # CHECKS RUN IN CI
@@ -38,6 +38,21 @@ unit-sram:
 
 unit-ledger: model-bin
 	tb/unit/ledger/run.sh
+
+unit-meter:
+	tb/unit/meter/run.sh
+
+unit-scheduler: model-bin
+	tb/unit/scheduler/run.sh
+
+unit-release:
+	tb/unit/release/run.sh
+
+unit-counters:
+	tb/unit/counters/run.sh
+
+unit-qspi:
+	tb/unit/qspi/run.sh
 
 tb: model-bin
 	python3 scripts/tb_check.py

@@ -9,7 +9,9 @@ when the file moves around it. A row whose anchor is gone fails the run until
 the row is updated to the rewritten line.
 """
 import argparse
+import concurrent.futures
 import csv
+import os
 import random
 import re
 import shutil
@@ -99,7 +101,12 @@ CHECKS = [
     (r"rtl/(header_parser|cut_through|stamp_counter)\.v", "tb/unit/datapath/run.sh"),
     (r"rtl/(link_rx|link_tx|rx_gear_seq|crc32_d32|cdc_fifo|cdc_sync)\.v", "tb/unit/link/run.sh"),
     (r"rtl/(sram_ctrl|sram_phy|secded72)\.v", "tb/unit/sram/run.sh"),
-    (r"rtl/ledger_.*\.v", "make -s unit-ledger"),
+    (r"rtl/(ledger_.*|grant_rules)\.v", "make -s unit-ledger"),
+    (r"rtl/class_meter\.v", "tb/unit/meter/run.sh"),
+    (r"rtl/(grant_scheduler|sched_.*)\.v", "make -s unit-scheduler"),
+    (r"rtl/release_rx\.v", "tb/unit/release/run.sh"),
+    (r"rtl/counters\.v", "tb/unit/counters/run.sh"),
+    (r"rtl/(qspi_port|register_file|reg_.*)\.v", "tb/unit/qspi/run.sh"),
     (r"rtl/.*\.v", "make -s tb"),
     (r"constr/.*\.lpf", "python3 scripts/check_pins.py"),
     (r"model/.*", "make -s model-test"),
@@ -187,45 +194,60 @@ def copy_tree(temp):
     return copy
 
 
+def run_check(command, row=None):
+    with tempfile.TemporaryDirectory(prefix="mutant") as temp:
+        copy = copy_tree(Path(temp))
+        if row is not None:
+            problem = plant(copy, row)
+            if problem:
+                return None, problem
+        try:
+            result = subprocess.run(command, shell=True, cwd=copy, stdout=subprocess.PIPE,
+                                    stderr=subprocess.STDOUT, timeout=1200)
+        except subprocess.TimeoutExpired:
+            return None, "check timed out"
+        return result.returncode, result.stdout.decode(errors="replace")
+
+
 def run(args):
     rows = load()
     if not rows:
         print("mutants: the table is empty")
         return 1
     selected = [row for row in rows if not args.ids or row["id"] in args.ids]
+    workers = int(os.environ.get("MUTANT_JOBS", "6"))
     caught = missed = 0
 
     # A check that fails on the clean tree proves nothing about a fault.
-    for command in sorted({row["check"] for row in selected if row["status"] != "equivalent"}):
-        with tempfile.TemporaryDirectory(prefix="mutant") as temp:
-            copy = copy_tree(Path(temp))
-            result = subprocess.run(command, shell=True, cwd=copy, stdout=subprocess.PIPE,
-                                    stderr=subprocess.STDOUT, timeout=1200)
-            if result.returncode != 0:
-                print(f"BASELINE FAILS {command}:")
-                print("\n".join(result.stdout.decode(errors="replace").splitlines()[-15:]))
-                return 1
-            print(f"baseline passes: {command}")
+    commands = sorted({row["check"] for row in selected if row["status"] != "equivalent"})
+    with concurrent.futures.ThreadPoolExecutor(workers) as pool:
+        baselines = dict(zip(commands, pool.map(run_check, commands)))
+    for command in commands:
+        code, output = baselines[command]
+        if code != 0:
+            print(f"BASELINE FAILS {command}:")
+            print("\n".join(output.splitlines()[-15:]))
+            return 1
+        print(f"baseline passes: {command}")
+
+    live = [row for row in selected if row["status"] != "equivalent"]
+    with concurrent.futures.ThreadPoolExecutor(workers) as pool:
+        results = dict(zip([row["id"] for row in live], pool.map(lambda row: run_check(row["check"], row), live)))
 
     for row in selected:
         if row["status"] == "equivalent":
             print(f"EQUIVALENT {row['id']} {row['file']}: {row['note']}")
             continue
-        with tempfile.TemporaryDirectory(prefix="mutant") as temp:
-            copy = copy_tree(Path(temp))
-            problem = plant(copy, row)
-            if problem:
-                print(f"BROKEN {row['id']} {row['file']}: {problem}")
-                missed += 1
-                continue
-            result = subprocess.run(row["check"], shell=True, cwd=copy, stdout=subprocess.PIPE,
-                                    stderr=subprocess.STDOUT, timeout=1200)
-            if result.returncode != 0:
-                caught += 1
-                print(f"CAUGHT {row['id']} {row['file']} {row['operator']} by {row['check']}")
-            else:
-                missed += 1
-                print(f"SURVIVED {row['id']} {row['file']} {row['operator']}: {row['anchor']}")
+        code, output = results[row["id"]]
+        if code is None:
+            print(f"BROKEN {row['id']} {row['file']}: {output}")
+            missed += 1
+        elif code != 0:
+            caught += 1
+            print(f"CAUGHT {row['id']} {row['file']} {row['operator']} by {row['check']}")
+        else:
+            missed += 1
+            print(f"SURVIVED {row['id']} {row['file']} {row['operator']}: {row['anchor']}")
     print(f"{caught} passed, {missed} failed")
     return 1 if missed else 0
 
