@@ -3,52 +3,85 @@ Ledger engine
 
 Each port has its own ledger engine in core_clk. It takes one operation at
 most every second cycle, keeps up to four of them in flight, and decides
-them strictly in order at a single ledger stage. Everything before that
-stage only finds where the newest copy of the sender's ledger lives, so the
-stage itself is a read-modify-write loop of two cycles.
+them strictly in order at its ledger stage. The stages before it only find
+where the newest copy of the sender's ledger and reorder window lives. The
+ledger stage itself is three cycles (``src``, ``tst``, ``upd``), and an
+operation enters ``src`` while the one ahead of it is in ``upd``, so the
+stage still takes one operation every two cycles.
+
+The engine holds, per way of its 4,096-entry cache, the ledger, the 64-bit
+reorder window and the window's ``hole_stamp``. It judges arrivals by the
+window, credit and meter steps of the credit rules, decides grants, and
+reports every operation to the scheduler and the class meters.
 
 Pipeline
 --------
 
-An operation is taken into a slot of the operation table in cycle 0 and
-moves through the stages below. The front stages (``acc`` to ``dir``) never
-wait once an operation has been taken. Only the ledger stage (``src`` and
-``upd``) can wait, and only for its oldest operation.
+An operation is taken into a slot of the operation table in cycle 0. A
+release or a sweep goes straight to ``src``. Every other operation moves
+through the stages below. The front stages (``acc`` to ``dir``) wait only in
+stage 3, for the pin of a way (see "Victim choice"). The ledger stage waits
+for its data.
 
 =====  =======  ==============================================================
 Cycle  Stage    Work
 =====  =======  ==============================================================
-0      acc      Operation written into the next slot. The set index
-                (``sender[9:0]``) addresses the directory RAM and the four
-                way RAMs. Sender and set are compared with every slot in use,
-                which gives the older-operation masks. Arrivals queue their
-                fetch.
-1      ram      Way words, directory word and its syndrome registered, and
-                the two partial products of the age tick. The fetch is
-                offered to the SRAM controller.
+0      acc      Operation written into the next slot. The set index addresses
+                the directory, way, window and horizon RAMs. Sender and set
+                are compared with every slot in use, which gives the
+                older-operation masks. Arrivals and grants queue their fetch.
+1      ram      RAM words and the directory syndrome registered, and the two
+                partial products of the age tick. The fetch is offered to the
+                SRAM controller.
 2      tag      Directory word corrected and replaced by a newer directory
-                write of the same set (``dw1``, ``dw2``). Tags compared,
-                victim named, and the youngest older operation on the sender
-                and on each way found.
-3      way      An uncorrectable directory word taken as four invalid ways.
-                Hit way or victim taken, new directory word built (install,
-                pseudo-LRU) into ``dw1``, way word selected. The way is
-                written into the slot, where younger lookups read it.
-4      dir      Directory word written. Way word checked and corrected. The
-                slot is ready for the ledger stage.
-5      src      Oldest ready slot picks its ledger by the newest-copy order
-                and, on an install, the victim's ledger. Snapshot taken for
-                an arrival. Write-back queue space checked.
-6      upd      Credit rules and fate. Result kept in the slot. Dirty victim
-                or straight-back ledger pushed to the write-back queue.
-7      wr       Fate presented. Way RAM written. Slot freed.
+                write of the same set (``dw1``, ``dw2``). Tags compared, the
+                lowest invalid way found, the youngest older operation on the
+                sender and on each way found. Pins of the ways no older
+                operation holds, from the RAM words.
+3      way      Hit way or victim taken, with the pins of the ways older
+                operations hold (see "Victim choice"). New directory word
+                (install, pseudo-LRU) into ``dw1``. The way the operation
+                holds is written into its slot for younger lookups. The hole
+                horizon of the set moved by an arrival miss.
+4      dir      Directory and horizon words written. Way word checked and
+                corrected and the window scanned into the slot. The slot is
+                ready for the ledger stage.
+5      src      Oldest ready slot takes its ledger and window by the
+                newest-copy order and, on an install, the victim's. The meter
+                tokens of an arrival are taken.
+6      tst      Window offset, duplicate test, epoch, credit and meter tests
+                of an arrival, and grant eligibility. A dirty or expired
+                victim is pushed to the write-back queue. Snapshot of an
+                arrival.
+7      upd      Credit, window and grant rules. Result kept in the slot. A
+                ledger with no way is pushed to the write-back queue.
+8      wr       Fate, grant, meter commit or restore, and the event to the
+                scheduler presented. Way and window RAMs written. Slot freed.
 =====  =======  ==============================================================
 
-The ``src`` stage of an operation starts at the earliest in the cycle after
-the previous operation's ``upd``, so ``src`` and ``upd`` together take two
-cycles per operation. With operations two cycles apart this matches the
-accept rate, and the ``src`` of one operation overlaps the ``wr`` of the one
-before it.
+``src`` takes an operation when ``tst`` is empty, so operations pass ``src``
+every second cycle while the one ahead is in ``upd``. An operation that
+takes its ledger or its victim from the operation in ``upd`` waits one cycle
+for that result, so two operations on one sender pass the ledger stage three
+cycles apart.
+
+Operations
+----------
+
+==========  ==========================================================
+Kind        Work
+==========  ==========================================================
+arrival     Lookup, install or the all-holes path, fetch, rules, fate
+cancel      Lookup without install, restores the newest arrival
+grant       Lookup without install and without pseudo-LRU, fetch, grant
+            rules; a miss writes its ledger straight back
+good end    Closes the newest arrival at accept, takes no slot
+release     Slot only: no lookup, fetch or write; passes to the scheduler
+sweep       As a release
+==========  ==========================================================
+
+A release and a sweep carry no sender, so they are never in an older
+operation mask and never forwarded from.
 
 Newest copy
 -----------
@@ -56,68 +89,180 @@ Newest copy
 In ``src`` the operation takes its sender's ledger from the first of these
 that applies:
 
-1. Pipeline. The result of the youngest older operation on the same sender
+1. Cancel. The snapshot of the newest arrival.
+2. Pipeline. The result of the youngest older operation on the same sender
    that was in a slot at the operation's ``acc``. Its way write may come after
    our RAM read, so the RAM copy cannot be trusted.
-2. Cache. The way word of the hit, read in ``acc``.
-3. Write-back queue. The youngest entry for the sender.
-4. Fetch. The fetched ledger, if it is not void. A void fetch is issued again
+3. Cache. The way word of the hit, read in ``acc``.
+4. Write-back queue. The youngest entry for the sender.
+5. Fetch. The fetched ledger, if it is not void. A void fetch is issued again
    and ``src`` waits for it.
 
-Every operation produces the sender's full ledger, including cancels and
-operations that change nothing, so the youngest older operation on a sender
-always holds its newest value. The write-back queue is always at least as
-new as the SRAM, because the SRAM is written only from it and in its order.
+The window and ``hole_stamp`` follow the ledger: from the older result when
+the operation hits, from the way word on a hit without a forward, and empty
+on an install, the all-holes path and a grant miss, because an uncached
+sender has no window.
 
-The victim's ledger is found the same way. If an older operation that was in
-flight at our ``acc`` holds the victim way (same set, hit or install), the
-youngest such operation's result is the victim's ledger. Otherwise the way
-word read in ``acc`` is current. In ``src`` every older operation has passed
-``upd``, so that result always exists and we never wait for it.
+Every operation produces the sender's full ledger and window, including
+cancels and operations that change nothing, so the youngest older operation
+on a sender always holds its newest value. The write-back queue is always at
+least as new as the SRAM, because the SRAM is written only from it and in its
+order.
+
+The victim's ledger and window are found the same way. If an older operation
+that was in flight at our ``acc`` holds the victim way, the youngest such
+operation's result is the victim's copy. Otherwise the words read in ``acc``
+are current.
 
 We do not lock a victim way from its choice to its install. Pseudo-LRU can
-name a way that an older operation still holds (three touches after an
-install, or after a grant or cancel, which do not touch it), and the
-reference model, which keeps the same directory, evicts it there. Taking
-another way would make the directories differ, and waiting would stall the
-front stages. Forwarding the older result gives the model's choice without a
-wait.
+name a way that an older operation still holds, and the reference model,
+which keeps the same directory, evicts it there. Forwarding the older result
+gives the model's choice.
+
+Reorder tracker
+---------------
+
+Each way has a 96-bit window word beside its way word: the window in bits
+63:0 (bit ``i`` is ``next_seq + i``) and ``hole_stamp`` in bits 95:64. It is
+read with the set in ``acc`` and written with the way in ``wr``.
+
+The window step, the marks of delivered packets, the shift on in-order
+delivery and the hole stamp follow the credit rules. The ``tst`` and ``upd``
+logic makes every candidate at once and picks at the end:
+
+- ``tst`` takes the offset ``q - next_seq`` for a plain, an expired and a
+  resynchronized ledger, and tests the window bit of the plain offset, whose
+  low six bits come from a short subtraction.
+- ``upd`` builds the result as if the packet were judged and picks the
+  dropped result last when it was a duplicate.
+- The highest set bit, the run of delivered numbers from ``next_seq`` and the
+  hole flag of each window are known before ``src``. The highest bit of a
+  result follows from the rules without a scan (down by the run on a shift,
+  up to the new bit on a mark), and the run is scanned from the result
+  register in parallel with the multiplexers of ``src``.
+
+Holes expire lazily. An operation that reads a way with a hole expires it
+at its own stamp, and a victim with a hole is chosen only when that hole has
+expired, so its write-back carries the expiry (``next_seq`` past the highest
+set bit) and the entry counts as dirty.
+
+The rules expire every way of a set at each arrival miss, and a lazy expiry
+agrees with that only while the hole timeout stays the same. A timeout raised
+in traffic would keep holes that an earlier miss expired. Each set therefore
+keeps a hole horizon in its own RAM word: the largest ``stamp -
+hole_timeout`` of its arrival misses, written in ``dir``. A hole whose stamp
+is not above the set's horizon counts as expired. The RAM word is enough,
+because a miss still in flight used the reader's own timeout, and the
+reader's age test already covers it. A horizon 2^25 cycles or more behind the
+reader is ignored, which keeps the signed compare valid across the stamp
+wrap, and a horizon that old covers no hole that the age test leaves.
+
+Victim choice
+-------------
+
+The victim is the lowest invalid way. In a full set it is the way that
+pseudo-LRU names if unpinned, else the first unpinned way after it. A way is
+pinned when its window has a hole that has not expired at the arrival's
+stamp. With every way pinned the arrival takes the all-holes path: it is
+judged without an install, its ledger comes and goes straight to SRAM, and an
+in-window packet that is forwarded sets ``next_seq`` to ``q + 1``.
+
+The pin of a way that an older operation still holds is only known once that
+operation has passed ``upd``. Stage 3 therefore holds a full-set miss while
+its scan meets such a way before an unpinned one. The pins and the scan of
+all four rotations are registered a cycle ahead for the operation that enters
+or stays in stage 3, and stage 3 takes the rotation that starts at the
+pseudo-LRU way. A result that changes in the cycle of that register is taken
+a cycle later, so a hold can last one cycle longer than the wait itself.
+
+While stage 3 holds, the RAM read port rereads the held operation's set, so
+that its way words, which stage 2 overwrites for the operation behind it, are
+current when it leaves. A hold blocks new operations. The operation behind it
+waits in stage 2 and leaves for stage 3 only when stage 3 is empty, so that
+the held operation's directory word reaches ``dw1`` first.
+
+Grants
+------
+
+A grant serves the sender that the scheduler named and looks up like an
+arrival, but never installs and never touches pseudo-LRU. A hit rewrites its
+way and window. A miss fetches at accept and writes the ledger straight back,
+like the all-holes path. The engine notes at accept whether the grant's
+sender is the sender of the port's open packet, that is of an arrival not
+yet closed by a good end or a cancel.
+
+In ``tst`` the grant's eligibility (``seen``, three age ticks since
+``seen_tick``, no open packet) and ``2^grant_level`` are taken from the
+ledger. In ``upd``, ``grant_pending``, ``class_share`` and ``class_pool`` of the
+ledger's class are read, because the scheduler updates them one cycle after
+each event:
+
+==========  ============================================================
+Outcome     Condition and effect
+==========  ============================================================
+PASS        ``grant_pending`` low; nothing is read, written or reported
+NEW         eligible and ``G = min(2^grant_level, share)`` above zero and
+            at most the pool; epoch + 1, ``credit_cur`` = 64 G
+RESEND      not eligible; epoch E, ``max(1, credit_cur / 64)`` units
+WAIT        eligible, but G is zero or above the pool; ledger unchanged
+==========  ============================================================
+
+A grant that is not a PASS applies the hole expiry of a cached sender, and
+an uncached sender's ledger is written back in every case but PASS. The
+fetched copy's ECC event is reported with the grant's event. A PASS keeps
+the fetched error with its result, so that the next operation that takes the
+result reports it, as the rules read that copy only then.
+
+Meter and scheduler
+-------------------
+
+The engine shows the meter the class and stamp of the oldest arrival that
+has not passed ``src`` (``meter_class``, ``meter_stamp``), picked for both
+outcomes of ``src`` and selected last. An arrival passes ``src`` only with
+``meter_current`` high, no commit or restore in that cycle or the one before,
+and no arrival or cancel in ``upd`` whose commit or restore is still to come.
+Its ``meter_tokens`` are taken in ``src``.
+
+``tst`` tests ``256 u <= tokens`` as ``L <= credit + floor(tokens / 256)`` for
+each epoch. In ``wr`` the engine commits the refilled tokens, less ``256 u``
+when metered, for every arrival that reached the meter test, and restores
+``256 u`` on the cancel of a metered arrival.
+
+The scheduler sees every operation one cycle after ``upd``, on the ``event_*``
+outputs of the unit interfaces. ``event_class`` is the packet class of an
+arrival, the ledger class of a grant, the release class, and for a cancel the
+class of the cancelled arrival, whose pool gets its bytes back.
 
 Fate latency
 ------------
 
-=========================  =========  =====================================
-Case                       Cycles     Note
-=========================  =========  =====================================
-Hit                        7          ``fate_valid`` in cycle 7
-Miss                       11         fetch taken in cycle 1, data by 9
-Hit behind a miss          11         from its own accept, 2 cycles behind
-Miss behind a grant miss   13         one grant operation ahead
-=========================  =========  =====================================
+==============================  =========  ================================
+Case                            Cycles     Note
+==============================  =========  ================================
+Hit                             8          ``fate_valid`` in cycle 8
+Miss                            12         fetch taken in cycle 1, data by 9
+Hit on the sender just ahead    9          from its own accept, 2 behind
+==============================  =========  ================================
 
-The fetch is taken in cycle 1 at the earliest and returns at most 8 cycles
-later, arbitration included. The returned ledger goes straight into ``src``
-(cycle 9), so the fate leaves in cycle 11. The unit testbench measures 7, 11
-and 11 cycles for the first three rows with an 8-cycle fetch.
-
-The header budget is 30 cycles (400 ns). Receive pins to the first beat take
-102 ns in the link unit test, and the first beat out to the transmit pins
-56 ns, with one cycle from fate to beat in the cut-through buffer. With one
-cycle for the parser, a miss costs 12 cycles (160 ns) and a hit 8 cycles
-(107 ns) of engine time, so a lone miss leaves at about 331 ns and a miss
-behind a grant miss at about 358 ns. The whole path at the pins is measured
-by the top-level testbench (see the rates and budgets note). The meter will take its refill and token test
-inside ``upd``. If that does not fit one cycle, ``upd`` grows to two cycles and
-every figure above grows by one.
+The unit testbench measures these with an 8-cycle fetch. A returned fetch
+goes straight into ``src``. Each row is one cycle more than with the ledger
+stage of two cycles. With one cycle for the parser a miss now costs 13
+cycles (173 ns) of engine time, so a lone miss leaves at about 344 ns against
+the header budget of 400 ns. The miss behind a grant miss was not measured
+again; one more cycle puts it at about 371 ns.
 
 Rates
 -----
 
-A slot is held from ``acc`` to ``wr``, 8 cycles for a hit, so four slots carry
-one operation every 2 cycles when operations hit. A miss holds its slot for
-12 cycles, so a stream of misses is taken at one operation every 3 cycles.
-That is 2.7 operations per minimum packet slot of 8 cycles, against the 2
-that an arrival and a grant need, and the rest drains cancels and backlog.
+A slot is held from ``acc`` to ``wr``, 9 cycles for a hit and 13 for a miss.
+Four slots therefore take hits at four per 9 cycles and misses at four per 13
+cycles, that is 3.5 and 2.5 operations per minimum packet slot of 8 cycles,
+against the 2 that an arrival and a grant need.
+
+The ledger stage passes one operation every two cycles. Two operations on one
+sender directly after each other take three. Arrivals pass ``src`` at most
+every third cycle, because the meter needs two cycles for the next arrival's
+bucket, and every fifth cycle after one that reached the meter test.
 
 Stalls
 ------
@@ -125,38 +270,43 @@ Stalls
 These are all the waits in the engine.
 
 - ``op_ready`` is low in reset, in the cycle after an accept, while no slot
-  is free, while the fetch table is full, during the directory sweep after
+  is free, while the fetch table is full, while stage 3 holds a full-set
+  miss or stage 2 waits behind stage 3, during the directory sweep after
   reset (1,024 cycles), and until ``init_done``.
+- Stage 3 holds a full-set miss while its victim depends on the pin of a way
+  that an older operation in flight has not yet settled. Stage 2 waits while
+  stage 3 is full.
+- ``src`` waits while ``tst`` is full, and while it needs the result of the
+  operation in ``upd`` (sender or victim forward).
 - ``src`` waits while its ledger comes from a fetch that has not returned.
 - ``src`` waits after reissuing a void fetch. A reissue is made only in a
   cycle without an accept, because the fetch table has one write port.
 - ``src`` waits while the operation must push to the write-back queue and the
   queue is full.
-
-Victim choice reads no state that an older operation in flight can still
-change, because the directory word is forwarded and the victim's ledger is
-forwarded at ``src``.
+- An arrival waits in ``src`` for the meter as described above.
 
 Bypasses
 --------
 
 - ``dw1`` and ``dw2`` hold the last two directory words written, with their
-  set. An operation reads the RAM in ``acc``, which can be in the cycle of the
-  write of the operation two ahead and before the write of the one ahead, so
-  ``tag`` takes ``dw1`` (newest) or ``dw2`` instead of the RAM word when the set
-  matches.
-- The sender forward and the victim forward of ``src`` described above. Both
-  use masks captured in ``acc``, so a slot that is freed and taken again by a
-  younger operation is never mistaken for an older one. The slot fields are
-  read in ``tag``, before the earliest reuse of a freed slot at the next
-  accept, and a result stays in its slot until the slot's next ``upd``.
+  set, and stage 2 takes the newest one of its set instead of the RAM word.
+- The sender forward and the victim forward of ``src``. Both use masks
+  captured in ``acc``. A result stays in its slot until the slot's next
+  ``upd``.
 - The returned fetch goes straight into ``src`` when its operation is waiting
-  there.
-- A cancel takes the snapshot register instead of any copy.
+  there. It is selected in the last level of the ``src`` multiplexer, because
+  its tag arrives late.
+- Each slot's write-back queue lookup, and whether the queue head is its
+  sender, are registered a cycle ahead with that cycle's push and pop taken
+  into account.
+- The pins of stage 3 are registered a cycle ahead (see "Victim choice").
+- A victim is pushed in ``tst``, so that an operation that passes ``src``
+  behind it finds it in the queue. A ledger with no way is pushed in ``upd``;
+  only an operation on the same sender can need it, and that one takes the
+  result.
 
 A read of a RAM word in the cycle of its write is never used, so the RAMs
-are built without collision logic. A directory word that a forward replaces
-is not checked, and ``dir`` overwrites it with the forwarded word.
+are built without collision logic.
 
 Tables
 ------
@@ -176,148 +326,101 @@ Bits     Field          Meaning
 =======  =============  =========================================
 
 The (39,32) code gives data bit ``i`` the ``i``-th weight-3 column of the seven
-check bits in lexical order and check bit ``j`` the column ``1 << j``. Every
-column has odd weight, so a double error gives an even, nonzero syndrome.
+check bits in lexical order and check bit ``j`` the column ``1 << j``.
 
 Way word, one per set and way, 74 bits: the ledger (63:0), its SECDED (72,64)
-check bits (71:64), and the dirty flag twice (73:72). The ledger has no spare
-bit, so the flag sits beside the code word, and a mismatch of its two copies
-reads as dirty, which costs at most one extra write-back.
+check bits (71:64), and the dirty flag twice (73:72). A mismatch of the two
+copies reads as dirty, which costs at most one extra write-back.
+
+Window word, one per set and way, 96 bits: window (63:0) and ``hole_stamp``
+(95:64). Horizon word, one per set, 33 bits: valid (32) and the horizon
+stamp (31:0), all zero after the reset sweep. Neither has a code.
 
 Operation table, 4 slots, allocated and freed in order.
 
-====================  =====================================================
-Field                 Meaning
-====================  =====================================================
-op fields             kind, sender, class, epoch, seq, length, tag
-ready                 ``dir`` done
-hit, way, has_way     directory result; ``has_way`` is clear for an operation
-                      that writes no way (grant miss, all-holes path)
-victim, sender        a valid way is evicted, and whose
-fwd, slot             sender forward
-vfwd, slot            victim forward
-age_tick              age tick of the stamp
-cache, dirty, error   corrected way word (own on a hit, victim on a miss)
-fstate, entry, void   none, queued, taken, returned, its fetch table entry,
-                      and the void flag
-fdata, ferror         returned ledger and ``rd_error``
-result, dirty         ledger after ``upd``
-====================  =====================================================
+======================  ===================================================
+Field                   Meaning
+======================  ===================================================
+op fields               kind, sender, class, epoch, seq, length, remaining
+                        bytes or release count, stamp, tag, open packet
+ready, srcdone          ``dir`` done, ``src`` passed
+hit, way, has_way       directory result; ``has_way`` is clear for an
+                        operation that writes no way (grant miss, all-holes
+                        path, cancel of an all-holes arrival)
+all_holes               the arrival found every way pinned
+victim, sender          a valid way is evicted, and whose
+fwd, slot               sender forward
+vfwd, slot              victim forward
+age_tick, horizon       age tick of the stamp, hole horizon of the set
+cache, dirty, error     corrected way word (own on a hit, victim on a miss)
+cache window            window, hole stamp, hole flag, highest bit, run and
+                        expiry of that way
+fstate, entry, void     fetch progress and its fetch table entry
+fdata, ferror           returned ledger and ``rd_error``
+result, dirty           ledger after ``upd``
+result window           window, hole stamp, hole flag and highest bit after
+                        ``upd``, and an SRAM error left by a passed grant
+wbq found, entry, head  write-back queue lookup, a cycle ahead
+======================  ===================================================
 
-Fetch table, 8 entries used in order. ``fetch_tag`` is the entry number.
+Fetch table, 8 entries used in order (``fetch_tag`` is the entry number):
+slot, sender and a live flag that clears once the slot no longer wants the
+data. A return for an entry that is not live is dropped. A hit still sends
+its fetch.
 
-=======  ===========================================================
-Field    Meaning
-=======  ===========================================================
-slot     slot that asked for the fetch
-sender   sender to fetch
-live     clear once the slot no longer wants the data
-=======  ===========================================================
-
-A tail pointer allocates, a send pointer presents the oldest queued entry
-on ``fetch_valid``, and a head pointer takes the returns, which come in
-order. A return for an entry that is not live is dropped. A hit still sends
-its fetch, which keeps the request stream simple and costs only bandwidth
-that the SRAM budget already counts.
-
-Write-back queue, 4 entries used in order: sender and ledger. The oldest
-entry is offered on ``wb_valid`` and leaves when the controller takes it.
-
-Snapshot register: the ledger that the newest arrival found in ``src``. The
-newest arrival's sender and tag are also kept at accept, to check cancels
-and good ends.
+Write-back queue, 4 entries used in order: sender and ledger. Snapshot
+register: ledger, window, hole stamp, hole flag and highest bit of the newest
+arrival as ``src`` found it, taken in ``tst``, and whether it was metered, its
+unsolicited bytes and class, taken in ``upd``.
 
 Write-back queue and void fetches
 ---------------------------------
 
-A dirty victim or a straight-back ledger is pushed at the end of ``upd``. An
-entry leaves the queue as soon as the controller takes its write.
-
-When the controller takes a write for sender S, every slot on S whose fetch
-it has already taken (or takes in the same cycle) marks the fetch void. An
+An entry leaves the queue as soon as the controller takes its write. When
+the controller takes a write for sender S, every slot on S whose fetch it has
+already taken (or takes in the same cycle) marks the fetch void. An
 operation that reaches ``src`` with a void fetch and no newer copy issues the
 fetch again and waits. The new fetch is taken after the write, and the
 controller never starts a fetch ahead of a write it has already taken for
-the same address, so the data is current. Nothing else voids a fetch, so
-the stage never waits on a fetch that will not come. A fetch still queued in
-the engine when the write is taken is not void, because it will be taken
-after the write.
+the same address, so the data is current.
 
 We first kept a written entry until every operation on its sender had passed
-``src``, so that such an operation would find it. The pipeline model shows
-that this deadlocks (``retention_until_passed``): an older operation that must
-push waits for room, while the kept entry waits for a younger operation
-behind it. Void marking covers the same race without holding entries, at the
-price of a second fetch in the rare case where a write and a fetch of one
-sender cross.
+``src``. The pipeline model shows that this deadlocks
+(``retention_until_passed``): an older operation that must push waits for
+room, while the kept entry waits for a younger operation behind it.
 
 Cancel and good end
 -------------------
 
 A cancel is checked at accept against the newest arrival's sender and tag.
 If they differ, or the arrival was already closed, the cancel is dropped and
-counted. Otherwise it goes down the pipeline like any operation but asks for
-no fetch and touches no pseudo-LRU bits. In ``upd`` its result is the
-snapshot ledger, which is written into the sender's way (or straight back if
-the sender is not cached) and forwarded to younger operations like any
-result. The directory stays as the arrival left it, and the way is marked
-dirty.
-
-A good end (``op_kind`` 3) closes the newest arrival at accept and takes no
-slot.
-
-Grants
-------
-
-A grant (``op_kind`` 2) is designed to use the same path. It never installs
-and never touches the pseudo-LRU bits. On a hit it rewrites its way. On a
-miss it takes its ledger from the pipeline, the write-back queue or its
-fetch, and writes the result straight back through the write-back queue,
-which makes it an operation with ``has_way`` clear. The pipeline model
-checks this path. The grant size, the open-packet flag and the grant issued
-are not in the unit interfaces yet, so this release drops grants at accept
-and counts them.
+counted on ``count_dropped``. Otherwise its result is the snapshot: ledger,
+window and hole stamp as the arrival found them after the lookup and before
+its expiry. It is written into the sender's way, or straight back if the
+arrival took the all-holes path, and marked dirty. A metered arrival's bytes
+go back to the meter (``meter_restore``) and, through the event, to the pool.
+A good end closes the newest arrival at accept and takes no slot.
 
 Age tick
 --------
 
-``seen_tick`` needs ``floor(stamp / age_period) mod 8`` of the arrival's stamp.
-Stage 1 multiplies the two 16-bit halves of the stamp by
-``m = floor(2^(32+l) / age_period) + 1`` with ``l = ceil(log2(age_period))``,
-and stage 2 adds them. Bits ``32+l+2`` to ``32+l`` of the product are the tick,
-exact for every 32-bit stamp. This takes four MULT18X18D.
-
-Reorder window
---------------
-
-The window (64 bits) and ``hole_stamp`` of each way will live in their own
-RAMs, read with the same set address in ``acc`` and written in ``wr``. They
-follow the ledger through every forward above. A pinned way changes victim
-choice, and an older operation on the same set can still pin or unpin a way
-until its ``upd``, so with the window on, ``way`` must wait while an older
-operation on the same set has not passed ``upd`` and the choice depends on a
-pin. The all-holes path is an operation with ``has_way`` clear.
-
-Backlog
--------
-
-The parser interface is one stream in stamp order, so the engine takes
-operations as they come. ``backlog`` is kept at the port for the scheduler's
-request port, where grants will be held back while the receive FIFO holds a
-backlog. It has no effect in this release.
+``seen_tick`` and grant eligibility need ``floor(stamp / age_period) mod 8``.
+Stage 1 multiplies the two 16-bit halves of the stamp by ``cfg_age_magic`` and
+stage 2 adds them. Bits ``cfg_age_shift + 2`` to ``cfg_age_shift`` of the
+product are the tick, exact for every 32-bit stamp with the register file's
+magic number and shift. This takes four MULT18X18D.
 
 ECC
 ---
 
 A corrected way word marks its ledger dirty, and an uncorrectable one is
-replaced by the default ledger, marked dirty. These are counted only when
-the word is used, because a word read in a write cycle may be garbage that a
-forward replaces. A corrected directory word is written back corrected in
+replaced by the default ledger, marked dirty. These are counted when the
+word is used. A corrected directory word is written back corrected in
 ``dir``. An uncorrectable directory word is taken as four invalid ways, which
 loses the set's dirty ledgers, and is counted. A fetched ledger with
 ``rd_error`` 1 is installed dirty, and with ``rd_error`` 2 the default ledger
-is installed dirty. Both are reported on the ECC event port with the sender,
-in the cycle of the arrival's fate.
+is installed dirty. Both are reported on the ECC outputs with the fate of
+the arrival or the event of the grant that read it.
 
 Ports
 -----
@@ -328,62 +431,44 @@ The ports of the unit interfaces, plus these.
 Signal                      Dir  Meaning
 ==========================  ===  ==============================================
 clk, rst                    in   core_clk and its reset
-backlog                     in   receive FIFO holds a backlog (no effect yet)
-count_proto                 out  with ``fate_valid``: the arrival was a
-                                 protocol error
+backlog                     in   receive FIFO holds a backlog (no effect)
+engine_idle                 out  no operation in the engine
+fate_class, fate_length     out  with ``fate_valid``: class and length
+grant_fresh                 out  with ``grant_valid``: a new epoch
+grant_stamp[31:0]           out  with ``grant_valid``: the grant's stamp
+count_proto                 out  with ``fate_valid``: a protocol error
+count_cancel                out  a cancel passed the ledger stage
+count_all_holes             out  with ``fate_valid``: the arrival found every
+                                 way pinned
 count_ecc_cor[1:0]          out  corrected errors this cycle
 count_ecc_unc[1:0]          out  uncorrectable errors this cycle
-count_dropped               out  orphan cancel or grant dropped at accept
-ecc_valid                   out  with ``fate_valid``: the fetched ledger had an
-                                 error
+count_dropped               out  orphan cancel, or an unknown kind
+ecc_valid                   out  with a fate or a grant event: the ledger read
+                                 from SRAM had an error
 ecc_sender[15:0]            out  its sender
 ecc_uncorrectable           out  the error was uncorrectable
 ==========================  ===  ==============================================
 
-==================  ===========  ==========================================
-Parameter           Default      Meaning
-==================  ===========  ==========================================
-DEFAULT_CREDIT      4,096        ``default_credit``
-TRIM_ENABLE         8'hff        ``trim_enable[c]`` in bit c
-AGE_PERIOD          375          ``age_period``, at most 2^16
-==================  ===========  ==========================================
+The configuration inputs are those of the unit interfaces that the engine
+uses: ``cfg_default_credit``, ``cfg_hole_timeout``, ``cfg_trim_enable``,
+``cfg_age_magic`` and ``cfg_age_shift``. They must change only while
+``engine_idle`` is high. ``CLASSES`` (4) sizes ``cfg_trim_enable``,
+``class_share``, ``class_pool`` and ``fate_class``.
 
 Pipeline model
 --------------
 
-``formal/ledger_pipeline.m`` models the engine cycle by cycle with its tables:
-the operation table with every stage of the table above, the directory with
-``dw1``, the way RAM read in ``acc`` and written in ``wr``, the fetch table, the
-write-back queue, the snapshot, and an SRAM controller that takes fetches
-and writes. It has one set of two ways, three senders, four slots, a fetch
-table of four entries and a queue of two. Arrivals (changing the ledger or
-not), grants and cancels of the newest arrival come in any order, at most
-one every two cycles. A fetch returns 1 to 3 cycles after it is taken, in
-order, with the SRAM read when it was taken or when it returns. A write is
-taken within 2 cycles of being offered.
+``formal/ledger_pipeline.m`` models the engine cycle by cycle with its tables,
+as it was before the reorder tracker: the operation table with every stage,
+the directory with ``dw1``, the way RAM read in ``acc`` and written in ``wr``,
+the fetch table, the write-back queue, the snapshot, and an SRAM controller.
+It has one set of two ways, three senders, four slots, a fetch table of four
+entries and a queue of two. Arrivals, grants and cancels of the newest
+arrival come in any order, at most one every two cycles. It checks
+ownership, data, order and deadlock.
 
-A ledger is a counter modulo 3, kept for sender 0 only. The pipeline never
-looks at a value and the senders are interchangeable, so one observed sender
-shows every lost update. A ghost copy of its true ledger is updated in
-decision order, and the model checks:
-
-- ownership: no sender holds two ways;
-- data: every ledger used in ``upd`` equals the ghost, and a cancel restores
-  the ghost's value before the arrival;
-- order: operations never overtake each other;
-- copies: an idle cached sender's way equals the ghost and, if clean, so
-  does its SRAM copy, and an idle uncached sender's newest queue entry, or
-  else its SRAM copy, equals the ghost;
-- deadlock: each run has at most 5 operations, and once they are all decided
-  and the queues are empty the model moves between two states for ever.
-  Every other state whose transitions all lead back to it is a deadlock
-  (rumur's stuttering check). With the operations bounded the state graph
-  has no other cycle, so every accepted operation completes on every path.
-
-``make -C formal ledger`` builds and runs it in ``build/formal`` and fails on
-an error or an incomplete run (time-out at 300 s). ``make -C formal
-ledger-mutants`` runs each planted bug below and fails unless every one is
-caught.
+``make -C formal ledger`` builds and runs it in ``build/formal``, and ``make -C
+formal ledger-mutants`` runs each planted bug below.
 
 =======================  ==============  ==========  ======================
 Run                      States          Time        Result
@@ -393,22 +478,22 @@ Run                      States          Time        Result
                                                      the 300 s limit
 =======================  ==============  ==========  ======================
 
-Both runs use two threads. The 6-operation run is the same model with
-``MAXOPS`` set to 6.
-
 The model leaves out:
 
-- a second set, so ``dw2`` and the directory RAM read are not checked (the
-  model's ``tag`` always sees the newest directory word), which the unit
-  testbench covers with its hot sets;
+- the ledger stage of three cycles: ``src`` overlapping the ``upd`` of the
+  operation ahead, the wait for a result still in ``upd``, and the victim
+  pushed in ``tst``;
+- the pin hold of stage 3, the wait of stage 2 behind it and the reread, and
+  the per-slot write-back queue lookup made a cycle ahead;
+- a second set, so ``dw2`` and the directory RAM read are not checked, which
+  the unit testbench covers with its hot sets;
 - sequences longer than 5 operations, fetches slower than 3 cycles and
   writes that wait more than 2 cycles;
-- ECC, pins and the all-holes path, the reset sweep, good ends and the
-  age tick;
+- windows, the all-holes path, meters, grant outcomes, ECC, the reset sweep,
+  good ends and the age tick;
 - the fetch table limit and the write-back queue size of the RTL (8 and 4).
 
-Planted bugs. Each removes one rule in a copy of the model, and each
-counterexample is a directed test in ``tests/cases/ledger``.
+Planted bugs in the model, each a directed test in ``tests/cases/ledger``.
 
 ==========================  ==================================  ============
 Rule removed                Caught as                           Test
@@ -422,66 +507,93 @@ dirty victim write-back     uncached copy not current           dirty_victim_dro
 entry leaves at write       deadlock (kept until passed)        retention_until_passed
 ==========================  ==================================  ============
 
-While the model was written it also found two faults of its own (stages
-reading state already updated in the same cycle) and none of the design.
-
 Unit testbench
 --------------
 
 ``tb/unit/ledger/run.sh [seeds]`` builds the engine with Verilator, runs random
 traffic for each seed and replays every case in ``tests/cases/ledger``, and
-compares each run with the reference model (``CFG feature`` window, meter and
-scheduler 0). It exits non-zero on a mismatch, a testbench fault (hang, age
-tick, out-of-order fate, a replay's expected hazard not reached) or a missing
-model. ``run.sh --mutants`` plants four bugs in copies of the RTL and fails
+compares each run with the reference model, with the window, meters and
+scheduler on. It also compares the all-holes, cancel, waiting-grant and
+uncached-grant counts with the model's counters. It exits non-zero on a
+mismatch, a testbench fault (hang, age tick, order, an event or grant that
+does not follow its operation, a case's expected coverage not reached) or a
+missing model. ``run.sh --mutants`` plants bugs in copies of the RTL and fails
 unless each run fails.
 
-Random traffic puts ten senders on set 5, six on set 6 and 24 elsewhere,
-half of them loaded with synchronized ledgers. It sends bursts of one
-sender, 15% cancels, good ends, protocol errors, lengths up to 4,096 bytes,
-stamps from a random base below 2^32, and single and double bit errors
-injected into senders before their first packet. The SRAM stand-in returns
-fetches in order 1 to 8 cycles after taking them, reads the ledger when it
-takes the fetch or when it returns it, and takes writes at random.
+The testbench plays the event merge, the class meters and the scheduler:
 
-=======================  =====================================================
-Run                      Result
-=======================  =====================================================
-6 seeds, 6,000 ops each  match, about 3,900 fate and ECC lines each
-8 directed cases         match, each reaches its hazard
-4 RTL mutants            each caught (mismatch or hang)
-=======================  =====================================================
+- The meter stand-in keeps each class's bucket by the refill rule, shows the
+  refilled bucket once the shown class and stamp have held for its latency
+  (1 to 3 cycles), shows noise otherwise, and in the cycle of a commit or
+  restore and the next still shows the old bucket.
+- The scheduler stand-in keeps pending and queued bits, class counts, pools,
+  release counts, the request queue and the sweep pointer by the rules,
+  updated from the engine's events. It presents ``grant_pending``,
+  ``class_share`` and ``class_pool`` from the next cycle, and names the queue
+  head in each grant. A sweep is requested only with the queue empty and the
+  engine idle. Each grant or sweep is a GOPP line of the trace.
+- Random traffic puts ten senders on set 5, six on set 6 and 24 elsewhere,
+  half of them loaded with synchronized ledgers. Sequence numbers run in
+  order with gaps, fills, duplicates, numbers far ahead and late copies.
+  Epochs follow the new grants seen at the outputs. Each seed draws its
+  default credit, hole timeout, age period, meter rates and bursts, trim
+  enables and pool sizes, and writes configuration registers, injects bit
+  errors into pending uncached senders and sends sweeps while the engine is
+  empty. Releases carry repeated, lost and wrapping counts.
 
-A typical seed passes about 2,000 sender forwards, 1,500 hits, 900 fetched
-ledgers, 850 dirty evictions, 6 to 15 write-back queue copies, 6 to 20 void
-reissues and at most one victim forward, which the directed case covers.
-``cache_ecc_corrected`` flips single bits in the directory and way RAMs
-through the simulator. Uncorrectable cache errors are not tested, because
-the model cannot know of them.
+=========================  =====================================================
+Run                        Result
+=========================  =====================================================
+30 seeds, 6,000 ops each   match, about 3,900 fate, grant and ECC lines each
+15 directed cases          match, each reaches its expected coverage
+12 RTL mutants             each caught (mismatch, hang, counter or coverage)
+=========================  =====================================================
+
+Seed 17 once showed that lazy expiry disagrees with the rules after a hole
+timeout is raised in traffic; the hole horizon above fixes it, and
+``hole_timeout_raised`` replays the case. A typical seed passes about 1,500
+sender forwards, 1,450 hits, 900 fetched ledgers, 250 to 420 dirty
+evictions, 550 to 850 all-holes arrivals, 1,100 cycles of pin wait, 60
+cancels that restore a window, 25 victims with an expired hole, 60 to 130
+grants (one to four of them forwarded to or from an arrival), and a few
+configuration writes and injected errors read by a grant. The stand-in does
+not throttle uncached grants, and a sweep that finds a sender needs more than
+4,096 pending senders, which the random traffic never has, so sweeps are only
+passed through.
 
 Timing and resources
 --------------------
 
 ``ledger_engine`` alone, ``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --85k
---package CABGA381 --speed 8 --out-of-context --freq 100``, seed 1.
+--package CABGA381 --speed 8 --out-of-context --freq 100 --placer static``.
 
 ===========================  ==============
 Figure                       Value
 ===========================  ==============
-Fmax, seed 1, 100 MHz goal   100.8 MHz
-Fmax, seeds 2 and 3, 75 MHz  91.9, 103.2 MHz
-LUT4                         3,305
-LUT RAM (TRELLIS_DPR16X4)    68
-Flip-flops                   1,964
-DP16KD                       23
+Fmax, seed 1, 100 MHz goal   82.6 MHz
+Fmax, seeds 2 and 3          85.2, 82.9 MHz
+LUT4                         7,053
+CCU2C                        1,144
+LUT RAM (TRELLIS_DPR16X4)    175
+Flip-flops                   4,060
+DP16KD                       49
 MULT18X18D                   4
 ===========================  ==============
 
-The critical path is the directory correction and tag compare of ``tag``
-(forward multiplexer, compare, hit). Three changes got it there from 75 MHz:
-the directory syndrome is registered before the correction, an
-uncorrectable directory word is applied in ``way`` instead of ``tag``, and
-``src`` reads a registered copy of its sender and picks the write-back queue
-entry one-hot. Yosys also mapped a variable part-select (``7 * way``) to a
-multiplier, which per-way loops replaced. The RAMs are the directory (3) and
-four ways of 74 bits (5 each).
+The RAMs are the directory (3), four ways of 74 bits (5 each), four windows
+of 96 bits (6 each) and the horizon (2). The critical path (12.1 ns, 9.4 ns of
+it routing) is the write-back queue lookup made a cycle ahead, through the
+push and pop terms of that cycle. In the run before the last small change
+the pin look-ahead of stage 3 was worst (11.7 ns): the hole age and horizon
+compares of the results, the multiplexer by the holding slot and the scan of
+the four rotations. The engine clears the 75 MHz of core_clk, and the 100 MHz goal is missed by
+about 17%.
+
+With the window logic in a ledger stage of two cycles the engine reached
+only 33 MHz. The changes that brought it up were the third ledger stage
+(``tst``), results made for every case and picked last, scans without serial
+chains, the highest window bit kept without a scan, registered copies of the
+``src`` slot's stamp and horizon, the write-back queue lookup and the stage 3
+pins a cycle ahead, and ``src_proceed`` selecting precomputed values in the
+last level instead of enabling registers. Before the hole horizon the best
+run reached 93.9 MHz on seed 1.

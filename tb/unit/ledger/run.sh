@@ -4,7 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build="$root/build/ledger/unit"
+build="${LEDGER_BUILD:-$root/build/ledger/unit}"
 model="${POLICER_MODEL:-$root/build/model/policer_model}"
 cases="$root/tests/cases/ledger"
 mutants=0
@@ -14,7 +14,7 @@ if [ "${1:-}" = "--mutants" ]; then
 fi
 seeds=${1:-6}
 
-rtl_files="ledger_engine.v ledger_ram.v ledger_secded39.v ledger_rules.v secded72.v"
+rtl_files="ledger_engine.v ledger_ram.v ledger_secded39.v ledger_rules.v ledger_scan.v ledger_tests.v grant_rules.v secded72.v"
 
 # Reference model
 make -s -C "$root/model" > "$build.model.log" 2>&1 || true
@@ -29,7 +29,6 @@ build_tb() {
     local files=""
     for f in $rtl_files; do files="$files $2/$f"; done
     verilator --cc --exe --build -j 2 -O2 -Wall --public-flat-rw \
-        "-GTRIM_ENABLE=8'ha5" \
         --top-module ledger_engine -Mdir "$1/obj" -o tb_ledger \
         "$here/lint.vlt" $files "$here/tb_ledger.cpp" > "$1/verilate.log" 2>&1
 }
@@ -43,7 +42,7 @@ check() {
         echo "testbench failed: $(grep -m3 -E 'cycle|FAILED' "$dir/tb.log" | tr '\n' ' ')"
         return 1
     fi
-    if ! "$model" "$dir/input.trace" > "$dir/expected.trace" 2> "$dir/model.log"; then
+    if ! "$model" --counters "$dir/input.trace" > "$dir/expected.trace" 2> "$dir/model.log"; then
         echo "model rejected the input trace: $(head -2 "$dir/model.log" | tr '\n' ' ')"
         return 1
     fi
@@ -51,6 +50,16 @@ check() {
         echo "$(tail -1 "$dir/compare.log"), first: $(head -1 "$dir/compare.log")"
         return 1
     fi
+    # Counter pulses that no output line shows
+    local name want got
+    for name in all_holes cancels grants_waiting uncached_grants; do
+        want=$(grep '^A arrivals' "$dir/model.log" | sed -n "s/.* $name \([0-9]*\).*/\1/p")
+        got=$(sed -n "s/^counter $name //p" "$dir/tb.log")
+        if [ -z "$want" ] || [ "$want" != "$got" ]; then
+            echo "counter $name: model ${want:-missing}, engine ${got:-missing}"
+            return 1
+        fi
+    done
     echo "$(tail -1 "$dir/compare.log")"
 }
 
@@ -89,9 +98,17 @@ fi
 # Planted bugs, each must make the suite fail
 declare -A mutant
 mutant[no_victim_forward]='s/^        if (slot_vfwd\[s\]) begin$/        if (1'"'"'b0) begin/'
-mutant[no_sender_forward]='s/^        if (slot_fwd\[s\]) begin$/        if (1'"'"'b0) begin/'
+mutant[no_sender_forward]='s/^        end else if (slot_fwd\[s\]) begin$/        end else if (1'"'"'b0) begin/'
 mutant[fetch_passes_write_back]='s/^        end else if (wbq_found) begin$/        end else if (1'"'"'b0) begin/'
-mutant[void_not_reissued]='s/^            src_reissue = !fetch_full \&\& !accept;$/            src_reissue = 1'"'"'b0;/'
+mutant[void_not_reissued]='s/^            src_reissue = void_now \&\& !fetch_full \&\& !accept;$/            src_reissue = 1'"'"'b0;/'
+mutant[no_pin_wait]='s/^    assign p3_hold  = p3_valid \&\& p3_scan \&\& scan_wait;$/    assign p3_hold  = 1'"'"'b0;/'
+mutant[window_not_forwarded]='s/^                src_window = slot_result_window\[slot_fwd_slot\[s\]\];$/                src_window = slot_cache_window[s];/'
+mutant[victim_not_expired]='s/^            wbq_ledger\[wbq_tail\[1:0\]\] <= victim_ledger;$/            wbq_ledger[wbq_tail[1:0]] <= tst_victim_ledger;/'
+mutant[cancel_keeps_window]='s/^            src_window = snap_window;$/            src_window = upd_window;/'
+mutant[no_meter_guard]='s/^                           !meter_commit \&\& !meter_restore \&\& !meter_touched;$/                           1'"'"'b1;/'
+mutant[open_packet_ignored]='s/^            slot_open\[tail\] <= newest_valid \&\& newest_sender == op_sender;$/            slot_open[tail] <= 1'"'"'b0;/'
+mutant[no_hole_horizon]='s/^            horizon_covers = horizon\[32\] \&\& reader_stamp - horizon\[31:0\] < 32'"'"'h0200_0000 \&\&$/            horizon_covers = 1'"'"'b0 \&\&/'
+mutant[all_holes_uncounted]='s/^            count_all_holes <= upd_valid \&\& upd_arrival \&\& upd_all_holes;$/            count_all_holes <= 1'"'"'b0;/'
 missed=0
 for name in "${!mutant[@]}"; do
     dir="$build/mutant_$name"

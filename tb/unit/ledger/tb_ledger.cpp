@@ -2,6 +2,7 @@
 #include "Vledger_engine___024root.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <cinttypes>
 #include <cstdio>
 #include <cstdlib>
@@ -15,23 +16,55 @@
 #include <string>
 #include <vector>
 
-// Must match the parameters the testbench is built with.
-static const uint32_t kDefaultCredit = 4096;
-static const uint32_t kTrimEnable = 0xA5;
 static const uint64_t kDefaultLedger = 0x8;
 static const int kInitCycles = 1100;
 static const int kHangCycles = 3000;
-static const uint64_t kAgePeriod = 375;
+static const int kClasses = 4;
+static const unsigned kQueueDepth = 4096;
+static const uint64_t kMeterFullCycles = 1ull << 18;
+
+enum Kind { ARRIVAL = 0, CANCEL = 1, GRANT = 2, END = 3, RELEASE = 4, SWEEP = 5, OPPORTUNITY, INJECT, SETTING };
+
+// CONFIGURATION REGISTERS
+struct Settings {
+    uint32_t default_credit = 4096;
+    uint32_t hole_timeout = 7500;
+    uint32_t age_period = 375;
+    uint32_t meter_rate[kClasses] = {64, 64, 64, 64};
+    uint32_t meter_burst[kClasses] = {8192, 8192, 8192, 8192};
+    uint32_t trim_enable[kClasses] = {1, 1, 1, 1};
+    uint32_t pool_size[kClasses] = {16384, 16384, 16384, 16384};
+
+    // Returns false for an unknown name
+    bool set(const std::string &name, uint32_t value)
+    {
+        size_t dot = name.find('.');
+        std::string base = name.substr(0, dot);
+        unsigned c = dot == std::string::npos ? 0 : (unsigned)atoi(name.c_str() + dot + 1) % kClasses;
+        if (base == "default_credit") default_credit = value;
+        else if (base == "hole_timeout") hole_timeout = value;
+        else if (base == "age_period") age_period = value;
+        else if (base == "meter_rate") meter_rate[c] = value;
+        else if (base == "meter_burst") meter_burst[c] = value;
+        else if (base == "trim_enable") trim_enable[c] = value;
+        else if (base == "pool_size") pool_size[c] = value;
+        else return false;
+        return true;
+    }
+};
 
 // STIMULUS
 struct Op {
-    int kind = 0;                 // 0 arrival, 1 cancel, 3 good end
+    int kind = ARRIVAL;
     uint16_t sender = 0;
     unsigned cls = 0, epoch = 0, seq = 0, length = 64;
-    uint32_t remaining = 0;
+    int epoch_pick = -1;          // random traffic: 0 current, 1 previous, 2 any, resolved when offered
+    uint32_t remaining = 0;       // arrival: bytes left; release: cumulative count
     uint64_t earliest = 0;        // cycle after init
     int tag = -1;
     uint64_t stamp = 0;
+    std::string name;             // setting
+    int bits = 0;                 // injected errors
     std::vector<std::pair<uint16_t, int>> inject;   // INJ lines after this op
 };
 
@@ -54,10 +87,13 @@ struct Config {
     std::string replay;
     int latency = 0;              // 0 random 1 to 8
     int read_mode = 0;            // 0 random, 1 at take, 2 at return
+    int meter_latency = 0;        // 0 random 1 to 3
+    int grant_share = 4;          // one in N idle offers is a scheduler request
     std::vector<Window> wb_block, fetch_block;
     std::vector<Flip> flips;
     std::vector<std::pair<uint16_t, uint64_t>> loads;
     std::vector<std::pair<std::string, long>> expects;
+    Settings settings;
 };
 
 static bool blocked(const std::vector<Window> &windows, uint64_t cycle)
@@ -95,6 +131,8 @@ static std::vector<Op> read_replay(Config &config)
         in >> word;
         if (word == "latency") {
             in >> config.latency;
+        } else if (word == "meter_latency") {
+            in >> config.meter_latency;
         } else if (word == "read") {
             std::string when;
             in >> when;
@@ -108,21 +146,53 @@ static std::vector<Op> read_replay(Config &config)
             in >> sender >> ledger;
             config.loads.push_back({(uint16_t)strtoul(sender.c_str(), nullptr, 0),
                                     strtoull(ledger.c_str(), nullptr, 16)});
+        } else if (word == "cfg") {
+            std::string name;
+            uint32_t value;
+            in >> name >> value;
+            if (!in.fail() && !config.settings.set(name, value)) {
+                fprintf(stderr, "%s: unknown register in '%s'\n", config.replay.c_str(), line.c_str());
+                exit(2);
+            }
         } else if (word == "arr") {
             Op op;
             std::string sender;
             in >> op.earliest >> sender >> op.cls >> op.epoch >> op.seq >> op.length;
+            if (!(in >> op.remaining))
+                in.clear();
             op.sender = (uint16_t)strtoul(sender.c_str(), nullptr, 0);
             op.tag = arrivals++;
             newest = op.sender;
             newest_tag = op.tag;
             ops.push_back(op);
-        } else if (word == "can") {
+        } else if (word == "can" || word == "end") {
             Op op;
-            op.kind = 1;
+            op.kind = word == "can" ? CANCEL : END;
             in >> op.earliest;
             op.sender = newest;
             op.tag = newest_tag;
+            ops.push_back(op);
+        } else if (word == "gopp") {
+            Op op;
+            op.kind = OPPORTUNITY;
+            in >> op.earliest;
+            ops.push_back(op);
+        } else if (word == "rel") {
+            Op op;
+            op.kind = RELEASE;
+            in >> op.earliest >> op.cls >> op.remaining;
+            ops.push_back(op);
+        } else if (word == "inj") {
+            Op op;
+            op.kind = INJECT;
+            std::string sender;
+            in >> op.earliest >> sender >> op.bits;
+            op.sender = (uint16_t)strtoul(sender.c_str(), nullptr, 0);
+            ops.push_back(op);
+        } else if (word == "set") {
+            Op op;
+            op.kind = SETTING;
+            in >> op.earliest >> op.name >> op.remaining;
             ops.push_back(op);
         } else if (word == "flip_dir" || word == "flip_way") {
             Flip f;
@@ -153,16 +223,59 @@ static std::vector<Op> read_replay(Config &config)
     return ops;
 }
 
-static uint64_t synced_ledger(std::mt19937_64 &rng, unsigned *epoch)
+static uint64_t synced_ledger(std::mt19937_64 &rng, unsigned *epoch, unsigned *next_seq)
 {
     uint64_t cls = rng() % 8, seen = rng() % 2, tick = rng() % 8, e = rng() % 16, seq = rng() % 65536;
     uint64_t cur = rng() % 20000, prev = rng() % 20000, level = rng() % 11;
     *epoch = (unsigned)e;
+    *next_seq = (unsigned)seq;
     return cls | seen << 4 | tick << 5 | e << 8 | seq << 12 | cur << 28 | prev << 44 | level << 60;
 }
 
-// Random traffic over a few hot sets and some cold senders.
-static std::vector<Op> random_traffic(Config &config, std::mt19937_64 &rng)
+// Sequence numbers of one sender: mostly in order, with gaps, fills,
+// duplicates, numbers far ahead and late retransmissions.
+struct Numbers {
+    unsigned fresh = 0;
+    std::vector<unsigned> missing;
+    std::deque<unsigned> sent;
+
+    unsigned next(std::mt19937_64 &rng)
+    {
+        unsigned pick = rng() % 100;
+        unsigned seq;
+        if (pick < 10) {
+            unsigned skip = 1 + rng() % 4;
+            for (unsigned k = 0; k < skip; k++)
+                missing.push_back((fresh + k) & 0xFFFF);
+            fresh = (fresh + skip) & 0xFFFF;
+            seq = fresh;
+            fresh = (fresh + 1) & 0xFFFF;
+        } else if (pick < 20 && !missing.empty()) {
+            size_t at = rng() % missing.size();
+            seq = missing[at];
+            missing.erase(missing.begin() + at);
+        } else if (pick < 25 && !sent.empty()) {
+            seq = sent[rng() % sent.size()];
+        } else if (pick < 28) {
+            seq = (fresh + 64 + rng() % 200) & 0xFFFF;
+        } else if (pick < 31) {
+            seq = (fresh - 100 - rng() % 1000) & 0xFFFF;
+        } else {
+            seq = fresh;
+            fresh = (fresh + 1) & 0xFFFF;
+        }
+        if (missing.size() > 12)
+            missing.erase(missing.begin());
+        sent.push_back(seq);
+        if (sent.size() > 8)
+            sent.pop_front();
+        return seq;
+    }
+};
+
+// Random traffic over a few hot sets and some cold senders. Epochs are
+// chosen when the arrival is offered, from the grants issued so far.
+static std::vector<Op> random_traffic(Config &config, std::mt19937_64 &rng, std::map<uint16_t, unsigned> &epoch)
 {
     std::vector<uint16_t> pool;
     for (unsigned tag = 0; tag < 10; tag++)
@@ -172,17 +285,17 @@ static std::vector<Op> random_traffic(Config &config, std::mt19937_64 &rng)
     for (int k = 0; k < 24; k++)
         pool.push_back((uint16_t)(rng() % 65536));
 
-    std::map<uint16_t, unsigned> epoch;
-    std::map<uint16_t, unsigned> seq;
+    std::map<uint16_t, Numbers> numbers;
     for (uint16_t sender : pool) {
         if (rng() % 2) {
-            unsigned e;
-            config.loads.push_back({sender, synced_ledger(rng, &e)});
+            unsigned e, s;
+            config.loads.push_back({sender, synced_ledger(rng, &e, &s)});
             epoch[sender] = e;
+            numbers[sender].fresh = s;
         } else {
             epoch[sender] = rng() % 16;
+            numbers[sender].fresh = rng() % 65536;
         }
-        seq[sender] = rng() % 65536;
     }
 
     // Senders kept unused until they have been injected
@@ -196,6 +309,9 @@ static std::vector<Op> random_traffic(Config &config, std::mt19937_64 &rng)
     uint16_t last = pool[0];
     int burst = 0;
     std::set<uint16_t> unlocked;
+    uint32_t released[kClasses];
+    for (int c = 0; c < kClasses; c++)
+        released[c] = rng() % 4 ? 0 : (uint32_t)(0xFFFFFFFFu - rng() % 100000);
     while ((int)ops.size() < config.operations) {
         uint16_t sender;
         if (burst > 0) {
@@ -214,15 +330,16 @@ static std::vector<Op> random_traffic(Config &config, std::mt19937_64 &rng)
 
         Op op;
         op.sender = sender;
-        op.cls = rng() % 8;
+        op.cls = rng() % kClasses;
         unsigned pick = rng() % 20;
-        op.epoch = pick < 12 ? epoch[sender] : pick < 17 ? (epoch[sender] + 15) % 16 : rng() % 16;
-        if (pick >= 17 && rng() % 2)
-            epoch[sender] = op.epoch;
-        op.seq = seq[sender]++ % 65536;
+        op.epoch_pick = pick < 12 ? 0 : pick < 17 ? 1 : 2;
+        op.epoch = rng() % 16;
+        op.seq = numbers[sender].next(rng);
         op.length = 64 + 4 * (rng() % 1009);
         op.remaining = rng() % 3 ? (uint32_t)(rng() % 100000) : 0;
         cycle += rng() % 2 ? 0 : rng() % 12;
+        if (rng() % 120 == 0)
+            cycle += 60 + rng() % 200;
         op.earliest = cycle;
         op.tag = arrivals++;
         if (!spare.empty() && rng() % 40 == 0) {
@@ -231,19 +348,30 @@ static std::vector<Op> random_traffic(Config &config, std::mt19937_64 &rng)
             op.inject.push_back({target, 1 + (int)(rng() % 2)});
             unlocked.insert(target);
             epoch[target] = rng() % 16;
-            seq[target] = rng() % 65536;
+            numbers[target].fresh = rng() % 65536;
         }
         ops.push_back(op);
 
         unsigned end = rng() % 100;
         if (end < 15 || end >= 60) {
             Op close;
-            close.kind = end < 15 ? 1 : 3;
+            close.kind = end < 15 ? CANCEL : END;
             close.sender = sender;
             close.tag = op.tag;
             cycle += rng() % 6;
             close.earliest = cycle;
             ops.push_back(close);
+        }
+        if (rng() % 25 == 0) {
+            Op rel;
+            rel.kind = RELEASE;
+            rel.cls = rng() % kClasses;
+            unsigned how = rng() % 10;
+            if (how >= 2)
+                released[rel.cls] += (uint32_t)(rng() % (how < 9 ? 3000 : 40000));
+            rel.remaining = released[rel.cls];
+            rel.earliest = cycle;
+            ops.push_back(rel);
         }
     }
     return ops;
@@ -272,8 +400,232 @@ struct Sram {
     }
 };
 
+// METER STAND-IN
+// Token buckets by the rules. It shows the refilled bucket of the class and
+// stamp that the engine presents once they have held for its latency. In
+// the cycle of a commit or restore and the next it still shows the bucket
+// as it was before, which only an engine that ignores its own wait uses.
+struct Meter {
+    const Settings *settings = nullptr;
+    uint64_t tokens[kClasses], last[kClasses];
+    uint64_t before[kClasses], before_last[kClasses];
+    unsigned shown_class = 0;
+    uint32_t shown_stamp = 0;
+    int held = 0;
+    int since_touch = 100;
+    int latency = 1;
+
+    void init()
+    {
+        for (int c = 0; c < kClasses; c++) {
+            tokens[c] = uint64_t{settings->meter_burst[c]} * 256;
+            last[c] = 0;
+        }
+    }
+
+    uint64_t refill(const uint64_t *table, const uint64_t *stamps, unsigned c, uint32_t stamp) const
+    {
+        uint64_t cap = uint64_t{settings->meter_burst[c]} * 256;
+        uint64_t elapsed = stamp - stamps[c];
+        if (elapsed >= kMeterFullCycles || table[c] >= cap)
+            return cap;
+        return std::min(cap, table[c] + uint64_t{settings->meter_rate[c]} * elapsed);
+    }
+
+    // Inputs as the engine shows them in this cycle
+    void show(unsigned cls, uint32_t stamp)
+    {
+        cls %= kClasses;
+        if (cls != shown_class || stamp != shown_stamp)
+            held = 0;
+        else
+            held++;
+        shown_class = cls;
+        shown_stamp = stamp;
+    }
+
+    bool current() const { return held >= latency && since_touch >= latency - 1; }
+
+    uint32_t value(std::mt19937_64 &rng) const
+    {
+        if (!current())
+            return (uint32_t)rng();
+        if (since_touch < 2)
+            return (uint32_t)refill(before, before_last, shown_class, shown_stamp);
+        return (uint32_t)refill(tokens, last, shown_class, shown_stamp);
+    }
+
+    void tick() { since_touch++; }
+
+    void touch()
+    {
+        if (since_touch >= 2) {
+            memcpy(before, tokens, sizeof tokens);
+            memcpy(before_last, last, sizeof last);
+        }
+        since_touch = 0;
+    }
+};
+
+// SCHEDULER STAND-IN
+// Pending and queued bits, class counts, pools and the request queue, by
+// the rules, updated from the engine's events one cycle after each ledger
+// stage. It also plays the scheduler's side of the event merge: one grant or
+// sweep in flight at a time, a sweep only with the queue empty and the
+// engine idle.
+struct Scheduler {
+    const Settings *settings = nullptr;
+    std::vector<uint8_t> pending = std::vector<uint8_t>(65536, 0);
+    std::vector<uint8_t> queued = std::vector<uint8_t>(65536, 0);
+    std::vector<uint8_t> counted = std::vector<uint8_t>(65536, 0);
+    std::deque<uint16_t> queue;
+    int64_t count[kClasses] = {0, 0, 0, 0};
+    int64_t pool[kClasses];
+    uint32_t released[kClasses] = {0, 0, 0, 0};
+    uint32_t unqueued = 0;
+    uint32_t sweep_pointer = 0;
+    bool in_flight = false;
+    bool in_flight_sweep = false;
+    uint16_t in_flight_sender = 0;
+    long swept = 0;
+
+    void init()
+    {
+        for (int c = 0; c < kClasses; c++)
+            pool[c] = settings->pool_size[c];
+    }
+
+    void request(uint16_t sender, unsigned cls)
+    {
+        if (!pending[sender]) {
+            pending[sender] = 1;
+            count[cls]++;
+            counted[sender] = (uint8_t)cls;
+            if (!queued[sender])
+                unqueued++;
+        }
+        if (!queued[sender] && queue.size() < kQueueDepth) {
+            queue.push_back(sender);
+            queued[sender] = 1;
+            unqueued--;
+        }
+    }
+
+    void withdraw(uint16_t sender)
+    {
+        if (!pending[sender])
+            return;
+        pending[sender] = 0;
+        count[counted[sender]]--;
+        if (!queued[sender])
+            unqueued--;
+    }
+
+    void gain(unsigned cls, int64_t bytes)
+    {
+        pool[cls] = std::min<int64_t>(pool[cls] + bytes, settings->pool_size[cls]);
+    }
+
+    void sweep()
+    {
+        for (unsigned i = 0; i < 64; i++) {
+            uint32_t sender = (sweep_pointer + i) % 65536;
+            if (pending[sender] && !queued[sender]) {
+                queue.push_back((uint16_t)sender);
+                queued[sender] = 1;
+                unqueued--;
+                sweep_pointer = (sender + 1) % 65536;
+                swept++;
+                return;
+            }
+        }
+        sweep_pointer = (sweep_pointer + 64) % 65536;
+    }
+
+    void sweep_step()
+    {
+        if (unqueued > 0 && queue.size() < kQueueDepth)
+            sweep();
+    }
+
+    unsigned share(unsigned cls) const
+    {
+        unsigned shift = 0;
+        while ((int64_t{1} << shift) < count[cls])
+            shift++;
+        uint64_t units = (uint64_t{settings->pool_size[cls]} / 64) >> shift;
+        return (unsigned)std::min<uint64_t>(units, 1023);
+    }
+
+    unsigned pool_units(unsigned cls) const
+    {
+        if (pool[cls] < 0)
+            return 0;
+        return (unsigned)std::min<int64_t>(pool[cls] / 64, 1024);
+    }
+
+    bool grant_pending() const { return in_flight && !in_flight_sweep && pending[in_flight_sender]; }
+};
+
 static const char *kFate[] = {"FWD", "TRIM", "DROP", "?"};
-static const char *kReason[] = {"CREDIT", "METER", "OVER", "DUP", "WINDOW", "NOWAY"};
+static const char *kReason[] = {"CREDIT", "METER", "OVER", "DUP", "WINDOW", "?"};
+
+static void age_constants(uint32_t period, uint64_t *magic, unsigned *shift)
+{
+    unsigned k = 0;
+    while ((uint64_t{1} << k) < period)
+        k++;
+    *shift = 32 + k;
+    unsigned __int128 scaled = (unsigned __int128)1 << (32 + k);
+    *magic = (uint64_t)(scaled / period) + 1;
+}
+
+static void write_settings(std::ofstream &input, const Settings &s, const char *prefix)
+{
+    input << prefix << "CFG default_credit " << s.default_credit << "\n";
+    input << prefix << "CFG hole_timeout " << s.hole_timeout << "\n";
+    input << prefix << "CFG age_period " << s.age_period << "\n";
+    for (int c = 0; c < kClasses; c++) {
+        input << prefix << "CFG meter_rate." << c << " " << s.meter_rate[c] << "\n";
+        input << prefix << "CFG meter_burst." << c << " " << s.meter_burst[c] << "\n";
+        input << prefix << "CFG trim_enable." << c << " " << s.trim_enable[c] << "\n";
+        input << prefix << "CFG pool_size." << c << " " << s.pool_size[c] << "\n";
+    }
+}
+
+static void drive_settings(Vledger_engine *top, const Settings &s)
+{
+    uint64_t magic;
+    unsigned shift;
+    age_constants(s.age_period, &magic, &shift);
+    top->cfg_default_credit = s.default_credit;
+    top->cfg_hole_timeout = s.hole_timeout;
+    top->cfg_age_magic = magic;
+    top->cfg_age_shift = shift;
+    unsigned trim = 0;
+    for (int c = 0; c < kClasses; c++)
+        trim |= (s.trim_enable[c] & 1) << c;
+    top->cfg_trim_enable = trim;
+}
+
+// Random settings per seed, within the register widths
+static void random_settings(Settings &s, std::mt19937_64 &rng)
+{
+    static const uint32_t timeouts[] = {150, 600, 2500, 7500};
+    static const uint32_t periods[] = {1, 16, 100, 375, 2000};
+    static const uint32_t rates[] = {0, 16, 64, 512};
+    static const uint32_t bursts[] = {0, 1000, 8192, 65536};
+    static const uint32_t pools[] = {640, 4096, 16384, 200000};
+    s.default_credit = rng() % 2 ? 4096 : (uint32_t)(rng() % 12000);
+    s.hole_timeout = timeouts[rng() % 4];
+    s.age_period = periods[rng() % 5];
+    for (int c = 0; c < kClasses; c++) {
+        s.meter_rate[c] = rates[rng() % 4];
+        s.meter_burst[c] = bursts[rng() % 4];
+        s.trim_enable[c] = (uint32_t)(rng() % 2);
+        s.pool_size[c] = pools[rng() % 4];
+    }
+}
 
 int main(int argc, char **argv)
 {
@@ -292,22 +644,35 @@ int main(int argc, char **argv)
     }
 
     std::mt19937_64 rng(config.seed);
+    std::map<uint16_t, unsigned> epoch;
+    std::vector<Op> ops;
     // Stamps start anywhere below 2^32 to exercise the age tick
-    if (config.replay.empty())
+    if (config.replay.empty()) {
         config.stamp_base = rng() % (0xFFFFFFFFull - 0x1000000ull);
-    std::vector<Op> ops = config.replay.empty() ? random_traffic(config, rng) : read_replay(config);
+        random_settings(config.settings, rng);
+        config.meter_latency = 1 + (int)(rng() % 3);
+        ops = random_traffic(config, rng, epoch);
+    } else {
+        ops = read_replay(config);
+    }
+    Settings settings = config.settings;
+    bool random_mode = config.replay.empty();
 
     Sram sram;
     for (auto &load : config.loads)
         sram.ledger[load.first] = load.second;
 
+    Meter meter;
+    meter.settings = &settings;
+    meter.latency = config.meter_latency ? config.meter_latency : 2;
+    meter.init();
+    Scheduler sched;
+    sched.settings = &settings;
+    sched.init();
+
     std::ofstream input(config.out + "/input.trace");
     std::ofstream output(config.out + "/actual.trace");
-    input << "CFG feature window 0\nCFG feature meter 0\nCFG feature scheduler 0\n";
-    input << "CFG default_credit " << kDefaultCredit << "\n";
-    input << "CFG age_period " << kAgePeriod << "\n";
-    for (int c = 0; c < 8; c++)
-        input << "CFG trim_enable." << c << " " << ((kTrimEnable >> c) & 1) << "\n";
+    write_settings(input, settings, "");
     for (auto &load : config.loads) {
         char text[32];
         snprintf(text, sizeof text, "%016" PRIx64, load.second);
@@ -319,14 +684,18 @@ int main(int argc, char **argv)
 
     std::map<int, uint64_t> stamp_of_tag;
     std::deque<uint64_t> slot_stamps;
+    std::deque<Op> in_engine;     // operations taken, in ledger stage order
     int debug_sender = getenv("LEDGER_TB_DEBUG") ? atoi(getenv("LEDGER_TB_DEBUG")) : -1;
     std::map<std::string, long> cover;
     size_t next = 0;
     bool offering = false;
+    Op offered;
     int open_tag = -1;
     uint64_t cycle = 0, start = 0, last_progress = 0;
     long fates = 0, arrivals_taken = 0, faults = 0;
     int last_fate_tag = -1;
+    bool window_changed = false;  // the newest arrival moved its window
+    uint32_t released[kClasses] = {0, 0, 0, 0};
 
     auto fault = [&](const std::string &text) {
         if (faults++ < 10)
@@ -335,6 +704,7 @@ int main(int argc, char **argv)
 
     top->clk = 0;
     top->rst = 1;
+    drive_settings(top, settings);
     top->eval();
 
     for (;; cycle++) {
@@ -348,19 +718,128 @@ int main(int argc, char **argv)
         top->eval();
         top->init_done = started;
         top->backlog = 0;
+        bool idle = top->engine_idle && !top->wb_valid;
 
-        if (!offering && next < ops.size() && started && now >= ops[next].earliest) {
+        // Next operation to offer: a due traffic operation, or a scheduler
+        // request while traffic waits, with idle-only work in between.
+        if (!offering && started && next < ops.size() && now >= ops[next].earliest) {
             Op &op = ops[next];
+            if (op.kind == INJECT || op.kind == SETTING) {
+                if (idle) {
+                    uint64_t stamp = config.stamp_base + now + 1;
+                    if (op.kind == INJECT) {
+                        input << stamp << " A INJ " << op.sender << " " << op.bits << "\n";
+                        sram.errors[op.sender] = std::min(2, sram.errors[op.sender] + op.bits);
+                    } else {
+                        settings.set(op.name, op.remaining);
+                        input << stamp << " A CFG " << op.name << " " << op.remaining << "\n";
+                        cover["setting_written"]++;
+                    }
+                    next++;
+                    last_progress = cycle;
+                }
+            } else if (op.kind == OPPORTUNITY) {
+                if (!sched.in_flight) {
+                    if (!sched.queue.empty()) {
+                        offered = Op();
+                        offered.kind = GRANT;
+                        offered.sender = sched.queue.front();
+                        offering = true;
+                        next++;
+                    } else if (sched.unqueued > 0) {
+                        if (top->engine_idle) {
+                            offered = Op();
+                            offered.kind = SWEEP;
+                            offering = true;
+                            next++;
+                        }
+                    } else {
+                        cover["opportunity_idle"]++;
+                        next++;
+                    }
+                }
+            } else {
+                offered = op;
+                offering = true;
+                next++;
+            }
+        } else if (!offering && started && random_mode && !sched.in_flight &&
+                   rng() % config.grant_share == 0) {
+            if (!sched.queue.empty()) {
+                offered = Op();
+                offered.kind = GRANT;
+                offered.sender = sched.queue.front();
+                offering = true;
+            } else if (sched.unqueued > 0 && top->engine_idle) {
+                offered = Op();
+                offered.kind = SWEEP;
+                offering = true;
+            }
+        } else if (!offering && started && random_mode && idle && rng() % 16 == 0) {
+            // Configuration write, error injection or a sweep that finds
+            // nothing, while the engine is empty
+            uint64_t stamp = config.stamp_base + now + 1;
+            unsigned what = rng() % 5;
+            if (what == 0 && sched.queue.empty() && !sched.in_flight) {
+                offered = Op();
+                offered.kind = SWEEP;
+                offering = true;
+                cover["sweep_empty"]++;
+            } else if (what == 1) {
+                static const char *names[] = {"default_credit", "hole_timeout", "age_period", "trim_enable",
+                                              "meter_rate", "meter_burst", "pool_size"};
+                std::string name = names[rng() % 7];
+                uint32_t value = 0;
+                if (name == "default_credit") value = (uint32_t)(rng() % 12000);
+                else if (name == "hole_timeout") value = 100 + (uint32_t)(rng() % 8000);
+                else if (name == "age_period") value = 1 + (uint32_t)(rng() % 3000);
+                else if (name == "trim_enable") value = (uint32_t)(rng() % 2);
+                else if (name == "meter_rate") value = (uint32_t)(rng() % 600);
+                else if (name == "meter_burst") value = (uint32_t)(rng() % 70000);
+                else value = 64 + (uint32_t)(rng() % 100000);
+                if (name == "trim_enable" || name == "meter_rate" || name == "meter_burst" || name == "pool_size")
+                    name += "." + std::to_string(rng() % kClasses);
+                settings.set(name, value);
+                input << stamp << " A CFG " << name << " " << value << "\n";
+                cover["setting_written"]++;
+            } else if (what >= 2) {
+                // Errors on a pending sender that is not cached, so that a grant reads them
+                std::vector<uint16_t> candidates;
+                for (uint16_t s : sched.queue) {
+                    uint32_t word = (uint32_t)root->ledger_engine__DOT__dir_ram__DOT__memory[s & 1023];
+                    bool cached = false;
+                    for (int w = 0; w < 4; w++)
+                        if ((word >> (7 * w + 6) & 1) && ((word >> (7 * w)) & 63) == (unsigned)(s >> 10))
+                            cached = true;
+                    if (!cached)
+                        candidates.push_back(s);
+                }
+                if (!candidates.empty()) {
+                    uint16_t s = candidates[rng() % candidates.size()];
+                    int bits = 1 + (int)(rng() % 2);
+                    input << stamp << " A INJ " << s << " " << bits << "\n";
+                    sram.errors[s] = std::min(2, sram.errors[s] + bits);
+                    cover["injected_pending"]++;
+                }
+            }
+        }
+
+        if (offering && offered.stamp == 0) {
+            Op &op = offered;
             op.stamp = config.stamp_base + now + 1;
-            offering = true;
-            if (open_tag >= 0 && op.kind == 0) {
+            if (op.kind == ARRIVAL && op.epoch_pick >= 0) {
+                unsigned e = epoch[op.sender];
+                op.epoch = op.epoch_pick == 0 ? e : op.epoch_pick == 1 ? (e + 15) % 16 : op.epoch;
+            }
+            if (open_tag >= 0 && op.kind == ARRIVAL) {
                 input << op.stamp << " A END " << open_tag << " GOOD\n";
                 open_tag = -1;
             }
         }
+        drive_settings(top, settings);
         top->op_valid = offering;
         if (offering) {
-            const Op &op = ops[next];
+            const Op &op = offered;
             top->op_kind = op.kind;
             top->op_sender = op.sender;
             top->op_class = op.cls;
@@ -372,12 +851,37 @@ int main(int argc, char **argv)
             top->op_tag = op.tag & 63;
         }
 
+        // Scheduler registers and meter
+        top->grant_pending = sched.grant_pending();
+        uint64_t share = 0, pool = 0;
+        for (int c = kClasses - 1; c >= 0; c--) {
+            share = share << 11 | sched.share(c);
+            pool = pool << 11 | sched.pool_units(c);
+        }
+        top->class_share = share;
+        top->class_pool = pool;
+        if (top->meter_commit) {
+            unsigned c = top->meter_commit_class % kClasses;
+            meter.touch();
+            meter.tokens[c] = top->meter_commit_tokens;
+            meter.last[c] = top->meter_commit_stamp;
+            cover["meter_commit"]++;
+        }
+        if (top->meter_restore) {
+            unsigned c = top->meter_restore_class % kClasses;
+            meter.touch();
+            meter.tokens[c] += uint64_t{top->meter_restore_bytes} * 256;
+            cover["meter_restore"]++;
+        }
+        meter.show(top->meter_class, top->meter_stamp);
+        top->meter_current = meter.current();
+        top->meter_tokens = meter.value(rng);
+
         // Fetch latency is bounded by 8, so the stand-in refuses a fetch
         // that it could not return in time.
         top->fetch_ready = started && !blocked(config.fetch_block, now) && sram.last_due < now + 8 &&
-                           (config.replay.empty() ? rng() % 100 < 85 : 1);
-        top->wb_ready = started && !blocked(config.wb_block, now) &&
-                        (config.replay.empty() ? rng() % 100 < 50 : 1);
+                           (random_mode ? rng() % 100 < 85 : 1);
+        top->wb_ready = started && !blocked(config.wb_block, now) && (random_mode ? rng() % 100 < 50 : 1);
         bool returning = !sram.queue.empty() && sram.queue.front().due <= now;
         top->rd_valid = returning;
         if (returning) {
@@ -397,22 +901,36 @@ int main(int argc, char **argv)
 
         if (root->ledger_engine__DOT__src_proceed) {
             unsigned s = root->ledger_engine__DOT__src_ptr;
-            if (debug_sender >= 0 && root->ledger_engine__DOT__slot_sender[s] == (unsigned)debug_sender)
-                fprintf(stderr, "cycle %" PRIu64 " src slot %u fwd %d hit %d queue %d ledger %016" PRIx64 "\n",
-                        now, s, (int)((root->ledger_engine__DOT__slot_fwd >> s) & 1),
-                        (int)((root->ledger_engine__DOT__slot_hit >> s) & 1),
-                        (int)root->ledger_engine__DOT__wbq_found,
-                        (uint64_t)root->ledger_engine__DOT__src_ledger);
+            bool lookup = (root->ledger_engine__DOT__slot_lookup >> s) & 1;
+            bool cancel = (root->ledger_engine__DOT__slot_cancel >> s) & 1;
+            bool grant = (root->ledger_engine__DOT__slot_grant >> s) & 1;
             bool fwd = (root->ledger_engine__DOT__slot_fwd >> s) & 1;
             bool hit = (root->ledger_engine__DOT__slot_hit >> s) & 1;
             bool victim = (root->ledger_engine__DOT__slot_victim >> s) & 1;
             bool vfwd = (root->ledger_engine__DOT__slot_vfwd >> s) & 1;
-            cover[fwd ? "sender_forward" : hit ? "cache_hit" :
-                  root->ledger_engine__DOT__wbq_found ? "queue_copy" : "fetched"]++;
+            if (debug_sender >= 0 && root->ledger_engine__DOT__slot_sender[s] == (unsigned)debug_sender)
+                fprintf(stderr, "cycle %" PRIu64 " src slot %u fwd %d hit %d queue %d ledger %016" PRIx64
+                        " window %016" PRIx64 " gap %d expired %d highest %d run %d\n",
+                        now, s, (int)fwd, (int)hit, (int)root->ledger_engine__DOT__wbq_found,
+                        (uint64_t)root->ledger_engine__DOT__src_ledger, (uint64_t)root->ledger_engine__DOT__src_window,
+                        (int)root->ledger_engine__DOT__src_gap, (int)root->ledger_engine__DOT__src_expired,
+                        (int)root->ledger_engine__DOT__src_highest, (int)root->ledger_engine__DOT__src_run);
+            if (lookup && !cancel) {
+                cover[fwd ? "sender_forward" : hit ? "cache_hit" :
+                      root->ledger_engine__DOT__wbq_found ? "queue_copy" : "fetched"]++;
+                if (!fwd && !hit && !root->ledger_engine__DOT__wbq_found && root->ledger_engine__DOT__rd_for_src)
+                    cover["fetch_bypass"]++;
+                if (fwd) {
+                    unsigned from = root->ledger_engine__DOT__slot_fwd_slot[s];
+                    bool from_grant = (root->ledger_engine__DOT__slot_grant >> from) & 1;
+                    if (grant)
+                        cover["grant_takes_forward"]++;
+                    else if (from_grant)
+                        cover["arrival_after_grant_forward"]++;
+                }
+            }
             if (victim)
                 cover[vfwd ? "victim_forward" : "victim_from_cache"]++;
-            if (!fwd && !hit && !root->ledger_engine__DOT__wbq_found && root->ledger_engine__DOT__rd_for_src)
-                cover["fetch_bypass"]++;
         }
         for (const Flip &f : config.flips) {
             if (!started || f.cycle != now)
@@ -432,19 +950,59 @@ int main(int argc, char **argv)
             fprintf(stderr, "cycle %" PRIu64 " ecc counts %d %d\n", now, top->count_ecc_cor, top->count_ecc_unc);
         cover["ecc_corrected"] += top->count_ecc_cor;
         cover["ecc_uncorrectable"] += top->count_ecc_unc;
-        if (root->ledger_engine__DOT__p3_valid) {
+        if (root->ledger_engine__DOT__p4_valid) {
             if (slot_stamps.empty()) {
                 fault("operation in the directory stage that was never taken");
             } else {
-                unsigned want = (unsigned)(slot_stamps.front() / kAgePeriod % 8);
-                if (root->ledger_engine__DOT__p3_age_tick != want)
-                    fault("age tick " + std::to_string(root->ledger_engine__DOT__p3_age_tick) +
-                          " for stamp " + std::to_string(slot_stamps.front()) + ", want " +
-                          std::to_string(want));
+                unsigned want = (unsigned)(slot_stamps.front() / settings.age_period % 8);
+                unsigned got = root->ledger_engine__DOT__p4_age_tick;
+                if (got != want)
+                    fault("age tick " + std::to_string(got) + " for stamp " + std::to_string(slot_stamps.front()) +
+                          ", want " + std::to_string(want));
                 slot_stamps.pop_front();
                 cover["age_tick_checked"]++;
             }
         }
+        if (root->ledger_engine__DOT__p3_hold)
+            cover["pin_wait"]++;
+        if (debug_sender <= -100 && root->ledger_engine__DOT__p3_leave &&
+            (root->ledger_engine__DOT__p3_sender & 1023) == (unsigned)(-debug_sender - 100))
+            fprintf(stderr, "dir sender %u arrival %d word %08x\n", (unsigned)root->ledger_engine__DOT__p3_sender,
+                    (int)root->ledger_engine__DOT__p3_arrival, (unsigned)root->ledger_engine__DOT__new_word);
+        if (debug_sender >= 0 && root->ledger_engine__DOT__p3_valid &&
+            root->ledger_engine__DOT__p3_sender == (unsigned)debug_sender) {
+            unsigned set = debug_sender & 1023;
+            fprintf(stderr, "cycle %" PRIu64 " p3 hold %d scan %d named %d pinned %x wait %x found %x way %d again %d\n", now,
+                    (int)root->ledger_engine__DOT__p3_hold, (int)root->ledger_engine__DOT__p3_scan,
+                    (int)root->ledger_engine__DOT__named, (int)root->ledger_engine__DOT__way_pinned,
+                    (int)root->ledger_engine__DOT__rotation_wait, (int)root->ledger_engine__DOT__rotation_found,
+                    (int)root->ledger_engine__DOT__sel_way, (int)root->ledger_engine__DOT__p3_again);
+            fprintf(stderr, "  wayfwd %x slots %d %d %d %d dir %08x\n", (int)root->ledger_engine__DOT__p3_wayfwd,
+                    (int)root->ledger_engine__DOT__p3_wayfwd_slot[0], (int)root->ledger_engine__DOT__p3_wayfwd_slot[1],
+                    (int)root->ledger_engine__DOT__p3_wayfwd_slot[2], (int)root->ledger_engine__DOT__p3_wayfwd_slot[3],
+                    (unsigned)root->ledger_engine__DOT__p3_word);
+            auto show = [&](int w, VlWide<3> &word) {
+                fprintf(stderr, "  way %d window %08x%08x hole %u\n", w, word[1], word[0], word[2]);
+            };
+            show(0, root->ledger_engine__DOT__way__BRA__0__KET____DOT__window_ram__DOT__memory[set]);
+            show(1, root->ledger_engine__DOT__way__BRA__1__KET____DOT__window_ram__DOT__memory[set]);
+            show(2, root->ledger_engine__DOT__way__BRA__2__KET____DOT__window_ram__DOT__memory[set]);
+            show(3, root->ledger_engine__DOT__way__BRA__3__KET____DOT__window_ram__DOT__memory[set]);
+        }
+        if (root->ledger_engine__DOT__p3_leave && root->ledger_engine__DOT__p3_scan &&
+            root->ledger_engine__DOT__sel_install && root->ledger_engine__DOT__sel_way != root->ledger_engine__DOT__named)
+            cover["pinned_skip"]++;
+        if (root->ledger_engine__DOT__upd_valid && root->ledger_engine__DOT__upd_expired)
+            cover["hole_expiry"]++;
+        if (root->ledger_engine__DOT__push_victim && root->ledger_engine__DOT__victim_expired)
+            cover["victim_hole_expiry"]++;
+        if (root->ledger_engine__DOT__upd_valid && root->ledger_engine__DOT__upd_arrival)
+            window_changed = root->ledger_engine__DOT__rules_window != root->ledger_engine__DOT__upd_window;
+        if (root->ledger_engine__DOT__upd_valid && root->ledger_engine__DOT__upd_cancel && window_changed)
+            cover["cancel_restores_window"]++;
+        if (root->ledger_engine__DOT__src_candidate && ((root->ledger_engine__DOT__slot_arrival >> root->ledger_engine__DOT__src_ptr) & 1) &&
+            root->ledger_engine__DOT__src_found && !root->ledger_engine__DOT__meter_ok)
+            cover["meter_wait"]++;
         if (root->ledger_engine__DOT__reissue)
             cover["void_reissue"]++;
         if (root->ledger_engine__DOT__src_candidate && root->ledger_engine__DOT__src_found &&
@@ -482,29 +1040,64 @@ int main(int argc, char **argv)
             sram.errors[top->wb_sender] = 0;
         }
         if (op_fire) {
-            Op &op = ops[next];
-            if (op.kind == 0) {
+            Op &op = offered;
+            switch (op.kind) {
+            case ARRIVAL:
                 input << op.stamp << " A ARR " << op.tag << " " << op.sender << " " << op.cls << " "
                       << op.epoch << " " << op.seq << " " << op.length << " " << op.remaining << "\n";
                 stamp_of_tag[op.tag] = op.stamp;
                 open_tag = op.tag;
                 arrivals_taken++;
-            } else {
-                input << op.stamp << " A END " << op.tag << (op.kind == 1 ? " BAD\n" : " GOOD\n");
+                break;
+            case CANCEL:
+            case END:
+                input << op.stamp << " A END " << op.tag << (op.kind == CANCEL ? " BAD\n" : " GOOD\n");
                 open_tag = -1;
+                break;
+            case GRANT:
+            case SWEEP:
+                input << op.stamp << " A GOPP\n";
+                sched.in_flight = true;
+                sched.in_flight_sweep = op.kind == SWEEP;
+                sched.in_flight_sender = op.sender;
+                break;
+            case RELEASE:
+                input << op.stamp << " A REL " << op.cls << " " << op.remaining << "\n";
+                break;
             }
-            if (op.kind != 3)
+            if (op.kind != END)
+                in_engine.push_back(op);
+            if (op.kind == ARRIVAL || op.kind == CANCEL || op.kind == GRANT)
                 slot_stamps.push_back(op.stamp);
             for (auto &inj : op.inject) {
                 input << op.stamp << " A INJ " << inj.first << " " << inj.second << "\n";
                 sram.errors[inj.first] = std::min(2, sram.errors[inj.first] + inj.second);
             }
             offering = false;
-            next++;
             last_progress = cycle;
         }
 
         // OUTPUTS OF THE LAST EDGE
+        const Op *done = nullptr;
+        Op done_copy;
+        if (top->event_valid) {
+            if (in_engine.empty()) {
+                fault("event for an operation that was never taken");
+            } else {
+                done_copy = in_engine.front();
+                in_engine.pop_front();
+                done = &done_copy;
+                if (top->event_kind != done->kind)
+                    fault("event kind " + std::to_string(top->event_kind) + " for an operation of kind " +
+                          std::to_string(done->kind));
+                if ((done->kind == ARRIVAL || done->kind == CANCEL || done->kind == GRANT) &&
+                    top->event_sender != done->sender)
+                    fault("event sender " + std::to_string(top->event_sender) + ", want " +
+                          std::to_string(done->sender));
+            }
+            last_progress = cycle;
+        }
+
         if (top->fate_valid) {
             int tag = top->fate_tag;
             if (debug_sender >= 0)
@@ -517,26 +1110,134 @@ int main(int argc, char **argv)
             int full = (int)fates;
             if ((full & 63) != tag)
                 fault("fate for a packet that was never accepted");
+            if (!done || done->kind != ARRIVAL || done->tag != full)
+                fault("fate without its arrival's event");
+            else if (top->fate_class != done->cls % kClasses || top->fate_length != done->length)
+                fault("fate class or length differs from the arrival");
             uint64_t stamp = stamp_of_tag[full];
-            output << stamp << " A FATE " << full << " " << kFate[top->fate_code & 3] << " "
-                   << (top->fate_reason < 6 ? kReason[top->fate_reason] : "?") << " "
-                   << (int)top->count_proto << "\n";
             if (top->ecc_valid)
-                output << stamp << " A ECC " << top->ecc_sender << " "
-                       << (top->ecc_uncorrectable ? "UNC" : "COR") << "\n";
+                output << stamp << " A ECC " << top->ecc_sender << " " << (top->ecc_uncorrectable ? "UNC" : "COR") << "\n";
+            output << stamp << " A FATE " << full << " " << kFate[top->fate_code & 3] << " "
+                   << (top->fate_reason < 5 ? kReason[top->fate_reason] : "?") << " " << (int)top->count_proto << "\n";
+            cover[std::string("fate_") + kFate[top->fate_code & 3] + "_" +
+                  (top->fate_reason < 5 ? kReason[top->fate_reason] : "?")]++;
+            if (top->count_all_holes) {
+                cover["all_holes"]++;
+                if (debug_sender == -2)
+                    fprintf(stderr, "all-holes tag %d\n", full);
+            }
             fates++;
             last_progress = cycle;
-        } else if (top->ecc_valid || top->count_proto) {
-            fault("ECC or protocol count without a fate");
+        } else if (top->count_proto || top->count_all_holes) {
+            fault("protocol or all-holes count without a fate");
+        }
+
+        if (done && done->kind == GRANT) {
+            static const char *outcomes[] = {"grant_pass", "grant_new", "grant_resend", "grant_wait"};
+            cover[outcomes[top->event_outcome & 3]]++;
+            cover[top->event_uncached ? "grant_uncached" : "grant_cached"]++;
+            if (top->event_uncached && top->event_outcome != 0)
+                cover["uncached_read"]++;
+            bool issued = top->event_outcome == 1 || top->event_outcome == 2;
+            if (top->grant_valid != issued)
+                fault("grant_valid does not follow the grant's outcome");
+            if (top->ecc_valid) {
+                output << done->stamp << " A ECC " << top->ecc_sender << " " << (top->ecc_uncorrectable ? "UNC" : "COR")
+                       << "\n";
+                cover["grant_ecc"]++;
+            }
+            if (top->grant_valid) {
+                uint32_t word = top->grant_word;
+                unsigned sender = word & 0xFFFF, units = (word >> 16) & 0x7FF, e = (word >> 27) & 15;
+                if (!(word >> 31) || sender != done->sender || top->grant_stamp != (uint32_t)done->stamp ||
+                    (bool)top->grant_fresh != (top->event_outcome == 1) || units != top->event_units)
+                    fault("grant word, stamp or flag differs from the grant operation");
+                output << done->stamp << " A GRANT " << sender << " " << e << " " << units << " "
+                       << (top->grant_fresh ? "NEW" : "RESEND") << "\n";
+                if (top->grant_fresh)
+                    epoch[(uint16_t)sender] = e;
+            }
+        } else if (top->grant_valid) {
+            fault("grant without a grant operation");
+        } else if (top->ecc_valid && !top->fate_valid) {
+            fault("ECC event without a fate or grant");
         }
         if (top->count_dropped)
             fault("operation dropped");
+        if (top->count_cancel != (done && done->kind == CANCEL))
+            fault("cancel count does not follow the cancels");
+        if (top->count_cancel)
+            cover["cancel"]++;
 
+        // Scheduler stand-in takes the event, so that its registers are
+        // current from the next cycle.
+        if (done) {
+            unsigned cls = top->event_class % kClasses;
+            switch (done->kind) {
+            case ARRIVAL:
+                if (top->event_judged) {
+                    if (sched.pending[done->sender] && sched.counted[done->sender] != cls) {
+                        sched.count[sched.counted[done->sender]]--;
+                        sched.count[cls]++;
+                        sched.counted[done->sender] = (uint8_t)cls;
+                    }
+                    if (top->event_request)
+                        sched.request(done->sender, cls);
+                    else if (top->event_withdraw)
+                        sched.withdraw(done->sender);
+                    sched.pool[cls] -= top->event_unsolicited;
+                } else if (top->event_request || top->event_withdraw || top->event_unsolicited) {
+                    fault("demand from an arrival dropped in the window step");
+                }
+                break;
+            case CANCEL:
+                if (top->event_unsolicited)
+                    sched.gain(cls, top->event_unsolicited);
+                break;
+            case GRANT: {
+                if (sched.queue.empty() || sched.queue.front() != done->sender)
+                    fault("grant for a sender that is not the queue head");
+                if ((top->event_outcome == 0) != !sched.pending[done->sender])
+                    fault("grant outcome disagrees with the pending bit");
+                uint16_t head = sched.queue.empty() ? 0 : sched.queue.front();
+                if (!sched.queue.empty())
+                    sched.queue.pop_front();
+                if (top->event_outcome == 0) {
+                    sched.queued[head] = 0;
+                } else {
+                    sched.queue.push_back(head);
+                    if (top->event_outcome == 1) {
+                        sched.pool[cls] -= int64_t{64} * top->event_units;
+                        sched.gain(cls, top->event_discarded);
+                    }
+                }
+                sched.sweep_step();
+                sched.in_flight = false;
+                break;
+            }
+            case SWEEP:
+                sched.sweep_step();
+                sched.in_flight = false;
+                cover["sweep"]++;
+                break;
+            case RELEASE: {
+                if (top->event_count != done->remaining || cls != done->cls % kClasses)
+                    fault("release event differs from its operation");
+                uint32_t freed = done->remaining - released[cls];
+                released[cls] = done->remaining;
+                sched.gain(cls, freed);
+                cover["release"]++;
+                break;
+            }
+            }
+        }
+
+        meter.tick();
         top->clk = 1;
         top->eval();
 
         if (next >= ops.size() && !offering && fates == arrivals_taken && sram.queue.empty() &&
-            !top->wb_valid) {
+            !top->wb_valid && in_engine.empty()) {
             if (start == 0)
                 start = cycle;
             if (cycle > start + 50)
@@ -551,10 +1252,15 @@ int main(int argc, char **argv)
         input << (config.stamp_base + cycle - kInitCycles + 1) << " A END " << open_tag << " GOOD\n";
     input.close();
     output.close();
+    cover["swept"] = sched.swept;
+    printf("counter all_holes %ld\n", cover["all_holes"]);
+    printf("counter cancels %ld\n", cover["cancel"]);
+    printf("counter grants_waiting %ld\n", cover["grant_wait"]);
+    printf("counter uncached_grants %ld\n", cover["uncached_read"]);
 
     printf("cycles %" PRIu64 ", operations %zu, fates %ld\n", cycle - kInitCycles, ops.size(), fates);
     for (auto &item : cover)
-        printf("  %-18s %ld\n", item.first.c_str(), item.second);
+        printf("  %-28s %ld\n", item.first.c_str(), item.second);
     for (auto &want : config.expects) {
         if (cover[want.first] < want.second)
             fault("expected " + want.first + " at least " + std::to_string(want.second) +
