@@ -6,8 +6,9 @@ parser takes one item per cycle from the receive crossing FIFO, turns every
 packet's first beat into an arrival for the ledger engine, and writes the
 beats and training markers into the buffer in the same cycle. The buffer
 holds them until the packet's fate comes back and then streams them to the
-transmit crossing FIFO, one item per cycle. A single ``stamp_counter`` gives
-both ports the same 32-bit time stamp.
+transmit crossing FIFO, one item per cycle, with the ledger engine's grants
+in the frame starts. A single ``stamp_counter`` gives both ports the same
+32-bit time stamp.
 
 The parser never holds the receive FIFO back. ``rx_ready`` is high from the
 second cycle after the core reset, so the stamp of an item is always the cycle in
@@ -135,8 +136,58 @@ drop     none
 
 ``tx_bad`` is set on the last beat sent when the frame was bad, truncated or
 cut, so the END of a trimmed frame has a good CRC only if the ingress frame
-was good. ``tx_grant`` is zero until the scheduler exists. A marker is sent
-with ``tx_marker`` and zero data and words.
+was good. A marker is sent with ``tx_marker`` and zero data and words.
+
+Grant insertion
+---------------
+
+Grants from the ledger engine wait in a 4-entry FIFO in the buffer until a
+frame start can carry them. ``grant_valid`` has no ready. Every START that
+the buffer sends (a header beat with ``tx_sop``) takes the oldest waiting
+grant into ``tx_grant`` and pops it. With no grant waiting, ``tx_grant`` is
+zero, and it is zero on every other item.
+
+A grant that waits while the head has nothing to send leaves in a grant-only
+frame, a single item with ``tx_sop``, ``tx_eop``, ``tx_words`` of 0, zero
+data and the grant in ``tx_grant``. The buffer sends one only when all of
+these hold in the cycle it loads the output register:
+
+- the output register is free,
+- the head item is not sent in that cycle, because the head is empty, is a
+  header still waiting for its fate, or belongs to a dropped packet,
+- no frame is open, that is, every forwarded or trimmed packet whose header
+  has left has also sent its last beat.
+
+A grant-only frame therefore never splits a packet and never takes a cycle
+from a marker or a beat that is ready. Markers keep their place among the
+packets. While a packet trickles in at the ingress rate its frame stays open,
+and grants that arrive meanwhile ride in the next START or follow its last
+beat.
+
+The FIFO is written in the cycle of ``grant_valid`` and read one cycle later
+at the earliest, so a grant goes out two cycles after it arrives when the
+egress is idle. A grant that finds the FIFO full is dropped. The scheduler
+cannot cause that while it follows ``grant_room``.
+
+``grant_room`` is registered from the previous cycle's count, like the room
+flags, and is high while at most 2 of the 4 entries are used. When the
+scheduler issues a request, the count it saw can lag by the grant of the
+previous request, which may have been written in the cycle before, and the
+new request's own grant is still to come. Two entries in hand cover both,
+provided the scheduler issues its next request no earlier than the cycle
+after the previous grant (or the engine takes at least two cycles from
+request to grant). The flag is low during reset and in the first cycle after.
+
+.. table:: Engine to buffer, grants
+
+   ================  ===  =================================================
+   Signal            Dir  Meaning
+   ================  ===  =================================================
+   grant_valid       in   a grant was issued, new or resent
+   grant_word[31:0]  in   grant field of the link format, bit 31 set
+   grant_room        out  the FIFO has room for the grant in flight and one
+                          more
+   ================  ===  =================================================
 
 Sizing
 ------
@@ -162,6 +213,14 @@ about ``k/2`` beats for the largest recent ``k``, not the sum.
   The packet limit also keeps the 6-bit tags unique in the buffer.
 - The operation queue has 16 entries. A new packet needs two of them, one
   for its arrival and one for a possible cancel.
+- The grant FIFO has 4 entries, 2 of which are kept for the grant in flight
+  and the flag's lag, so 2 grants can wait. Grants wait only while a frame
+  is open or the transmit FIFO is full. Under saturated traffic they leave
+  at the rate of frame starts, one per packet, which is one every 8 core
+  cycles for minimum packets and the rate at which the ledger pipeline
+  issues grant operations. Behind a 4,096-byte packet arriving at line rate
+  the frame stays open for about 512 cycles, and the scheduler simply waits
+  for ``grant_room``. A deeper FIFO would only hold older grants longer.
 
 The room flags that the parser uses are registered from the previous
 cycle's counts, so that its decision does not wait for the count adders.
@@ -245,11 +304,11 @@ Verification
 ------------
 
 ``tb/unit/datapath/run.sh`` lints the RTL with Verilator ``-Wall``, runs the
-port testbench in nine phases on four seeds, a four-state Icarus run and a
+port testbench in ten phases on four seeds, a four-state Icarus run and a
 wiring test of ``policer_core``. It exits non-zero on any failure, and a
 phase that does not print PASS counts as failed. ``run.sh --planted`` copies
-the RTL, plants each of nine bugs in turn and fails unless every one is
-caught.
+the RTL, plants each of 13 bugs in turn (four of them in the grant path) and
+fails unless every one is caught.
 
 The port testbench drives packets of 16 to 1,024 words (and one-beat bad
 frames) with random gaps, bad frames, markers, ``rx_up`` drops and transmit
@@ -260,6 +319,32 @@ operation field and stamp, every transmitted item beat for beat, the
 counters, ``backlog``, ``port_frozen``, ``rx_ready`` and the stamp, and each
 phase must reach its own coverage (for example at least one truncation and
 one item flushed while frozen).
+
+A stand-in scheduler feeds grants in every phase. It keeps one request in
+flight, requests only while ``grant_room`` is high and no earlier than the
+cycle after the previous grant, and delivers the grant 1 to 12 cycles after
+the request (3 in the grants phase). One request in ten ends without a
+grant. Each item is checked in the cycle after it was loaded into the output
+register:
+
+- A START carries the oldest waiting grant. It may carry none only when no
+  grant was written before its load cycle. Every grant must leave exactly
+  once and in order by the end of the phase.
+- A grant-only frame has ``tx_eop``, zero data and no filler or bad flag. It
+  must not fall inside a packet, and must not leave while the head held a
+  marker, a beat of an open packet, or a header whose fate had come and was
+  not a drop. The head is read from the buffer's head registers, and the
+  fate from the testbench's own record of what it sent.
+- ``grant_room`` must equal "at most 2 held in the previous cycle", from a
+  count that the testbench keeps. It must be low during reset and in the
+  first cycle after, and no grant may be written into a full FIFO.
+
+Packets are compared beat for beat as before, with grant-only items left
+out, so a grant cannot change a packet. In the latency phase grants come at
+random times, and every header must still leave exactly at ``k + 1``. Each
+phase needs at least 20 grants and one grant-only frame, every phase but
+latency a grant in a packet START, and the overflow and grants phases a
+cycle with ``grant_room`` low.
 
 ==========  ===========================================================
 Phase       Stress
@@ -274,7 +359,13 @@ latency     one packet at a time, first beat exactly at ``k + 1``, or in
             cycle 4 for an earlier fate
 reset       three core resets in mid-traffic
 fate        one wrong tag and one fate with no packet
+grants      sparse traffic (15% of cycles) with transmit stalls, a
+            grant requested in half the free cycles
 ==========  ===========================================================
+
+Back-to-back packets with grants are covered by the burst phase, and an idle
+egress by the grants phase. On seed 1 the burst phase sent 179 grants in
+packet STARTs and 131 grant-only frames, and the grants phase 54 and 1,706.
 
 ``tb/unit/datapath/timing.sh`` synthesizes the parser and buffer
 (``synth_ecp5 -nowidelut``) and places and routes them out of context at
@@ -286,13 +377,18 @@ its block RAM (4.26 ns clock to output) into the parser's decision.
 ===============  ====  ==========  ==========  =====  ========  ======
 Design           Seed  Fmax (MHz)  LUT/carry   FF     LUT RAM   DP16KD
 ===============  ====  ==========  ==========  =====  ========  ======
-parser, buffer   1     118.9       1,708       1,027  33        4
-parser, buffer   2     115.3       1,708       1,027  33        4
-parser, buffer   3     116.3       1,708       1,027  33        4
-behind the FIFO  1     113.1       1,858       1,185  33        8
-behind the FIFO  2     106.9       1,858       1,185  33        8
-behind the FIFO  3     111.7       1,858       1,185  33        8
+parser, buffer   1     121.8       1,810       1,068  41        4
+parser, buffer   2     118.3       1,810       1,068  41        4
+parser, buffer   3     125.2       1,810       1,068  41        4
+behind the FIFO  1     109.1       1,964       1,226  41        8
+behind the FIFO  2     108.7       1,964       1,226  41        8
+behind the FIFO  3     106.1       1,964       1,226  41        8
 ===============  ====  ==========  ==========  =====  ========  ======
+
+These figures include grant insertion and the parser's ``hold`` input.
+Before them the runs gave 118.9, 115.3 and 116.3 MHz alone and 113.1, 106.9
+and 111.7 MHz behind the FIFO, with 1,708 and 1,858 LUTs, 1,027 and 1,185
+FFs and 33 LUT RAM cells. The grant FIFO takes the 8 further LUT RAM cells.
 
 Alone, the worst path runs from the store's read port through the head
 register select. It ran at 139.4, 133.1 and 131.6 MHz before a fate that
@@ -308,6 +404,13 @@ registered.
 Limits
 ------
 
+- The grant stand-in requests no earlier than the cycle after the previous
+  grant. A scheduler that requested in the same cycle as a grant delivered
+  one cycle after its request could overfill the FIFO by one, and that case
+  is not run. A grant dropped on a full FIFO is not counted.
+- The check that a grant-only frame took no ready beat finds the head item
+  in the buffer's own head registers. A fault that puts the wrong item there
+  is left to the beat comparison and the latency phase.
 - The ledger engine in the unit tests is a stand-in. The port test uses a
   fate source with random latency and the wiring test a fixed-latency
   engine that makes no SRAM access, so the real engine's handshakes have

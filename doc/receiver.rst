@@ -379,6 +379,15 @@ against core_clk. A monitor decodes the transmit pins on its own and checks
 every frame word, grant field, CRC and training burst against what the driver
 wrote.
 
+The monitor takes the START data as the frame's grant field and starts its
+own bit-serial CRC with it, so every END it accepts covers the grant. A
+grant-only frame is written with no DATA words, so anything between its
+START and END (DATA, FILLER, IDLE or TRAIN) is an error. Its END is also
+compared with zlib's ``crc32`` of the four grant bytes, from vectors that
+``crc_vectors.py --grants`` writes, which checks the CRC of a START word
+without the monitor's own CRC. The tx test fails when the vectors are
+missing.
+
 .. table:: Tests
 
    ===========  ==========================================================
@@ -401,7 +410,9 @@ wrote.
                 meanwhile, a transfer offered from the first cycle after
    tx           own bursts every 512 words while frozen, one burst per
                 marker, FILLER, grant-only, bad, underrun, no IDLE in a
-                backlog
+                backlog, STARTs without a grant, grant-only frames back
+                to back and between frames and markers, the END of 16
+                grant-only frames against zlib
    crc32        50 messages against zlib
    cdc_fifo     order, levels, ``rd_more``, back-pressure, each side reset
                 alone, in block RAM and LUT RAM, with and without FAST_READ
@@ -426,8 +437,9 @@ wrote.
    overflow              134 frames and markers dropped, receiver stayed up
    resets                no loss on the tx_clk reset, relock 23.8 us after
                          the core_clk reset
-   tx                    1 underrun counted and cut, self-timed bursts within
-                         512 to 582 words while frozen
+   tx                    146 frames, 1 underrun counted and cut, self-timed
+                         bursts within 512 to 582 words while frozen, 16
+                         grant-only ENDs equal to zlib
    crc32                 50 messages match zlib
    cdc_fifo              4 configurations pass
    models                Icarus and Verilator pass

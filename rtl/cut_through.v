@@ -1,7 +1,8 @@
 // Holds each packet's beats until its fate is known, then streams them to the transmit FIFO.
 module cut_through #(
     parameter ADDR_BITS = 6,                    // 64 beats
-    parameter FATE_BITS = 4                     // 16 packets awaiting their fate
+    parameter FATE_BITS = 4,                    // 16 packets awaiting their fate
+    parameter GRANT_BITS = 2                    // 4 grants waiting for a START
 ) (
     input  wire         clk,
     input  wire         reset,
@@ -24,6 +25,9 @@ module cut_through #(
     input  wire         fate_valid,
     input  wire [5:0]   fate_tag,
     input  wire [1:0]   fate_code,
+    input  wire         grant_valid,
+    input  wire [31:0]  grant_word,
+    output reg          grant_room,
 
     // TRANSMIT FIFO
     output reg          tx_valid,
@@ -35,7 +39,7 @@ module cut_through #(
     output reg  [2:0]   tx_words,
     output reg          tx_filler,
     output reg          tx_bad,
-    output wire [31:0]  tx_grant,
+    output reg  [31:0]  tx_grant,
 
     // COUNTERS
     output reg  [15:0]  fate_errors
@@ -43,12 +47,11 @@ module cut_through #(
 
     localparam DEPTH      = 1 << ADDR_BITS;
     localparam PACKETS    = 1 << FATE_BITS;
+    localparam GRANTS     = 1 << GRANT_BITS;
     localparam ITEM_BITS  = 142;
 
     localparam FORWARD = 2'd0;
     localparam TRIM    = 2'd1;
-
-    assign tx_grant = 32'd0;
 
     // BEAT STORE
     // Item fields: marker, sop, eop, bad, blank, words, tag, data.
@@ -95,6 +98,13 @@ module cut_through #(
         if (fate_accept)
             fates[fate_write] <= {fate_tag, fate_code};
     end
+
+    // GRANT FIFO
+    reg  [31:0]           grants [0:GRANTS-1];
+    reg  [GRANT_BITS-1:0] grant_write;
+    reg  [GRANT_BITS-1:0] grant_read;
+    reg  [GRANT_BITS:0]   grant_count;
+    reg                   frame_open;            // a START has left and its last beat has not
 
     // FATE APPLICATION
     wire [1:0] code     = head_sop ? fate_head[1:0] : packet_code;
@@ -235,6 +245,46 @@ module cut_through #(
         end
     end
 
+    // GRANT INSERTION
+    wire send_item    = advance && sends;
+    wire send_start   = send_item && head_sop && !head_marker;
+    wire grant_waits  = grant_count != 0;
+
+    // A grant-only frame takes the output only in a cycle where the head has
+    // nothing to send and no frame is open, so it never holds up a beat.
+    wire send_grant   = tx_free && grant_waits && !send_item && !frame_open;
+    wire grant_pop    = grant_waits && (send_start || send_grant);
+    wire grant_accept = grant_valid && (grant_count != GRANTS || grant_pop);
+
+    always @(posedge clk) begin
+        if (grant_accept)
+            grants[grant_write] <= grant_word;
+    end
+
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            grant_write <= {GRANT_BITS{1'b0}};
+            grant_read  <= {GRANT_BITS{1'b0}};
+            grant_count <= {(GRANT_BITS+1){1'b0}};
+            grant_room  <= 1'b0;
+            frame_open  <= 1'b0;
+        end else begin
+            if (grant_accept)
+                grant_write <= grant_write + 1'b1;
+            if (grant_pop)
+                grant_read <= grant_read + 1'b1;
+            grant_count <= grant_count + {{GRANT_BITS{1'b0}}, grant_accept} - {{GRANT_BITS{1'b0}}, grant_pop};
+
+            // Registered like the room flags, so the count can be one grant
+            // ahead of it. With the one grant the scheduler may have in
+            // flight, that makes two entries in hand.
+            grant_room <= grant_count <= GRANTS - 2;
+
+            if (send_item && !head_marker)
+                frame_open <= (head_sop || frame_open) && !head_eop;
+        end
+    end
+
     // TRANSMIT OUTPUT
     always @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -245,7 +295,8 @@ module cut_through #(
             tx_words  <= 3'd0;
             tx_filler <= 1'b0;
             tx_bad    <= 1'b0;
-        end else if (advance && sends) begin
+            tx_grant  <= 32'd0;
+        end else if (send_item) begin
             tx_valid  <= 1'b1;
             tx_marker <= head_marker;
             tx_sop    <= head_sop && !head_marker;
@@ -253,14 +304,26 @@ module cut_through #(
             tx_words  <= head_marker ? 3'd0 : head_words;
             tx_filler <= filler;
             tx_bad    <= head_eop && head_bad && !head_marker;
+            tx_grant  <= (send_start && grant_waits) ? grants[grant_read] : 32'd0;
+        end else if (send_grant) begin
+            tx_valid  <= 1'b1;
+            tx_marker <= 1'b0;
+            tx_sop    <= 1'b1;
+            tx_eop    <= 1'b1;
+            tx_words  <= 3'd0;
+            tx_filler <= 1'b0;
+            tx_bad    <= 1'b0;
+            tx_grant  <= grants[grant_read];
         end else if (tx_ready) begin
             tx_valid  <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (advance && sends)
+        if (send_item)
             tx_data <= (filler || head_blank || head_marker) ? 128'd0 : head[127:0];
+        else if (send_grant)
+            tx_data <= 128'd0;
     end
 
 endmodule

@@ -32,6 +32,9 @@ module port_datapath (
     input  wire         fate_valid,
     input  wire [5:0]   fate_tag,
     input  wire [1:0]   fate_code,
+    input  wire         grant_valid,
+    input  wire [31:0]  grant_word,
+    output wire         grant_room,
 
     // TRANSMIT FIFO
     output wire         tx_valid,
@@ -92,6 +95,8 @@ module port_datapath (
         .op_stamp        (op_stamp),
         .op_tag          (op_tag),
         .backlog         (backlog),
+        .busy            (),
+        .hold            (1'b0),
         .beat_valid      (beat_valid),
         .beat_marker     (beat_marker),
         .beat_data       (beat_data),
@@ -107,6 +112,8 @@ module port_datapath (
         .lost_packets    (lost_packets),
         .cut_packets     (cut_packets),
         .lost_markers    (lost_markers),
+        .count_crc       (),
+        .count_lost      (),
         .framing_errors  (framing_errors)
     );
 
@@ -128,6 +135,9 @@ module port_datapath (
         .fate_valid      (fate_valid),
         .fate_tag        (fate_tag),
         .fate_code       (fate_code),
+        .grant_valid     (grant_valid),
+        .grant_word      (grant_word),
+        .grant_room      (grant_room),
         .tx_valid        (tx_valid),
         .tx_ready        (tx_ready),
         .tx_marker       (tx_marker),

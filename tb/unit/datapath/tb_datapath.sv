@@ -53,6 +53,9 @@ module tb_datapath;
     logic         fate_valid = 1'b0;
     logic [5:0]   fate_tag = 6'd0;
     logic [1:0]   fate_code = 2'd0;
+    logic         grant_valid = 1'b0;
+    logic [31:0]  grant_word = 32'd0;
+    wire          grant_room;
 
     wire          tx_valid;
     logic         tx_ready = 1'b0;
@@ -80,6 +83,7 @@ module tb_datapath;
         .op_class(op_class), .op_epoch(op_epoch), .op_seq(op_seq), .op_length(op_length),
         .op_remaining(op_remaining), .op_stamp(op_stamp), .op_tag(op_tag), .backlog(backlog),
         .fate_valid(fate_valid), .fate_tag(fate_tag), .fate_code(fate_code),
+        .grant_valid(grant_valid), .grant_word(grant_word), .grant_room(grant_room),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_marker(tx_marker), .tx_data(tx_data),
         .tx_sop(tx_sop), .tx_eop(tx_eop), .tx_words(tx_words), .tx_filler(tx_filler),
         .tx_bad(tx_bad), .tx_grant(tx_grant),
@@ -108,6 +112,9 @@ module tb_datapath;
     bit    exact_latency;
     bit    fate_faults;
     bit    manual_traffic;
+    int    grant_rate;              // percent of free cycles in which a grant is requested
+    int    grant_delay_max;         // cycles from request to grant_valid
+    bit    expect_grant_full;       // the phase must see grant_room low
 
     // RECEIVE ITEMS
     typedef struct {
@@ -329,7 +336,7 @@ module tb_datapath;
         o.reason = reason;
         o.sender = headers[packet].sender;
         if (kind == 0) begin
-            o.class_ = headers[packet].class_;
+            o.class_ = {1'b0, headers[packet].class_[1:0]};
             o.epoch = headers[packet].epoch;
             o.seq = headers[packet].seq;
             o.length = (headers[packet].length > 16'd8191) ? 13'd8191 : headers[packet].length[12:0];
@@ -387,6 +394,7 @@ module tb_datapath;
                     header_cycle[it.packet] = cycle;
                     write_item(it, it.packet, it.eop, it.eop && it.bad, 1'b0);
                     push_op(0, it.packet, now, ref_tag, R_NONE);
+                    packet_of_tag[ref_tag] = it.packet;
                     if (it.eop && it.bad) begin
                         push_op(1, it.packet, now + 1, ref_tag, R_SINGLE);
                         cover_reason[R_SINGLE]++;
@@ -493,6 +501,10 @@ module tb_datapath;
         bit     filler;
         logic [127:0] data;
 
+        // Grant-only frames are checked when they are loaded
+        if (!tx_marker && tx_sop && tx_words == 3'd0)
+            return;
+
         while (written.size() > 0 && !written[0].marker && fate_of.exists(written[0].packet) &&
                fate_of[written[0].packet] == DROP)
             void'(written.pop_front());
@@ -521,8 +533,6 @@ module tb_datapath;
             fail($sformatf("packet %0d beat mismatch: got marker %0d sop %0d eop %0d words %0d filler %0d bad %0d data %h, expected sop %0d eop %0d words %0d filler %0d bad %0d data %h",
                            w.packet, tx_marker, tx_sop, tx_eop, tx_words, tx_filler, tx_bad, tx_data,
                            w.sop, w.eop, w.words, filler, w.eop && w.bad, data));
-        if (tx_grant != 32'd0)
-            fail("grant field is not zero");
 
         if (w.sop) begin
             int latency = int'(cycle - header_cycle[w.packet]);
@@ -543,6 +553,95 @@ module tb_datapath;
             else
                 cover_forward++;
         end
+    endfunction
+
+    // GRANTS
+    // The stand-in scheduler keeps one request in flight, and the grant, if
+    // any, comes on grant_valid 1 to grant_delay_max cycles after the request.
+    typedef struct {
+        logic [31:0] word;
+        longint      cycle;             // cycle with grant_valid
+    } grant_t;
+
+    grant_t  grants_waiting[$];
+    bit      grant_busy;
+    longint  grant_due;
+    bit      grant_none;
+    int      grant_fifo_last;           // grants in the buffer in the previous cycle
+    bit      grant_written_last;
+    bit      tx_valid_last;
+    bit      tx_ready_last;
+    bit      frame_out_open;            // the items loaded so far leave a frame open
+    bit      head_valid_last;
+    bit      head_marker_last;
+    bit      head_sop_last;
+    logic [5:0] head_tag_last;
+    int      packet_of_tag[64];
+    int      cover_grants;
+    int      cover_grant_starts;
+    int      cover_grant_only;
+    int      cover_grant_full;
+
+    function automatic void grants_reset();
+        grants_waiting.delete();
+        grant_busy = 1'b0;
+        grant_fifo_last = 0;
+        grant_written_last = 1'b0;
+        tx_valid_last = 1'b0;
+        tx_ready_last = 1'b0;
+        frame_out_open = 1'b0;
+        head_valid_last = 1'b0;
+    endfunction
+
+    // Checks an item in the cycle after it was loaded into the output
+    // register, and returns 1 if it took a grant.
+    function automatic bit check_load();
+        longint load = cycle - 1;
+        bit     grant_only = !tx_marker && tx_sop && tx_words == 3'd0;
+        bit     carries;
+        bit     ready;
+        int     packet;
+
+        carries = 1'b0;
+        if (tx_marker || !tx_sop) begin
+            if (tx_grant != 32'd0)
+                fail($sformatf("grant field %h on an item that is not a START", tx_grant));
+        end else if (grant_only || tx_grant != 32'd0) begin
+            if (grants_waiting.size() == 0 || grants_waiting[0].cycle >= load)
+                fail($sformatf("START carries grant %h with none waiting", tx_grant));
+            else if (tx_grant != grants_waiting[0].word)
+                fail($sformatf("START carries grant %h, oldest waiting is %h", tx_grant, grants_waiting[0].word));
+            else begin
+                void'(grants_waiting.pop_front());
+                carries = 1'b1;
+            end
+        end else if (grants_waiting.size() > 0 && grants_waiting[0].cycle < load) begin
+            fail($sformatf("START left without grant %h, waiting since cycle %0d",
+                           grants_waiting[0].word, grants_waiting[0].cycle));
+        end
+
+        if (grant_only) begin
+            cover_grant_only++;
+            if (!tx_eop || tx_filler || tx_bad || tx_data != 128'd0)
+                fail("grant-only frame with eop clear, filler, bad or data");
+            if (frame_out_open)
+                fail("grant-only frame between the beats of a packet");
+
+            // The head is known from the buffer, readiness from the fates sent
+            packet = packet_of_tag[head_tag_last];
+            ready = head_valid_last &&
+                    (head_marker_last || (!head_sop_last && frame_out_open) ||
+                     (head_sop_last && fate_cycle.exists(packet) && fate_cycle[packet] <= load &&
+                      fate_of[packet] != DROP));
+            if (ready)
+                fail($sformatf("grant-only frame while a %s was ready", head_marker_last ? "marker" : "packet beat"));
+        end else if (carries) begin
+            cover_grant_starts++;
+        end
+
+        if (!tx_marker && !grant_only)
+            frame_out_open = (tx_sop || frame_out_open) && !tx_eop;
+        return carries;
     endfunction
 
     // SEQUENCING
@@ -584,8 +683,12 @@ module tb_datapath;
             if (rx_ready || op_valid || tx_valid)
                 fail("interface active during reset");
             reference_reset();
+            grants_reset();
             after_reset = 0;
             fate_valid <= 1'b0;
+            grant_valid <= 1'b0;
+            if (grant_room)
+                fail("grant_room during reset");
         end else begin
             after_reset++;
             if (stamp != 32'(after_reset - 1))
@@ -639,6 +742,53 @@ module tb_datapath;
             // transmit side
             if (tx_valid && tx_ready)
                 check_tx();
+
+            // grants
+            begin
+                bit popped;
+                int fifo_now;
+                popped = 1'b0;
+                if (tx_valid && (!tx_valid_last || tx_ready_last))
+                    popped = check_load();
+                fifo_now = grant_fifo_last + int'(grant_written_last) - int'(popped);
+                if (after_reset == 1 && grant_room)
+                    fail("grant_room in the first cycle after reset");
+                if (after_reset > 1 && grant_room != (grant_fifo_last <= 2))
+                    fail($sformatf("grant_room %0d with %0d grants held in the previous cycle", grant_room, grant_fifo_last));
+                if (!grant_room)
+                    cover_grant_full++;
+                if (grant_valid) begin
+                    grant_t g;
+                    g.word = grant_word;
+                    g.cycle = cycle;
+                    grants_waiting.push_back(g);
+                    cover_grants++;
+                    if (fifo_now >= 4)
+                        fail($sformatf("grant written while the buffer holds %0d", fifo_now));
+                end
+                grant_fifo_last = fifo_now;
+                grant_written_last = grant_valid;
+                tx_valid_last = tx_valid;
+                tx_ready_last = tx_ready;
+                head_valid_last = dut.buffer.head_valid;
+                head_marker_last = dut.buffer.head_marker;
+                head_sop_last = dut.buffer.head_sop;
+                head_tag_last = dut.buffer.head_tag;
+
+                // The next request comes in the cycle after the grant at the earliest
+                grant_valid <= 1'b0;
+                if (!grant_busy && !traffic_done && grant_room && $urandom_range(99) < grant_rate) begin
+                    grant_busy = 1'b1;
+                    grant_due = cycle + $urandom_range(grant_delay_max, 1);
+                    grant_none = $urandom_range(9) == 0;
+                end
+                if (grant_busy && grant_due == cycle + 1 && !grant_none) begin
+                    grant_valid <= 1'b1;
+                    grant_word <= {1'b1, 31'($urandom)};
+                end
+                if (grant_busy && grant_due == cycle)
+                    grant_busy = 1'b0;
+            end
 
             if (dut.buffer.used > DEPTH)
                 fail("buffer holds more than its depth");
@@ -725,7 +875,8 @@ module tb_datapath;
             op_ready <= engine_stall_left == 0 && $urandom_range(99) < op_rate;
         end
 
-        if (traffic_done && expected_ops.size() == 0 && fate_plan.size() == 0 && !tx_valid)
+        if (traffic_done && expected_ops.size() == 0 && fate_plan.size() == 0 && !tx_valid &&
+            grants_waiting.size() == 0 && !grant_busy)
             quiet++;
         else
             quiet = 0;
@@ -766,6 +917,9 @@ module tb_datapath;
         exact_latency = 0;
         fate_faults = 0;
         manual_traffic = 0;
+        grant_rate = 10;
+        grant_delay_max = 12;
+        expect_grant_full = 0;
 
         case (phase)
         "basic": ;
@@ -789,6 +943,7 @@ module tb_datapath;
             fate_max = 150;
             marker_rate = 40;
             expect_loss = 1;
+            expect_grant_full = 1;
         end
         "framing": framing_rate = 8;
         "latency": begin
@@ -803,6 +958,16 @@ module tb_datapath;
         end
         "reset": reset_count = 3;
         "fate": fate_faults = 1;
+        "grants": begin
+            packet_total = 150;
+            rx_rate = 15;
+            tx_rate = 60;
+            stall_rate = 3;
+            stall_max = 60;
+            grant_rate = 50;
+            grant_delay_max = 3;
+            expect_grant_full = 1;
+        end
         default: begin
             $display("FAIL unknown phase %s", phase);
             $fatal(1);
@@ -857,7 +1022,15 @@ module tb_datapath;
         if (dut.buffer.used != 0 || dut.buffer.packets != 0 || dut.parser.queue_count != 0 || op_valid)
             fail("buffer or operation queue not empty at the end");
 
+        if (grants_waiting.size() != 0)
+            fail($sformatf("%0d grants never sent", grants_waiting.size()));
+
         // COVERAGE
+        if (cover_grants < 20 || cover_grant_only == 0 || (!exact_latency && cover_grant_starts == 0))
+            fail($sformatf("too few grants: %0d fed, %0d in packet STARTs, %0d grant-only",
+                           cover_grants, cover_grant_starts, cover_grant_only));
+        if (expect_grant_full && cover_grant_full == 0)
+            fail("grant_room never low");
         if (!expect_loss && (ref_lost_packets != 0 || ref_cut != 0 || ref_lost_markers != 0))
             fail($sformatf("unexpected loss: %0d packets lost, %0d cut, %0d markers lost",
                            ref_lost_packets, ref_cut, ref_lost_markers));
@@ -885,6 +1058,8 @@ module tb_datapath;
                  cover_reason[R_BAD], cover_reason[R_SINGLE], cover_reason[R_TRUNC], cover_reason[R_CUT],
                  cover_reason[R_FRAMING], ref_lost_packets, ref_lost_markers, ref_framing, fate_errors,
                  cover_backlog, resets_done);
+        $display("%s: grants %0d, in packet STARTs %0d, grant-only %0d, cycles without grant_room %0d",
+                 phase, cover_grants, cover_grant_starts, cover_grant_only, cover_grant_full);
         if (exact_latency)
             $display("%s: header to first beat out %0d to %0d cycles", phase, latency_min, latency_max);
 

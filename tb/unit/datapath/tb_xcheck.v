@@ -17,6 +17,9 @@ module tb_xcheck;
     reg  [5:0]   fate_tag = 6'd0;
     reg  [1:0]   fate_code = 2'd0;
     reg          tx_ready = 1'b1;
+    reg          grant_valid = 1'b0;
+    reg  [31:0]  grant_word = 32'd0;
+    wire         grant_room;
 
     wire         rx_ready;
     wire         port_frozen;
@@ -55,6 +58,7 @@ module tb_xcheck;
         .op_class(op_class), .op_epoch(op_epoch), .op_seq(op_seq), .op_length(op_length),
         .op_remaining(op_remaining), .op_stamp(op_stamp), .op_tag(op_tag), .backlog(backlog),
         .fate_valid(fate_valid), .fate_tag(fate_tag), .fate_code(fate_code),
+        .grant_valid(grant_valid), .grant_word(grant_word), .grant_room(grant_room),
         .tx_valid(tx_valid), .tx_ready(tx_ready), .tx_marker(tx_marker), .tx_data(tx_data),
         .tx_sop(tx_sop), .tx_eop(tx_eop), .tx_words(tx_words), .tx_filler(tx_filler),
         .tx_bad(tx_bad), .tx_grant(tx_grant),
@@ -67,10 +71,10 @@ module tb_xcheck;
     always @(posedge clk)
         stamp <= stamp + 32'd1;
 
-    wire [127:0] control = {rx_ready, port_frozen, op_valid, op_kind, backlog,
+    wire [130:0] control = {rx_ready, port_frozen, op_valid, op_kind, backlog,
                             tx_valid, tx_marker, tx_sop, tx_eop, tx_words, tx_filler, tx_bad, tx_grant,
                             lost_packets, cut_packets, lost_markers, framing_errors, fate_errors,
-                            dut.room_for_one, dut.room_for_two, dut.room_for_packet};
+                            dut.room_for_one, dut.room_for_two, dut.room_for_packet, grant_room};
 
     integer checked = 0;
     integer unknown = 0;
@@ -117,7 +121,14 @@ module tb_xcheck;
         fate_valid <= 1'b0;
         repeat (20) @(posedge clk);
 
-        if (unknown != 0 || checked < 20 || sent != 4) begin
+        // one grant, sent alone
+        grant_valid <= 1'b1;
+        grant_word <= 32'h8123_4567;
+        @(posedge clk);
+        grant_valid <= 1'b0;
+        repeat (10) @(posedge clk);
+
+        if (unknown != 0 || checked < 20 || sent != 5) begin
             $display("FAIL xcheck: %0d of %0d cycles with an unknown control output, %0d beats sent", unknown, checked, sent);
             $finish;
         end

@@ -24,6 +24,7 @@ module link_monitor (
     reg [10:0] expect_count  [0:SLOTS-1];
     reg        expect_bad    [0:SLOTS-1];
     reg        expect_cut_ok [0:SLOTS-1];
+    reg [31:0] end_data      [0:SLOTS-1];     // END word as seen on the pins
     reg [31:0] expect_word   [0:SLOTS*WORDS-1];
     reg        expect_filler [0:SLOTS*WORDS-1];
     integer    expect_head;
@@ -233,6 +234,7 @@ module link_monitor (
                         end else begin
                             in_frame = 1'b0;
                             frames = frames + 1;
+                            end_data[slot] = d;
                             want = ~crc ^ (sabotage == 6 ? 32'h1 : 32'h0);
                             if (!frame_error) begin
                                 if (word_index < expect_count[slot]) begin

@@ -62,6 +62,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_mode
     -Mdir "$out/verilated_models" -o tb_models -j 2 "$here/tb_models.v" $models \
     > "$out/build_models_verilator.log" 2>&1 || build_failed=1
 python3 "$here/crc_vectors.py" "$out/crc_vectors.txt" 3 || build_failed=1
+python3 "$here/crc_vectors.py" "$out/grant_vectors.txt" 5 --grants || build_failed=1
 if [ $build_failed -eq 0 ]; then record build pass; else record build fail; cat "$out"/build_*.log; fi
 
 # RUNS
@@ -141,7 +142,7 @@ if [ "$mode" = checks ] || [ "$mode" = all ]; then
     queue run alignloss $vvp_link +test=alignloss +seed=4 +ppm=100
     queue run overflow $vvp_link +test=overflow +seed=6 +ppm=-100
     queue run resets $vvp_link +test=resets +seed=7 +ppm=100
-    queue run tx $vvp_link +test=tx +seed=5 +ppm=100
+    queue run tx $vvp_link +test=tx +seed=5 +ppm=100 +grants="$out/grant_vectors.txt"
     drain
 fi
 
@@ -165,8 +166,8 @@ if [ "$mode" = sabotage ] || [ "$mode" = all ]; then
     queue run_bad bad_alignloss_11 $vvp_link +test=alignloss +seed=4 +sabotage=11
     queue run_bad bad_overflow_32 $vvp_link +test=overflow +seed=6 +sabotage=32
     queue run_bad bad_resets_33 $vvp_link +test=resets +seed=7 +sabotage=33
-    for number in 7 9 10 16 20 22 29 30; do
-        queue run_bad "bad_tx_$number" $vvp_link +test=tx +seed=5 +sabotage=$number
+    for number in 7 9 10 16 20 22 29 30 36 37; do
+        queue run_bad "bad_tx_$number" $vvp_link +test=tx +seed=5 +grants="$out/grant_vectors.txt" +sabotage=$number
     done
     drain
 fi

@@ -495,6 +495,15 @@ module tb_link;
     integer    stall_cycles = 40;
     reg        last_bad = 1'b0;
 
+    // Grant field of the next frames: one derived from the frame's first
+    // word, none (0), or grant_forced
+    localparam GRANT_DERIVED = 0,
+               GRANT_NONE    = 1,
+               GRANT_FORCED  = 2;
+
+    integer    grant_kind = GRANT_DERIVED;
+    reg [31:0] grant_forced = 32'd0;
+
     task make_frame;
         input integer n;
         input integer length_error;
@@ -585,7 +594,9 @@ module tb_link;
 
             // Monitor expectation
             slot = u_monitor.expect_tail % u_monitor.SLOTS;
-            u_monitor.expect_grant[slot]  = {1'b1, frame_word[0][30:0] ^ 31'h5A5A5A5};
+            u_monitor.expect_grant[slot]  = (grant_kind == GRANT_NONE)   ? 32'd0 :
+                                            (grant_kind == GRANT_FORCED) ? grant_forced :
+                                            {1'b1, frame_word[0][30:0] ^ 31'h5A5A5A5};
             u_monitor.expect_count[slot]  = n;
             u_monitor.expect_bad[slot]    = bad;
             u_monitor.expect_cut_ok[slot] = cut_ok_on_tx;
@@ -610,7 +621,8 @@ module tb_link;
 
             // Beats into the transmitter
             if (n == 0) begin
-                put(1'b0, 128'd0, 1'b1, 1'b1, 3'd0, 1'b0, bad, u_monitor.expect_grant[slot]);
+                put(1'b0, 128'd0, 1'b1, 1'b1, (sabotage == 37) ? 3'd1 : 3'd0, 1'b0, bad,
+                    u_monitor.expect_grant[slot]);
             end else begin
                 for (k = 0; k < beats; k = k + 1) begin
                     beat = 128'd0;
@@ -1078,6 +1090,8 @@ module tb_link;
             make_frame(0, 0);
             send_frame(0, 1'b1, 1'b0, 1'b0, 32'd0, -1, 1'b0);
 
+            grant_test;
+
             // Underrun: the core stalls inside a frame
             make_frame(64, 0);
             send_frame(64, 1'b0, 1'b0, 1'b0, 32'd0, 6, 1'b1);
@@ -1103,6 +1117,92 @@ module tb_link;
             repeat (3000) @(posedge core_clk);
             if (u_monitor.expect_head != u_monitor.expect_tail)
                 fail("frames written but never seen on the pins");
+        end
+    endtask
+
+    // GRANT FIELD
+    // STARTs without a grant, grant-only frames back to back and between
+    // frames and markers, and the END of grant-only frames against zlib.
+    task grant_test;
+        integer    n;
+        integer    pick;
+        integer    length;
+        integer    count;
+        integer    first;
+        integer    file;
+        integer    items;
+        integer    waited;
+        reg [31:0] grant;
+        reg [31:0] crc;
+        reg [31:0] zlib_crc [0:63];
+        reg [8*256-1:0] path;
+        begin
+            grant_kind = GRANT_NONE;
+            good_frame(20);
+            make_frame(37, 0);
+            send_frame(37, 1'b0, 1'b0, 1'b0, 32'd0, -1, 1'b0);
+            grant_kind = GRANT_DERIVED;
+
+            for (n = 0; n < 12; n = n + 1) begin
+                make_frame(0, 0);
+                send_frame(0, 1'b0, 1'b0, 1'b0, 32'd0, -1, 1'b0);
+            end
+
+            for (n = 0; n < 40; n = n + 1) begin
+                pick = {$random(seed)} % 10;
+                if (pick < 4) begin
+                    make_frame(0, 0);
+                    send_frame(0, 1'b0, 1'b0, 1'b0, 32'd0, -1, 1'b0);
+                end else if (pick < 5) begin
+                    send_marker;
+                end else begin
+                    length = 16 + {$random(seed)} % 30;
+                    grant_kind = (pick < 7) ? GRANT_NONE : GRANT_DERIVED;
+                    make_frame(length, 0);
+                    send_frame(length, 1'b0, 1'b0, 1'b0, 32'd0, -1, 1'b0);
+                    grant_kind = GRANT_DERIVED;
+                end
+            end
+
+            count = 0;
+            file = 0;
+            if ($value$plusargs("grants=%s", path))
+                file = $fopen(path, "r");
+            if (file == 0) begin
+                fail("no grant vectors (+grants=file)");
+            end else begin
+                items = $fscanf(file, "%d\n", count);
+                first = u_monitor.expect_tail;
+                for (n = 0; n < count && n < 64; n = n + 1) begin
+                    items = $fscanf(file, "%h %h\n", grant, crc);
+                    zlib_crc[n] = crc ^ ((sabotage == 36) ? 32'h100 : 32'h0);
+                    grant_kind = GRANT_FORCED;
+                    grant_forced = grant;
+                    make_frame(0, 0);
+                    send_frame(0, 1'b0, 1'b0, 1'b0, 32'd0, -1, 1'b0);
+                end
+                grant_kind = GRANT_DERIVED;
+                $fclose(file);
+
+                waited = 0;
+                while (u_monitor.expect_head < first + count && waited < 2000) begin
+                    @(posedge core_clk);
+                    waited = waited + 1;
+                end
+                if (count < 16)
+                    fail("fewer than 16 grant vectors");
+                for (n = 0; n < count && n < 64; n = n + 1)
+                    if (u_monitor.end_data[(first + n) % u_monitor.SLOTS] != zlib_crc[n])
+                        fail("grant-only END differs from zlib");
+                $display("%t %0d grant-only frames checked against zlib", $realtime, count);
+            end
+
+            // The underrun test that follows needs an empty FIFO
+            waited = 0;
+            while (u_monitor.expect_head != u_monitor.expect_tail && waited < 4000) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
         end
     endtask
 
