@@ -216,7 +216,7 @@ Resets
 Domain             Reset net           Asserted asynchronously by                 Released
 =================  ==================  =========================================  ===============================
 core_clk           ``core_reset``      ``reset_n`` low or left PLL unlocked       3rd core_clk edge after
-release bus        ``rel_reset``       the same request as the core (not built)   3rd rel_clk edge after
+release bus        ``rel_reset``       the core's request, or control bit 2       3rd rel_clk edge after
 tx_clk A           ``porta_tx_reset``  port A transmit sequence not in RUN        3rd tx_clk edge after RUN
 tx_clk B           ``portb_tx_reset``  port B transmit sequence not in RUN        3rd tx_clk edge after RUN
 rx_clk A and B     (link receiver)     ``rx_domain_reset`` of the receive         3rd rx_clk edge after
@@ -243,9 +243,18 @@ A reset of each domain alone does the following.
   again under the epoch rules.
 * rx_clk of one port (clock or alignment lost, relock). The port freezes and
   relocks as the architecture describes, and the other port runs on.
-* rel_clk (once the release bus receiver is built). It is reset only with
-  the core. If rel_clk stops, the release FIFO's write side stops with it.
-  Release messages carry cumulative counts, so none is lost for good.
+* rel_clk (core reset, or bit 2 of the control register). The receiver
+  drops the message in progress and every byte up to the next gap, and
+  the crossing FIFO's entries in flight are lost. The core keeps the newest
+  count it has per class, and release messages carry cumulative counts, so
+  none is lost for good. If rel_clk stops, the release FIFO's write side
+  stops with it.
+* Register port. It runs in core_clk and has no reset of its own besides
+  the core's. CS# rising ends a transfer at once, a write cut short has no
+  effect, and a transfer whose CS# falls in the first cycle after a core
+  reset is served.
+* A transmitter alone can also be held in reset from the control register
+  (bit 0 port A, bit 1 port B), with the effect described for tx_clk.
 
 No interface accepts a transfer while the logic behind it is in reset.
 

@@ -259,9 +259,10 @@ Severity is one of: blocks a requirement, likely defect, minor.
        its own class's pool holds up senders of other classes whose pools
        are full.
      - likely defect
-     - Not fixed. The scheduler is not built. Planned fix: one queue per
-       class, served in turn.
-     - Found by a reference model trace; listed as open
+     - A head that waits for its pool goes back to the tail like every
+       served sender, so the next sender is served at the next opportunity.
+     - Model case ``grant_wait_other_class`` (fails on the rule without the
+       fix); scheduler unit test
    * - R31
      - Header latency measured at the pins is 394 ns for a lone cold miss
        and 403 to 463 ns for hits behind misses, against 400 ns, because
@@ -286,3 +287,49 @@ Severity is one of: blocks a requirement, likely defect, minor.
        74.3 us.
      - Top-level scenario ``clock_loss`` (43.9 us behind 1 to 4 kB frames);
        link unit test ``relock_long``
+   * - R33
+     - The fair share ``pool_size / (64 n_c)`` needs a divider in the grant
+       decision, and ``n_c`` can change at every arrival, two cycles before
+       the next grant reads it.
+     - likely defect
+     - The share is ``floor(pool_size / 64)`` shifted right by
+       ``ceil(log2 n_c)``, kept per class in a register. Every sender of a
+       class still gets the same share, so fairness holds, and at most half
+       of the pool can go ungranted.
+     - Model cases ``grant_*``; incast runs (worst -3.27%); scheduler unit
+       test
+   * - R34
+     - A sweep that queues up to 64 senders at one opportunity needs 64
+       queue writes, while the next operation reaches the ledger stage two
+       cycles later.
+     - minor
+     - The sweep queues the first pending and unqueued sender of its 64 and
+       runs after the head is served, so that the head named when the grant
+       enters the engine is still the head at its ledger stage.
+     - Model cases ``sweep_first_only``, ``sweep_pointer_wrap``,
+       ``queue_sweep_limit``; scheduler unit test (4,096-entry
+       overflow)
+   * - R35
+     - A meter refill multiplies the rate by up to 2^32 cycles, which needs
+       three multipliers and does not fit in a cycle.
+     - minor
+     - A meter not checked for 2^18 cycles (3.5 ms) is full. One 16 x 18
+       multiply covers every other case.
+     - Model cases ``meter_long_gap``, ``meter_refill_clip``; meter unit test
+   * - R36
+     - A pool gain is capped and a metered loss is not, so a release applied
+       at a different point than the model's changes later grants.
+     - blocks a requirement
+     - Releases pass the ledger stage in stamp order as operations of their
+       own. Counts are cumulative, so only the newest count per class is
+       offered, which gives the same pool.
+     - Top-level scenario ``release_stalls``
+   * - R37
+     - A configuration write that lands while operations are in flight
+       changes the rules for events stamped before it.
+     - likely defect
+     - The event merge applies a write only when the engine and the parser
+       hold no operation, and stamps it there. Under saturated ingress it
+       stops taking beats after 1,024 cycles until the engine drains, and
+       packets held then can exceed the latency limit.
+     - Top-level scenario ``cfg_writes``; listed in the README

@@ -78,61 +78,20 @@ Byte   Content
 5      CRC-8 (polynomial 0x07, initial value 0) of bytes 0 to 4
 =====  =======================================================
 
-A message with a bad CRC or nonzero bits 3:0 is dropped and counted.
+A message with a bad CRC, nonzero bits 3:0 or a class the product does not
+have (4 to 7 in the base product) is dropped and counted. The receiver is
+described in the release-bus note.
 
 Register port
 -------------
 
 The QSPI register port runs in SPI mode 0 at up to 15 MHz (assumed host
 figure). A transfer is an 8-bit command and a 16-bit byte address on IO0,
-then data on all four lines, most significant nibble first. A read has 8
-dummy clocks before the data. Registers are 32 bits wide and word aligned.
-
-=======  ==============================================================
-Command  Transfer
-=======  ==============================================================
-0x0B     read: command, address, 8 dummy clocks, 32-bit words out
-0x32     write: command, address, 32-bit words in
-=======  ==============================================================
-
-A transfer of several words moves through consecutive addresses. A write
-takes effect when its last nibble arrives, and a write cut short by
-``qspi_cs_n`` rising has no effect.
-
-Registers
----------
-
-Configuration registers take the reset values of the credit rules. A port's
-registers are at offset 0x0000 (port A) and 0x1000 (port B), and class c's
-at 0x10 times c from the class base.
-
-=========  ======================  ====  ===================================
-Offset     Name                    Type  Content
-=========  ======================  ====  ===================================
-0x000      id                      RO    0x52494F31
-0x004      status                  RO    bit 0 aligned, bit 1 frozen, bit 2
-                                         SRAM initialized
-0x008      default_credit          RW    bytes, 16 bits
-0x00C      hole_timeout            RW    core cycles, 24 bits
-0x010      age_period              RW    core cycles, 16 bits
-0x100      meter_rate[c]           RW    1/256 byte per core cycle, 16 bits
-0x104      meter_burst[c]          RW    bytes, 24 bits
-0x108      trim_enable[c]          RW    bit 0
-0x10C      pool_size[c]            RW    bytes, 24 bits
-0x200      packets_forwarded       RO    counter
-0x204      packets_trimmed         RO    counter
-0x208      packets_dropped         RO    counter
-0x20C      packets_cancelled       RO    counter
-0x210      protocol_errors         RO    counter
-0x214      ecc_corrected           RO    counter
-0x218      ecc_uncorrectable       RO    counter
-0x21C      judged_without_window   RO    counter
-0x220      crc_errors              RO    counter
-0x224      relocks                 RO    counter
-0x228      release_errors          RO    counter
-=========  ======================  ====  ===================================
-
-Counters are 32 bits, wrap, and are cleared by a write of any value.
+then 32-bit words nibble-wide on IO3 to IO0, most significant nibble first.
+A read (0x0B) has 8 dummy clocks before the data, and a write is 0x32. The
+register note gives the transfer rules, the register map, the counters'
+two-word read and the pin timing budget, and the counters note lists every
+counter.
 
 Requests that meet
 ------------------
@@ -163,14 +122,14 @@ Fetches of both ports              Fair arbitration, one cycle. Order between
                                    state.
 QSPI write and counter update      The write (clear) wins, and the update in
                                    the same cycle is lost.
-QSPI write of a configuration      Takes effect for events stamped after the
-register and traffic               write completes.
+QSPI write of a configuration      Takes effect at the stamp where the port's
+register and traffic               event merge applies it, for every event
+                                   stamped later. The merge applies it when
+                                   the engine and the parser hold no
+                                   operation.
 =================================  ===========================================
 
 What this release builds
 ------------------------
 
-The reorder tracker, meters, grant scheduler, grant insertion, release bus
-receiver, register port and counters are not built in this release. Their
-pins are present and idle. A packet is judged by credit alone, with no window,
-meter or grant, as the credit rules describe for units not yet built.
+Every unit is built. The base product has four traffic classes.

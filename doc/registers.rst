@@ -90,6 +90,9 @@ unused bits read 0, and reset values are those of the credit rules (section
 Address           Name            Access  Reset         Content
 ================  ==============  ======  ============  =====================================
 0x0000            id              R       0x52494F31
+0x0004            control         R, W    0             bit 0 holds port A's transmitter in
+                                                        reset, bit 1 port B's, bit 2 the
+                                                        release bus receiver
 block + 0x00      status          R                     bit 0 aligned, 1 frozen, 2 SRAM
                                                         initialization done, 3 receive clock
                                                         alive, 4 configuration pending

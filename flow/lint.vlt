@@ -9,15 +9,13 @@ lint_off -rule DECLFILENAME -file "*/link_tx.v" -match "*link_tx_logic*"
 lint_off -rule PINCONNECTEMPTY -file "*/link_rx.v" -match "*wr_full*"
 lint_off -rule PINCONNECTEMPTY -file "*/link_rx.v" -match "*rd_level*"
 
-// Status outputs (fates, counters, lock, clock alive, drops, underruns) have no reader until the register port is built.
+// Lock, underrun and the units' own saturating fault counts have no reader in the register map.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/policer_top.v"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/policer_port.v"
 
-// The release bus and QSPI units are not built in this release, so their input pins have no load.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/policer_top.v" -match "*: 'rel_clk'"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/policer_top.v" -match "*: 'rel_valid'"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/policer_top.v" -match "*: 'rel_data'"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/policer_top.v" -match "*: 'qspi_sck'"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/policer_top.v" -match "*: 'qspi_cs_n'"
+// Stamps of grants and configuration writes are read only by the testbench's probes.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/policer_port.v" -match "*'grant_stamp'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/policer_top.v" -match "*'port*_cfg_stamp'*"
 
 // The ledger engine leaves these inputs to the scheduler, window and meter units, and its fetch tags use three bits.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ledger_engine.v" -match "*'backlog'*"
@@ -28,6 +26,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/ledger_engine.v" -match "*'rd_tag'[3]*"
 // The ledger engine takes only the three bits above the binary point of the age product as the tick.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ledger_engine.v" -match "*'age_product'*"
 
-// The ledger engine and the transmit sequences of clock_gen take the core reset synchronously, every other unit asynchronously.
+// The ledger engine, the scheduler and the transmit sequences of clock_gen take the core reset synchronously, every other unit asynchronously.
+lint_off -rule SYNCASYNCNET -file "*" -match "*'policer_top.core.port_*.reset'"
 lint_off -rule SYNCASYNCNET -file "*" -match "*'policer_top.*core_reset'"
 lint_off -rule SYNCASYNCNET -file "*" -match "*'policer_top.*core_rst'"

@@ -1,6 +1,7 @@
 // Turns a port's receive items into ledger operations and cut-through buffer writes.
 module header_parser #(
-    parameter QUEUE_BITS = 4                    // operation queue of 16
+    parameter QUEUE_BITS = 4,                   // operation queue of 16
+    parameter CLASSES    = 4                    // 4 or 8
 ) (
     input  wire         clk,
     input  wire         reset,
@@ -31,6 +32,8 @@ module header_parser #(
     output reg  [31:0]  op_stamp,
     output reg  [5:0]   op_tag,
     output reg          backlog,
+    output wire         busy,                   // an operation stamped and not yet offered
+    input  wire         hold,                   // take no receive items
 
     // CUT-THROUGH BUFFER
     output reg          beat_valid,
@@ -47,6 +50,8 @@ module header_parser #(
     input  wire         room_for_packet,
 
     // COUNTERS
+    output reg          count_crc,              // a frame ended bad
+    output wire         count_lost,             // a packet lost to a full buffer or queue
     output reg  [15:0]  lost_packets,
     output reg  [15:0]  cut_packets,
     output reg  [15:0]  lost_markers,
@@ -181,12 +186,15 @@ module header_parser #(
     wire [15:0] header_length = rx_data[79:64];
     wire [12:0] length_clipped = (header_length > 16'd8191) ? 13'd8191 : header_length[12:0];
 
+    // The base product takes the class modulo 4
+    wire [2:0]  header_class = (CLASSES == 8) ? rx_data[111:109] : {1'b0, rx_data[110:109]};
+
     // Arrivals are pushed only with no packet open and cancels only with one
     // open, so the state picks the entry and the item decision drives only
     // the write enable.
     wire [ENTRY_BITS-1:0] push_entry = (state == OPEN) ?
         {CANCEL[0], 1'b0, open_sender, 3'd0, 4'd0, 16'd0, 13'd0, 32'd0, stamp, open_tag} :
-        {ARRIVAL[0], rx_eop && rx_bad, rx_data[127:112], rx_data[111:109], rx_data[108:105],
+        {ARRIVAL[0], rx_eop && rx_bad, rx_data[127:112], header_class, rx_data[108:105],
          rx_data[95:80], length_clipped, rx_data[63:32], stamp, next_tag};
 
     // PACKET STATE
@@ -200,7 +208,7 @@ module header_parser #(
             port_frozen <= 1'b1;
         end else begin
             state       <= state_next;
-            rx_ready    <= 1'b1;
+            rx_ready    <= !hold;
             port_frozen <= !rx_up;
             if (arrival_pushed) begin
                 next_tag    <= next_tag + 6'd1;
@@ -218,6 +226,8 @@ module header_parser #(
     wire bypass     = push && queue_count == 0 && out_free && !cancel_next;
     wire queue_push = push && !bypass;
     wire queue_pop  = out_free && !cancel_next && queue_count != 0;
+
+    assign busy = push || queue_count != 0;
 
     wire [ENTRY_BITS-1:0] load_entry = (queue_count != 0) ? queue_head : push_entry;
 
@@ -328,14 +338,18 @@ module header_parser #(
     // COUNTERS
     reg [3:0] events;                           // lost packet, cut, lost marker, framing error
 
+    assign count_lost = events[3];
+
     always @(posedge clk or posedge reset) begin
         if (reset) begin
+            count_crc      <= 1'b0;
             events         <= 4'd0;
             lost_packets   <= 16'd0;
             cut_packets    <= 16'd0;
             lost_markers   <= 16'd0;
             framing_errors <= 16'd0;
         end else begin
+            count_crc <= take && !rx_marker && rx_eop && rx_bad;
             events <= {lost_packet, cut, lost_marker, framing_error};
             if (events[3] && lost_packets != 16'hFFFF)
                 lost_packets <= lost_packets + 16'd1;

@@ -1,5 +1,7 @@
 // Top level of the receive credit and admission policer.
-module policer_top (
+module policer_top #(
+    parameter CLASSES = 4
+) (
     // BOARD
     input  wire        osc_100m,
     input  wire        reset_n,
@@ -44,6 +46,7 @@ module policer_top (
 );
 
     // CLOCKS
+    wire [2:0] control;                 // domain resets from the register file
     wire       core_clk;
     wire       sram_clock;
     wire       left_locked;
@@ -66,8 +69,8 @@ module policer_top (
         .left_locked         (left_locked),
         .right_locked        (),
         .core_reset          (core_reset),
-        .porta_tx_restart    (1'b0),
-        .portb_tx_restart    (1'b0),
+        .porta_tx_restart    (control[0]),
+        .portb_tx_restart    (control[1]),
         .porta_tx_eclk_bank7 (porta_tx_eclk_bank7),
         .porta_tx_eclk_bank6 (porta_tx_eclk_bank6),
         .porta_tx_sclk       (porta_tx_sclk),
@@ -119,6 +122,8 @@ module policer_top (
     wire [2:0]   porta_rx_words;
     wire         porta_rx_bad;
     wire         porta_rx_up;
+    wire         porta_rx_alive;
+    wire         porta_rx_drop;
 
     ECLKSYNCB porta_rx_sync (
         .ECLKI (porta_rx_clk),
@@ -153,8 +158,8 @@ module policer_top (
         .rx_words     (porta_rx_words),
         .rx_bad       (porta_rx_bad),
         .rx_up        (porta_rx_up),
-        .rx_clk_alive (),
-        .rx_drop      ()
+        .rx_clk_alive (porta_rx_alive),
+        .rx_drop      (porta_rx_drop)
     );
 
     // PORT A TRANSMIT
@@ -217,6 +222,8 @@ module policer_top (
     wire [2:0]   portb_rx_words;
     wire         portb_rx_bad;
     wire         portb_rx_up;
+    wire         portb_rx_alive;
+    wire         portb_rx_drop;
 
     ECLKSYNCB portb_rx_sync (
         .ECLKI (portb_rx_clk),
@@ -251,8 +258,8 @@ module policer_top (
         .rx_words     (portb_rx_words),
         .rx_bad       (portb_rx_bad),
         .rx_up        (portb_rx_up),
-        .rx_clk_alive (),
-        .rx_drop      ()
+        .rx_clk_alive (portb_rx_alive),
+        .rx_drop      (portb_rx_drop)
     );
 
     // PORT B TRANSMIT
@@ -298,8 +305,9 @@ module policer_top (
         .tx_data_pad    (portb_tx_data)
     );
 
-    // PARSERS, LEDGER ENGINES, CUT-THROUGH AND SRAM CONTROLLER
-    // Fates and counters have no reader until the register port is built.
+    // PARSERS, LEDGER ENGINES, METERS, SCHEDULERS, CUT-THROUGH AND SRAM CONTROLLER
+    wire        init_done;
+    wire        phy_drive;
     wire [18:0] phy_addr_0;
     wire [18:0] phy_addr_1;
     wire        phy_ce_n_0;
@@ -310,97 +318,198 @@ module policer_top (
     wire        phy_oe_n_1;
     wire [35:0] phy_wdata_0;
     wire [35:0] phy_wdata_1;
-    wire        phy_drive;
     wire [35:0] phy_rdata_0;
     wire [35:0] phy_rdata_1;
 
-    policer_core core (
-        .core_clk                (core_clk),
-        .core_reset              (core_reset),
-        .porta_rx_valid          (porta_rx_valid),
-        .porta_rx_ready          (porta_rx_ready),
-        .porta_rx_marker         (porta_rx_marker),
-        .porta_rx_data           (porta_rx_beat),
-        .porta_rx_sop            (porta_rx_sop),
-        .porta_rx_eop            (porta_rx_eop),
-        .porta_rx_words          (porta_rx_words),
-        .porta_rx_bad            (porta_rx_bad),
-        .porta_rx_up             (porta_rx_up),
-        .porta_frozen            (porta_frozen),
-        .porta_tx_valid          (porta_tx_valid),
-        .porta_tx_ready          (porta_tx_ready),
-        .porta_tx_marker         (porta_tx_marker),
-        .porta_tx_data           (porta_tx_beat),
-        .porta_tx_sop            (porta_tx_sop),
-        .porta_tx_eop            (porta_tx_eop),
-        .porta_tx_words          (porta_tx_words),
-        .porta_tx_filler         (porta_tx_filler),
-        .porta_tx_bad            (porta_tx_bad),
-        .porta_tx_grant          (porta_tx_grant),
-        .porta_fate_valid        (),
-        .porta_fate_code         (),
-        .porta_fate_reason       (),
-        .porta_lost_packets      (),
-        .porta_cut_packets       (),
-        .porta_lost_markers      (),
-        .porta_framing_errors    (),
-        .porta_fate_errors       (),
-        .porta_count_proto       (),
-        .porta_count_ecc_cor     (),
-        .porta_count_ecc_unc     (),
-        .porta_count_dropped     (),
-        .porta_ecc_valid         (),
-        .porta_ecc_sender        (),
-        .porta_ecc_uncorrectable (),
-        .portb_rx_valid          (portb_rx_valid),
-        .portb_rx_ready          (portb_rx_ready),
-        .portb_rx_marker         (portb_rx_marker),
-        .portb_rx_data           (portb_rx_beat),
-        .portb_rx_sop            (portb_rx_sop),
-        .portb_rx_eop            (portb_rx_eop),
-        .portb_rx_words          (portb_rx_words),
-        .portb_rx_bad            (portb_rx_bad),
-        .portb_rx_up             (portb_rx_up),
-        .portb_frozen            (portb_frozen),
-        .portb_tx_valid          (portb_tx_valid),
-        .portb_tx_ready          (portb_tx_ready),
-        .portb_tx_marker         (portb_tx_marker),
-        .portb_tx_data           (portb_tx_beat),
-        .portb_tx_sop            (portb_tx_sop),
-        .portb_tx_eop            (portb_tx_eop),
-        .portb_tx_words          (portb_tx_words),
-        .portb_tx_filler         (portb_tx_filler),
-        .portb_tx_bad            (portb_tx_bad),
-        .portb_tx_grant          (portb_tx_grant),
-        .portb_fate_valid        (),
-        .portb_fate_code         (),
-        .portb_fate_reason       (),
-        .portb_lost_packets      (),
-        .portb_cut_packets       (),
-        .portb_lost_markers      (),
-        .portb_framing_errors    (),
-        .portb_fate_errors       (),
-        .portb_count_proto       (),
-        .portb_count_ecc_cor     (),
-        .portb_count_ecc_unc     (),
-        .portb_count_dropped     (),
-        .portb_ecc_valid         (),
-        .portb_ecc_sender        (),
-        .portb_ecc_uncorrectable (),
-        .init_done               (),
-        .phy_addr_0              (phy_addr_0),
-        .phy_addr_1              (phy_addr_1),
-        .phy_ce_n_0              (phy_ce_n_0),
-        .phy_ce_n_1              (phy_ce_n_1),
-        .phy_we_n_0              (phy_we_n_0),
-        .phy_we_n_1              (phy_we_n_1),
-        .phy_oe_n_0              (phy_oe_n_0),
-        .phy_oe_n_1              (phy_oe_n_1),
-        .phy_wdata_0             (phy_wdata_0),
-        .phy_wdata_1             (phy_wdata_1),
-        .phy_drive               (phy_drive),
-        .phy_rdata_0             (phy_rdata_0),
-        .phy_rdata_1             (phy_rdata_1)
+    wire                   porta_fate_valid;
+    wire [1:0]             porta_fate_code;
+    wire [3:0]             porta_fate_reason;
+    wire [1:0]             porta_fate_class;
+    wire [12:0]            porta_fate_length;
+    wire                   porta_count_proto;
+    wire                   porta_count_cancel;
+    wire                   porta_count_crc;
+    wire [1:0]             porta_count_ecc_cor;
+    wire [1:0]             porta_count_ecc_unc;
+    wire                   porta_count_all_holes;
+    wire                   porta_count_lost;
+    wire                   porta_grant_valid;
+    wire                   porta_grant_fresh;
+    wire                   porta_ecc_valid;
+    wire [15:0]            porta_ecc_sender;
+    wire                   porta_ecc_uncorrectable;
+    wire                   porta_release_valid;
+    wire                   porta_release_take;
+    wire [2:0]             porta_release_class;
+    wire [31:0]            porta_release_count;
+    wire                   porta_cfg_apply;
+    wire [31:0]            porta_cfg_stamp;
+    wire                   porta_relock;
+    wire [15:0]            porta_cfg_default_credit;
+    wire [23:0]            porta_cfg_hole_timeout;
+    wire [32:0]            porta_cfg_age_magic;
+    wire [5:0]             porta_cfg_age_shift;
+    wire [16*CLASSES-1:0]  porta_cfg_meter_rate;
+    wire [24*CLASSES-1:0]  porta_cfg_meter_burst;
+    wire [CLASSES-1:0]     porta_cfg_trim_enable;
+    wire [24*CLASSES-1:0]  porta_cfg_pool_size;
+
+    wire                   portb_fate_valid;
+    wire [1:0]             portb_fate_code;
+    wire [3:0]             portb_fate_reason;
+    wire [1:0]             portb_fate_class;
+    wire [12:0]            portb_fate_length;
+    wire                   portb_count_proto;
+    wire                   portb_count_cancel;
+    wire                   portb_count_crc;
+    wire [1:0]             portb_count_ecc_cor;
+    wire [1:0]             portb_count_ecc_unc;
+    wire                   portb_count_all_holes;
+    wire                   portb_count_lost;
+    wire                   portb_grant_valid;
+    wire                   portb_grant_fresh;
+    wire                   portb_ecc_valid;
+    wire [15:0]            portb_ecc_sender;
+    wire                   portb_ecc_uncorrectable;
+    wire                   portb_release_valid;
+    wire                   portb_release_take;
+    wire [2:0]             portb_release_class;
+    wire [31:0]            portb_release_count;
+    wire                   portb_cfg_apply;
+    wire [31:0]            portb_cfg_stamp;
+    wire                   portb_relock;
+    wire [15:0]            portb_cfg_default_credit;
+    wire [23:0]            portb_cfg_hole_timeout;
+    wire [32:0]            portb_cfg_age_magic;
+    wire [5:0]             portb_cfg_age_shift;
+    wire [16*CLASSES-1:0]  portb_cfg_meter_rate;
+    wire [24*CLASSES-1:0]  portb_cfg_meter_burst;
+    wire [CLASSES-1:0]     portb_cfg_trim_enable;
+    wire [24*CLASSES-1:0]  portb_cfg_pool_size;
+
+    wire [1:0]             cfg_pending;
+
+    policer_core #(.CLASSES(CLASSES)) core (
+        .core_clk                   (core_clk),
+        .core_reset                 (core_reset),
+        .porta_rx_valid             (porta_rx_valid),
+        .porta_rx_ready             (porta_rx_ready),
+        .porta_rx_marker            (porta_rx_marker),
+        .porta_rx_data              (porta_rx_beat),
+        .porta_rx_sop               (porta_rx_sop),
+        .porta_rx_eop               (porta_rx_eop),
+        .porta_rx_words             (porta_rx_words),
+        .porta_rx_bad               (porta_rx_bad),
+        .porta_rx_up                (porta_rx_up),
+        .porta_frozen               (porta_frozen),
+        .porta_tx_valid             (porta_tx_valid),
+        .porta_tx_ready             (porta_tx_ready),
+        .porta_tx_marker            (porta_tx_marker),
+        .porta_tx_data              (porta_tx_beat),
+        .porta_tx_sop               (porta_tx_sop),
+        .porta_tx_eop               (porta_tx_eop),
+        .porta_tx_words             (porta_tx_words),
+        .porta_tx_filler            (porta_tx_filler),
+        .porta_tx_bad               (porta_tx_bad),
+        .porta_tx_grant             (porta_tx_grant),
+        .porta_release_valid        (porta_release_valid),
+        .porta_release_take         (porta_release_take),
+        .porta_release_class        (porta_release_class),
+        .porta_release_count        (porta_release_count),
+        .porta_cfg_pending          (cfg_pending[0]),
+        .porta_cfg_apply            (porta_cfg_apply),
+        .porta_cfg_stamp            (porta_cfg_stamp),
+        .porta_cfg_default_credit   (porta_cfg_default_credit),
+        .porta_cfg_hole_timeout     (porta_cfg_hole_timeout),
+        .porta_cfg_age_magic        (porta_cfg_age_magic),
+        .porta_cfg_age_shift        (porta_cfg_age_shift),
+        .porta_cfg_meter_rate       (porta_cfg_meter_rate),
+        .porta_cfg_meter_burst      (porta_cfg_meter_burst),
+        .porta_cfg_trim_enable      (porta_cfg_trim_enable),
+        .porta_cfg_pool_size        (porta_cfg_pool_size),
+        .porta_fate_valid           (porta_fate_valid),
+        .porta_fate_code            (porta_fate_code),
+        .porta_fate_reason          (porta_fate_reason),
+        .porta_fate_class           (porta_fate_class),
+        .porta_fate_length          (porta_fate_length),
+        .porta_count_proto          (porta_count_proto),
+        .porta_count_cancel         (porta_count_cancel),
+        .porta_count_crc            (porta_count_crc),
+        .porta_count_ecc_cor        (porta_count_ecc_cor),
+        .porta_count_ecc_unc        (porta_count_ecc_unc),
+        .porta_count_all_holes      (porta_count_all_holes),
+        .porta_count_lost           (porta_count_lost),
+        .porta_grant_valid          (porta_grant_valid),
+        .porta_grant_fresh          (porta_grant_fresh),
+        .porta_ecc_valid            (porta_ecc_valid),
+        .porta_ecc_sender           (porta_ecc_sender),
+        .porta_ecc_uncorrectable    (porta_ecc_uncorrectable),
+        .portb_rx_valid             (portb_rx_valid),
+        .portb_rx_ready             (portb_rx_ready),
+        .portb_rx_marker            (portb_rx_marker),
+        .portb_rx_data              (portb_rx_beat),
+        .portb_rx_sop               (portb_rx_sop),
+        .portb_rx_eop               (portb_rx_eop),
+        .portb_rx_words             (portb_rx_words),
+        .portb_rx_bad               (portb_rx_bad),
+        .portb_rx_up                (portb_rx_up),
+        .portb_frozen               (portb_frozen),
+        .portb_tx_valid             (portb_tx_valid),
+        .portb_tx_ready             (portb_tx_ready),
+        .portb_tx_marker            (portb_tx_marker),
+        .portb_tx_data              (portb_tx_beat),
+        .portb_tx_sop               (portb_tx_sop),
+        .portb_tx_eop               (portb_tx_eop),
+        .portb_tx_words             (portb_tx_words),
+        .portb_tx_filler            (portb_tx_filler),
+        .portb_tx_bad               (portb_tx_bad),
+        .portb_tx_grant             (portb_tx_grant),
+        .portb_release_valid        (portb_release_valid),
+        .portb_release_take         (portb_release_take),
+        .portb_release_class        (portb_release_class),
+        .portb_release_count        (portb_release_count),
+        .portb_cfg_pending          (cfg_pending[1]),
+        .portb_cfg_apply            (portb_cfg_apply),
+        .portb_cfg_stamp            (portb_cfg_stamp),
+        .portb_cfg_default_credit   (portb_cfg_default_credit),
+        .portb_cfg_hole_timeout     (portb_cfg_hole_timeout),
+        .portb_cfg_age_magic        (portb_cfg_age_magic),
+        .portb_cfg_age_shift        (portb_cfg_age_shift),
+        .portb_cfg_meter_rate       (portb_cfg_meter_rate),
+        .portb_cfg_meter_burst      (portb_cfg_meter_burst),
+        .portb_cfg_trim_enable      (portb_cfg_trim_enable),
+        .portb_cfg_pool_size        (portb_cfg_pool_size),
+        .portb_fate_valid           (portb_fate_valid),
+        .portb_fate_code            (portb_fate_code),
+        .portb_fate_reason          (portb_fate_reason),
+        .portb_fate_class           (portb_fate_class),
+        .portb_fate_length          (portb_fate_length),
+        .portb_count_proto          (portb_count_proto),
+        .portb_count_cancel         (portb_count_cancel),
+        .portb_count_crc            (portb_count_crc),
+        .portb_count_ecc_cor        (portb_count_ecc_cor),
+        .portb_count_ecc_unc        (portb_count_ecc_unc),
+        .portb_count_all_holes      (portb_count_all_holes),
+        .portb_count_lost           (portb_count_lost),
+        .portb_grant_valid          (portb_grant_valid),
+        .portb_grant_fresh          (portb_grant_fresh),
+        .portb_ecc_valid            (portb_ecc_valid),
+        .portb_ecc_sender           (portb_ecc_sender),
+        .portb_ecc_uncorrectable    (portb_ecc_uncorrectable),
+        .init_done                  (init_done),
+        .phy_addr_0                 (phy_addr_0),
+        .phy_addr_1                 (phy_addr_1),
+        .phy_ce_n_0                 (phy_ce_n_0),
+        .phy_ce_n_1                 (phy_ce_n_1),
+        .phy_we_n_0                 (phy_we_n_0),
+        .phy_we_n_1                 (phy_we_n_1),
+        .phy_oe_n_0                 (phy_oe_n_0),
+        .phy_oe_n_1                 (phy_oe_n_1),
+        .phy_wdata_0                (phy_wdata_0),
+        .phy_wdata_1                (phy_wdata_1),
+        .phy_drive                  (phy_drive),
+        .phy_rdata_0                (phy_rdata_0),
+        .phy_rdata_1                (phy_rdata_1)
     );
 
     // LEDGER SRAM PINS
@@ -433,9 +542,200 @@ module policer_top (
         .sram_mode     (sram_mode)
     );
 
-    // RELEASE BUS AND QSPI REGISTER PORT
-    // Neither unit is built in this release. The release bus and QSPI inputs
-    // have no load, and the QSPI data lines are never driven.
-    assign qspi_io = 4'bzzzz;
+    // RELEASE BUS
+    // The release bus domain resets with the core, or alone from the
+    // control register.
+    wire rel_reset;
+    wire release_error;
+
+    reset_sync rel_reset_sync (
+        .clk         (rel_clk),
+        .async_reset (core_reset_request || control[2]),
+        .sync_reset  (rel_reset)
+    );
+
+    release_rx #(.CLASSES(CLASSES)) releases (
+        .rel_clk             (rel_clk),
+        .rel_reset           (rel_reset),
+        .rel_valid           (rel_valid),
+        .rel_data            (rel_data),
+        .core_clk            (core_clk),
+        .core_reset          (core_reset),
+        .porta_release_valid (porta_release_valid),
+        .porta_release_class (porta_release_class),
+        .porta_release_count (porta_release_count),
+        .porta_release_take  (porta_release_take),
+        .portb_release_valid (portb_release_valid),
+        .portb_release_class (portb_release_class),
+        .portb_release_count (portb_release_count),
+        .portb_release_take  (portb_release_take),
+        .release_error       (release_error)
+    );
+
+    // RELOCKS
+    reg porta_up_last;
+    reg portb_up_last;
+
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            porta_up_last <= 1'b0;
+            portb_up_last <= 1'b0;
+        end else begin
+            porta_up_last <= porta_rx_up;
+            portb_up_last <= portb_rx_up;
+        end
+    end
+
+    assign porta_relock = porta_rx_up && !porta_up_last;
+    assign portb_relock = portb_rx_up && !portb_up_last;
+
+    // COUNTERS
+    wire        counter_read;
+    wire [7:0]  counter_address;
+    wire [63:0] counter_data;
+    wire        counter_data_valid;
+    wire        counter_clear;
+    wire [7:0]  counter_clear_address;
+
+    counters #(.CLASSES(CLASSES)) counts (
+        .clk                   (core_clk),
+        .reset                 (core_reset),
+        .porta_fate_valid      (porta_fate_valid),
+        .porta_fate_code       (porta_fate_code),
+        .porta_fate_reason     (porta_fate_reason),
+        .porta_fate_class      (porta_fate_class),
+        .porta_fate_length     (porta_fate_length),
+        .porta_fate_proto      (porta_count_proto),
+        .porta_count_cancel    (porta_count_cancel),
+        .porta_count_crc       (porta_count_crc),
+        .porta_count_ecc_cor   (porta_count_ecc_cor),
+        .porta_count_ecc_unc   (porta_count_ecc_unc),
+        .porta_count_all_holes (porta_count_all_holes),
+        .porta_count_relock    (porta_relock),
+        .porta_grant_valid     (porta_grant_valid),
+        .porta_grant_fresh     (porta_grant_fresh),
+        .porta_count_lost      (porta_count_lost || porta_rx_drop),
+        .portb_fate_valid      (portb_fate_valid),
+        .portb_fate_code       (portb_fate_code),
+        .portb_fate_reason     (portb_fate_reason),
+        .portb_fate_class      (portb_fate_class),
+        .portb_fate_length     (portb_fate_length),
+        .portb_fate_proto      (portb_count_proto),
+        .portb_count_cancel    (portb_count_cancel),
+        .portb_count_crc       (portb_count_crc),
+        .portb_count_ecc_cor   (portb_count_ecc_cor),
+        .portb_count_ecc_unc   (portb_count_ecc_unc),
+        .portb_count_all_holes (portb_count_all_holes),
+        .portb_count_relock    (portb_relock),
+        .portb_grant_valid     (portb_grant_valid),
+        .portb_grant_fresh     (portb_grant_fresh),
+        .portb_count_lost      (portb_count_lost || portb_rx_drop),
+        .release_error         (release_error),
+        .counter_read          (counter_read),
+        .counter_address       (counter_address),
+        .counter_data          (counter_data),
+        .counter_data_valid    (counter_data_valid),
+        .counter_clear         (counter_clear),
+        .counter_clear_address (counter_clear_address)
+    );
+
+    // QSPI REGISTER PORT
+    localparam COUNTER_LATENCY = 4;
+
+    wire        reg_write;
+    wire        reg_read;
+    wire [15:0] reg_address;
+    wire [31:0] reg_wdata;
+    wire [31:0] reg_rdata;
+    wire [3:0]  qspi_out;
+    wire        qspi_oe;
+    wire [3:0]  qspi_in;
+
+    qspi_port #(.READ_LATENCY(COUNTER_LATENCY + 3)) qspi (
+        .clk         (core_clk),
+        .reset       (core_reset),
+        .sck         (qspi_sck),
+        .cs_n        (qspi_cs_n),
+        .io_in       (qspi_in),
+        .io_out      (qspi_out),
+        .io_oe       (qspi_oe),
+        .reg_write   (reg_write),
+        .reg_read    (reg_read),
+        .reg_address (reg_address),
+        .reg_wdata   (reg_wdata),
+        .reg_rdata   (reg_rdata)
+    );
+
+    genvar line;
+    generate
+        for (line = 0; line < 4; line = line + 1) begin : qspi_pad
+`ifdef SYNTHESIS
+            TRELLIS_IO #(
+                .DIR ("BIDIR")
+            ) pad (
+                .B (qspi_io[line]),
+                .I (qspi_out[line]),
+                .T (!qspi_oe),
+                .O (qspi_in[line])
+            );
+`else
+            assign qspi_io[line] = qspi_oe ? qspi_out[line] : 1'bz;
+            assign qspi_in[line] = qspi_io[line];
+`endif
+        end
+    endgenerate
+
+    register_file #(
+        .CLASSES         (CLASSES),
+        .COUNTER_LATENCY (COUNTER_LATENCY)
+    ) registers (
+        .clk                      (core_clk),
+        .reset                    (core_reset),
+        .reg_write                (reg_write),
+        .reg_read                 (reg_read),
+        .reg_address              (reg_address),
+        .reg_wdata                (reg_wdata),
+        .reg_rdata                (reg_rdata),
+        .counter_read             (counter_read),
+        .counter_address          (counter_address),
+        .counter_data             (counter_data),
+        .counter_data_valid       (counter_data_valid),
+        .counter_clear            (counter_clear),
+        .counter_clear_address    (counter_clear_address),
+        .init_done                (init_done),
+        .porta_aligned            (porta_rx_up),
+        .porta_frozen             (porta_frozen),
+        .porta_clock_alive        (porta_rx_alive),
+        .porta_ecc_valid          (porta_ecc_valid),
+        .porta_ecc_sender         (porta_ecc_sender),
+        .porta_ecc_uncorrectable  (porta_ecc_uncorrectable),
+        .portb_aligned            (portb_rx_up),
+        .portb_frozen             (portb_frozen),
+        .portb_clock_alive        (portb_rx_alive),
+        .portb_ecc_valid          (portb_ecc_valid),
+        .portb_ecc_sender         (portb_ecc_sender),
+        .portb_ecc_uncorrectable  (portb_ecc_uncorrectable),
+        .cfg_pending              (cfg_pending),
+        .cfg_apply                ({portb_cfg_apply, porta_cfg_apply}),
+        .porta_cfg_default_credit (porta_cfg_default_credit),
+        .porta_cfg_hole_timeout   (porta_cfg_hole_timeout),
+        .porta_cfg_age_period     (),
+        .porta_cfg_age_magic      (porta_cfg_age_magic),
+        .porta_cfg_age_shift      (porta_cfg_age_shift),
+        .porta_cfg_meter_rate     (porta_cfg_meter_rate),
+        .porta_cfg_meter_burst    (porta_cfg_meter_burst),
+        .porta_cfg_trim_enable    (porta_cfg_trim_enable),
+        .porta_cfg_pool_size      (porta_cfg_pool_size),
+        .portb_cfg_default_credit (portb_cfg_default_credit),
+        .portb_cfg_hole_timeout   (portb_cfg_hole_timeout),
+        .portb_cfg_age_period     (),
+        .portb_cfg_age_magic      (portb_cfg_age_magic),
+        .portb_cfg_age_shift      (portb_cfg_age_shift),
+        .portb_cfg_meter_rate     (portb_cfg_meter_rate),
+        .portb_cfg_meter_burst    (portb_cfg_meter_burst),
+        .portb_cfg_trim_enable    (portb_cfg_trim_enable),
+        .portb_cfg_pool_size      (portb_cfg_pool_size),
+        .control                  (control)
+    );
 
 endmodule

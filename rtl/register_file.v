@@ -60,7 +60,10 @@ module register_file #(
     output wire [16*CLASSES-1:0] portb_cfg_meter_rate,
     output wire [24*CLASSES-1:0] portb_cfg_meter_burst,
     output wire [CLASSES-1:0]    portb_cfg_trim_enable,
-    output wire [24*CLASSES-1:0] portb_cfg_pool_size
+    output wire [24*CLASSES-1:0] portb_cfg_pool_size,
+
+    // DOMAIN RESETS
+    output reg  [2:0]            control               // restart transmit A, B; hold release bus
 );
 
     localparam [31:0] ID = 32'h5249_4F31;
@@ -70,11 +73,20 @@ module register_file #(
     // 0x0400 + 8a, low word first.
     wire       bus_low_page  = reg_address[15:12] == 4'd0 && reg_address[1:0] == 2'd0;
     wire       bus_id        = reg_address == 16'h0000;
+    wire       bus_control   = reg_address == 16'h0004;
     wire       bus_porta     = bus_low_page && reg_address[11:8] == 4'h1;
     wire       bus_portb     = bus_low_page && reg_address[11:8] == 4'h2;
     wire       bus_counter   = bus_low_page && (reg_address[11:10] == 2'b01 || reg_address[11:10] == 2'b10);
     wire [7:0] bus_counter_index = {~reg_address[10], reg_address[9:3]};
     wire       bus_high_word = reg_address[2];
+
+    // CONTROL
+    always @(posedge clk or posedge reset) begin
+        if (reset)
+            control <= 3'd0;
+        else if (reg_write && bus_control)
+            control <= reg_wdata[2:0];
+    end
 
     // PORTS
     reg  [5:0]  read_word;
@@ -150,6 +162,7 @@ module register_file #(
 
     reg [LAST_STAGE:0] read_stage;
     reg                read_id;
+    reg                read_control;
     reg                read_porta;
     reg                read_portb;
     reg                read_counter;
@@ -162,6 +175,7 @@ module register_file #(
         if (reset) begin
             read_stage         <= {(LAST_STAGE + 1){1'b0}};
             read_id            <= 1'b0;
+            read_control       <= 1'b0;
             read_porta         <= 1'b0;
             read_portb         <= 1'b0;
             read_counter       <= 1'b0;
@@ -175,6 +189,7 @@ module register_file #(
             counter_read <= reg_read & bus_counter;
             if (reg_read) begin
                 read_id            <= bus_id;
+                read_control       <= bus_control;
                 read_porta         <= bus_porta;
                 read_portb         <= bus_portb;
                 read_counter       <= bus_counter;
@@ -192,7 +207,8 @@ module register_file #(
             counter_word <= 64'd0;
         end else begin
             if (read_stage[0])
-                local_data <= read_id    ? ID :
+                local_data <= read_id      ? ID :
+                              read_control ? {29'd0, control} :
                               read_porta ? porta_read_data :
                               read_portb ? portb_read_data : 32'd0;
             if (counter_data_valid)
