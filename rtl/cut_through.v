@@ -28,6 +28,7 @@ module cut_through #(
     input  wire         grant_valid,
     input  wire [31:0]  grant_word,
     output reg          grant_room,
+    input  wire         egress_empty,        // the transmit crossing FIFO holds nothing
 
     // TRANSMIT FIFO
     output reg          tx_valid,
@@ -252,7 +253,9 @@ module cut_through #(
 
     // A grant-only frame takes the output only in a cycle where the head has
     // nothing to send and no frame is open, so it never holds up a beat.
-    wire send_grant   = tx_free && grant_waits && !send_item && !frame_open;
+    // A grant-only frame goes only into an empty egress, so that it never
+    // takes a word the packets need.
+    wire send_grant   = tx_free && grant_waits && !send_item && !frame_open && egress_empty;
     wire grant_pop    = grant_waits && (send_start || send_grant);
     wire grant_accept = grant_valid && (grant_count != GRANTS || grant_pop);
 

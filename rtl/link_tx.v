@@ -20,6 +20,7 @@ module link_tx #(
     input  wire [31:0]  tx_grant,
     input  wire         ingress_frozen,
     output wire         tx_underrun,      // one pulse per frame cut short by an empty FIFO
+    output wire         tx_empty,         // the crossing FIFO holds nothing, core_clk
 
     // PINS AND GEARING
     input  wire [EDGE_CLOCKS-1:0] tx_eclk, // 300 MHz, one ECLKSYNCB per bank
@@ -51,6 +52,7 @@ module link_tx #(
         .tx_grant(tx_grant),
         .ingress_frozen(ingress_frozen),
         .tx_underrun(tx_underrun),
+        .tx_empty(tx_empty),
         .tx_clk(tx_clk),
         .tx_rst(tx_rst),
         .lane_bits(lane_bits)
@@ -115,6 +117,7 @@ module link_tx_logic #(
     input  wire [31:0]  tx_grant,
     input  wire         ingress_frozen,
     output wire         tx_underrun,
+    output wire         tx_empty,
 
     input  wire         tx_clk,
     input  wire         tx_rst,
@@ -145,6 +148,7 @@ module link_tx_logic #(
     reg in_frame;
 
     assign tx_ready = fifo_active & ~fifo_full & (fifo_level <= DEPTH - 3);
+    assign tx_empty = fifo_level == {(FIFO_ADDR_BITS + 1){1'b0}};
 
     wire accept = tx_valid & tx_ready;
 

@@ -28,6 +28,7 @@ module policer_core #(
     output wire                   porta_tx_filler,
     output wire                   porta_tx_bad,
     output wire [31:0]            porta_tx_grant,
+    input  wire                   porta_tx_empty,
 
     // PORT A RELEASES
     input  wire                   porta_release_valid,
@@ -90,6 +91,7 @@ module policer_core #(
     output wire                   portb_tx_filler,
     output wire                   portb_tx_bad,
     output wire [31:0]            portb_tx_grant,
+    input  wire                   portb_tx_empty,
 
     // PORT B RELEASES
     input  wire                   portb_release_valid,
@@ -193,6 +195,7 @@ module policer_core #(
         .tx_filler           (porta_tx_filler),
         .tx_bad              (porta_tx_bad),
         .tx_grant            (porta_tx_grant),
+        .tx_empty            (porta_tx_empty),
         .release_valid       (porta_release_valid),
         .release_take        (porta_release_take),
         .release_class       (porta_release_class),
@@ -278,6 +281,7 @@ module policer_core #(
         .tx_filler           (portb_tx_filler),
         .tx_bad              (portb_tx_bad),
         .tx_grant            (portb_tx_grant),
+        .tx_empty            (portb_tx_empty),
         .release_valid       (portb_release_valid),
         .release_take        (portb_release_take),
         .release_class       (portb_release_class),

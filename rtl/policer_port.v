@@ -29,6 +29,7 @@ module policer_port #(
     output wire         tx_filler,
     output wire         tx_bad,
     output wire [31:0]  tx_grant,
+    input  wire         tx_empty,
 
     // RELEASES
     input  wire         release_valid,
@@ -425,6 +426,7 @@ module policer_port #(
         .grant_valid     (grant_valid),
         .grant_word      (grant_word),
         .grant_room      (grant_room),
+        .egress_empty    (tx_empty),
         .tx_valid        (tx_valid),
         .tx_ready        (tx_ready),
         .tx_marker       (tx_marker),

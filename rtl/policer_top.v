@@ -123,6 +123,7 @@ module policer_top #(
     wire         porta_rx_bad;
     wire         porta_rx_up;
     wire         porta_rx_alive;
+    wire         porta_tx_empty;
     wire         porta_rx_drop;
 
     ECLKSYNCB porta_rx_sync (
@@ -199,6 +200,7 @@ module policer_top #(
         .tx_grant       (porta_tx_grant),
         .ingress_frozen (porta_frozen),
         .tx_underrun    (),
+        .tx_empty       (porta_tx_empty),
         .tx_eclk        ({porta_tx_eclk_bank6, porta_tx_eclk_bank7}),
         .tx_clk         (porta_tx_sclk),
         .tx_gear_reset  (porta_tx_gear_reset),
@@ -223,6 +225,7 @@ module policer_top #(
     wire         portb_rx_bad;
     wire         portb_rx_up;
     wire         portb_rx_alive;
+    wire         portb_tx_empty;
     wire         portb_rx_drop;
 
     ECLKSYNCB portb_rx_sync (
@@ -296,6 +299,7 @@ module policer_top #(
         .tx_grant       (portb_tx_grant),
         .ingress_frozen (portb_frozen),
         .tx_underrun    (),
+        .tx_empty       (portb_tx_empty),
         .tx_eclk        ({portb_tx_eclk_bank3, portb_tx_eclk_bank2}),
         .tx_clk         (portb_tx_sclk),
         .tx_gear_reset  (portb_tx_gear_reset),
@@ -411,6 +415,7 @@ module policer_top #(
         .porta_tx_words             (porta_tx_words),
         .porta_tx_filler            (porta_tx_filler),
         .porta_tx_bad               (porta_tx_bad),
+        .porta_tx_empty             (porta_tx_empty),
         .porta_tx_grant             (porta_tx_grant),
         .porta_release_valid        (porta_release_valid),
         .porta_release_take         (porta_release_take),
@@ -463,6 +468,7 @@ module policer_top #(
         .portb_tx_words             (portb_tx_words),
         .portb_tx_filler            (portb_tx_filler),
         .portb_tx_bad               (portb_tx_bad),
+        .portb_tx_empty             (portb_tx_empty),
         .portb_tx_grant             (portb_tx_grant),
         .portb_release_valid        (portb_release_valid),
         .portb_release_take         (portb_release_take),

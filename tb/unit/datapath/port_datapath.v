@@ -138,6 +138,7 @@ module port_datapath (
         .grant_valid     (grant_valid),
         .grant_word      (grant_word),
         .grant_room      (grant_room),
+        .egress_empty    (1'b1),
         .tx_valid        (tx_valid),
         .tx_ready        (tx_ready),
         .tx_marker       (tx_marker),
