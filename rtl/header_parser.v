@@ -64,9 +64,10 @@ module header_parser #(
 
     localparam ARRIVAL = 2'd0;
     localparam CANCEL  = 2'd1;
+    localparam CLOSE   = 2'd3;                  // good end of the open packet
 
     localparam QUEUE_DEPTH = 1 << QUEUE_BITS;
-    localparam ENTRY_BITS  = 1 + 1 + 16 + 3 + 4 + 16 + 13 + 32 + 32 + 6;
+    localparam ENTRY_BITS  = 2 + 1 + 16 + 3 + 4 + 16 + 13 + 32 + 32 + 6;
 
     reg  [1:0]  state;
     reg  [1:0]  state_next;
@@ -75,6 +76,7 @@ module header_parser #(
     reg  [5:0]  open_tag;
 
     reg         push;
+    reg         push_close;                 // the push closes a good packet
     reg         lost_packet;
     reg         cut;
     reg         lost_marker;
@@ -106,6 +108,7 @@ module header_parser #(
         beat_bad      = rx_bad;
         beat_blank    = 1'b0;
         push          = 1'b0;
+        push_close    = 1'b0;
         lost_packet   = 1'b0;
         cut           = 1'b0;
         lost_marker   = 1'b0;
@@ -160,7 +163,8 @@ module header_parser #(
             end else if (state == OPEN) begin
                 beat_valid = 1'b1;
                 if (rx_eop) begin
-                    push        = rx_bad;
+                    push        = 1'b1;
+                    push_close  = !rx_bad;
                     state_next  = IDLE;
                 end else if (!room_for_two) begin
                     beat_eop    = 1'b1;
@@ -189,12 +193,12 @@ module header_parser #(
     // The base product takes the class modulo 4
     wire [2:0]  header_class = (CLASSES == 8) ? rx_data[111:109] : {1'b0, rx_data[110:109]};
 
-    // Arrivals are pushed only with no packet open and cancels only with one
-    // open, so the state picks the entry and the item decision drives only
-    // the write enable.
+    // Arrivals are pushed only with no packet open, and cancels and closes
+    // only with one open, so the state picks the entry and the item decision
+    // drives only the write enable.
     wire [ENTRY_BITS-1:0] push_entry = (state == OPEN) ?
-        {CANCEL[0], 1'b0, open_sender, 3'd0, 4'd0, 16'd0, 13'd0, 32'd0, stamp, open_tag} :
-        {ARRIVAL[0], rx_eop && rx_bad, rx_data[127:112], header_class, rx_data[108:105],
+        {push_close ? CLOSE : CANCEL, 1'b0, open_sender, 3'd0, 4'd0, 16'd0, 13'd0, 32'd0, stamp, open_tag} :
+        {ARRIVAL, rx_eop && rx_bad, rx_data[127:112], header_class, rx_data[108:105],
          rx_data[95:80], length_clipped, rx_data[63:32], stamp, next_tag};
 
     // PACKET STATE
@@ -278,8 +282,8 @@ module header_parser #(
                 cancel_next <= 1'b0;
             end else begin
                 op_valid    <= queue_pop || push;
-                op_kind     <= {1'b0, load_entry[ENTRY_BITS-1]};
-                cancel_next <= (queue_pop || push) && load_entry[ENTRY_BITS-2];
+                op_kind     <= load_entry[ENTRY_BITS-1 -: 2];
+                cancel_next <= (queue_pop || push) && load_entry[ENTRY_BITS-3];
             end
         end
     end

@@ -302,7 +302,8 @@ module tb_datapath;
         if (framing_rate > 0 && pick < framing_rate) begin
             case ($urandom_range(2))
             0: add_stray_beat();
-            1: add_packet(random_words(), 1'b0, 1'b0, 1'b1);
+            // The last packet always ends, so that no frame is left open
+            1: add_packet(random_words(), 1'b0, 1'b0, next_packet + 1 < packet_total);
             default: begin
                 // marker inside a packet
                 int start = fifo.size();
@@ -413,6 +414,8 @@ module tb_datapath;
                     if (it.bad) begin
                         push_op(1, open_packet, now, open_tag, R_BAD);
                         cover_reason[R_BAD]++;
+                    end else begin
+                        push_op(3, open_packet, now, open_tag, R_NONE);
                     end
                     ref_state = IDLE;
                 end else if (!room_two) begin
@@ -1073,6 +1076,11 @@ module tb_datapath;
 
     initial begin
         #40ms;
+        if (expected_ops.size() != 0)
+            $display("first operation never issued: kind %0d packet %0d tag %0d stamp %0d",
+                     expected_ops[0].kind, expected_ops[0].packet, expected_ops[0].tag, expected_ops[0].stamp);
+        $display("at time-out: traffic_done %0d, fates planned %0d, tx_valid %0d, grants waiting %0d, grant_busy %0d",
+                 traffic_done, fate_plan.size(), tx_valid, grants_waiting.size(), grant_busy);
         $display("FAIL %s timed out", phase);
         $fatal(1);
     end
