@@ -9,7 +9,7 @@ module event_merge #(
     // PARSER
     input  wire        parser_valid,
     output wire        parser_ready,
-    input  wire        parser_busy,             // holds or is stamping an operation not yet offered
+    input  wire        parser_busy,             // holds an operation not yet offered
     input  wire [1:0]  parser_kind,
     input  wire [15:0] parser_sender,
     input  wire [2:0]  parser_class,
@@ -58,8 +58,11 @@ module event_merge #(
     localparam [2:0] KIND_SWEEP   = 3'd5;
 
     // HELD REQUEST
-    // A request is stamped in a cycle where the parser stamps nothing and
-    // holds nothing, so every later parser operation has a larger stamp.
+    // A request is stamped in a cycle where the parser holds no operation.
+    // An operation that the parser stamps in the same cycle goes first,
+    // which is the trace's order for events of one stamp, and every later
+    // one has a larger stamp. The parser's push is left out of the test so
+    // that the receive FIFO's read does not reach the stamp registers.
     reg        held_valid;
     reg [2:0]  held_kind;
     reg [15:0] held_sender;
@@ -69,6 +72,8 @@ module event_merge #(
     reg        release_turn;                    // alternates grants and releases
 
     wire quiet      = !parser_valid && !parser_busy;
+    wire older      = parser_valid && $signed(parser_stamp - held_stamp) <= 0;
+    wire offer      = held_valid && !older;
     wire cfg_wait   = cfg_pending && !cfg_apply;
     wire open_slot  = !reset && !held_valid && quiet && !cfg_wait;
     wire take_rel   = open_slot && release_valid && (release_turn || !sched_valid);
@@ -82,7 +87,7 @@ module event_merge #(
             held_valid   <= 1'b0;
             release_turn <= 1'b0;
         end else begin
-            if (held_valid && op_ready)
+            if (offer && op_ready)
                 held_valid <= 1'b0;
             if (take_rel || take_sched) begin
                 held_valid   <= 1'b1;
@@ -134,16 +139,16 @@ module event_merge #(
     end
 
     // ENGINE
-    assign parser_ready = !held_valid && op_ready && !reset;
-    assign op_valid     = held_valid || parser_valid;
-    assign op_kind      = held_valid ? held_kind : {1'b0, parser_kind};
-    assign op_sender    = held_valid ? held_sender : parser_sender;
-    assign op_class     = held_valid ? held_class : parser_class;
+    assign parser_ready = !offer && op_ready && !reset;
+    assign op_valid     = offer || parser_valid;
+    assign op_kind      = offer ? held_kind : {1'b0, parser_kind};
+    assign op_sender    = offer ? held_sender : parser_sender;
+    assign op_class     = offer ? held_class : parser_class;
     assign op_epoch     = parser_epoch;
     assign op_seq       = parser_seq;
     assign op_length    = parser_length;
-    assign op_remaining = held_valid ? held_count : parser_remaining;
-    assign op_stamp     = held_valid ? held_stamp : parser_stamp;
+    assign op_remaining = offer ? held_count : parser_remaining;
+    assign op_stamp     = offer ? held_stamp : parser_stamp;
     assign op_tag       = parser_tag;
 
 endmodule

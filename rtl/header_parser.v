@@ -32,7 +32,7 @@ module header_parser #(
     output reg  [31:0]  op_stamp,
     output reg  [5:0]   op_tag,
     output reg          backlog,
-    output wire         busy,                   // an operation stamped and not yet offered
+    output wire         busy,                   // the operation queue holds an entry
     input  wire         hold,                   // take no receive items
 
     // CUT-THROUGH BUFFER
@@ -231,7 +231,7 @@ module header_parser #(
     wire queue_push = push && !bypass;
     wire queue_pop  = out_free && !cancel_next && queue_count != 0;
 
-    assign busy = push || queue_count != 0;
+    assign busy = queue_count != 0;
 
     wire [ENTRY_BITS-1:0] load_entry = (queue_count != 0) ? queue_head : push_entry;
 
