@@ -6,10 +6,9 @@ it two ways: against the reference model, packet for packet, and at the
 transmit pins, byte for byte. It is written from the specification and not
 from the RTL. Three things are taken from inside the design:
 
-- probes bound into every ``header_parser``, ``ledger_engine`` and
-  ``rx_gear_seq`` instance, which capture the event trace, and for the grant
-  path also into ``event_merge`` and the grant outputs of ``ledger_engine``
-  (see "Building for the grant path"),
+- probes bound into the units (see "Probes"), which capture the event trace
+  and the live configuration, and check that no interface takes a transfer
+  while the logic behind it is in reset,
 - the drive enable and output of the SRAM data pads, so that the SRAM model
   can report contention instead of resolving it,
 - forces on named signals for the shortcuts listed under "Testbench
@@ -40,9 +39,9 @@ Egress decoder       Samples a port's transmit pins a quarter bit after each
                      frames and checks every CRC.
 SRAM model           Pipelined no-bus-latency 512K x 36 SRAM with backdoor
                      load and bit-error injection.
-Probes               SystemVerilog modules bound into ``header_parser``,
-                     ``ledger_engine`` and ``rx_gear_seq`` that report
-                     events through DPI.
+Probes               SystemVerilog modules bound into the units that report
+                     events through DPI and check the interfaces during
+                     resets.
 Trace capture        Builds the input trace and the RTL output trace per
                      core reset period, runs the model on the input trace and
                      compares.
@@ -58,8 +57,11 @@ Reactive senders     One per port and sender identifier. Each takes the
 NIC engine           Frees the bytes of every packet forwarded to it and
                      reports the cumulative counts on the release bus.
 Release bus driver   Drives ``rel_clk``, ``rel_valid`` and ``rel_data``.
-QSPI host            Drives the register port in SPI mode 0 and samples
-                     read data.
+QSPI host            Drives the register port in SPI mode 0 at 15 MHz and
+                     samples read data with the assumed pin delays.
+Counter check        Reads the counters through the register port at the
+                     end of every scenario and compares them with counts
+                     taken from the model's output and the input trace.
 ===================  ==========================================================
 
 Link driver
@@ -221,15 +223,21 @@ half a clock before the first rising edge, changes its outputs on the
 falling edges, and raises ``qspi_cs_n`` half a clock after the last falling
 edge. Command and address go out on IO0 with the other lines driven low. A
 write (0x32) follows with 8 nibbles per word. A read (0x0B) releases the
-lines after the address and gives 8 dummy clocks. The host samples each read
-nibble as the pins stood 10 ns before the rising edge, which stands for the
-clock's path out to the policer and the data's path back (assumed). A write
-can be cut short by ``qspi_cs_n`` after a chosen number of nibbles.
+lines after the address and gives 8 dummy clocks. A write or a read can be
+cut short by ``qspi_cs_n`` after a chosen number of clocks, and the next
+transfer can be given its own CS# high time.
 
-A register write made through ``write_register`` also queues the line that
-the trace will carry (``meter_rate.2`` and so on, with the value masked to
-the register's width), and each apply pulse of the port's event merge takes
-the oldest one.
+The pins of the simulation have no delay, so the host applies the assumed
+figures of the register port's read data budget (register note, "Read data
+timing") itself. It takes each read nibble as the IO pins stood 17 ns before
+the rising SCK edge at the policer's pins (3.0 ns of SCK board and input
+path, 9.0 ns of output path and board, 5.0 ns of host setup). Any change of
+IO from then until 3.4 ns before the edge (1.1 ns and 3.3 ns on the shortest
+paths, less 1.0 ns of host hold) is counted as a violation and fails the
+run, and the log gives the worst setup slack. SCK runs at exactly a fifth of
+core_clk, so each default 200 ns CS# high time is lengthened by a further
+4.217 ns step, modulo one core_clk period, and successive transfers meet
+the oversampling at every phase.
 
 The check bits are computed from the construction documented with the
 encoder (data bits 0 to 55 take the weight-3 columns in lexicographic order,
@@ -273,8 +281,12 @@ operations of kinds 2 to 5:
   cumulative count from ``op_remaining``.
 - A good end (3) must carry the stamp of the closing beat of the port's
   next good packet, or the run fails. It writes no line.
-- ``CFG <name> <value>`` from each ``cfg_apply`` pulse of the port's
-  ``event_merge``, stamped with ``cfg_stamp``.
+- ``CFG <name> <value>`` for every field of the port's live configuration
+  that changes in the cycle after a ``cfg_apply`` pulse of its
+  ``event_merge``, stamped with that pulse's ``cfg_stamp``. A probe in each
+  ``reg_port_config`` reports the live fields. The register file copies the
+  whole shadow on an apply, so one apply can carry several writes, and an
+  apply ignored while the age divider runs carries none.
 
 With the grant outputs (``POLICER_GRANTS``) the output trace also carries
 ``GRANT`` from every cycle with ``grant_valid``, stamped with
@@ -283,9 +295,8 @@ for ``grant_fresh``. GRANT lines follow the ECC lines of the same stamp.
 Events of one port with the same stamp are written in the order LOAD,
 FREEZE and UNFREEZE, CFG, END, ARR, REL, INJ, GOPP.
 
-The ``CFG feature`` lines of the input trace follow ``--features`` (all off
-by default, as the RTL of this release has none of the units), and
-``policer_model compare`` decides the result. A period cut short by a core
+The ``CFG feature`` lines of the input trace follow ``--features`` (all on
+by default), and ``policer_model compare`` decides the result. A period cut short by a core
 reset keeps only the packets that were closed and decided before the reset,
 and of the other events only those stamped before its first undecided
 arrival and taken more than 1 us before the reset.
@@ -295,8 +306,10 @@ arrival in arrival order with the arrival's tag, a cancel only for the
 newest arrival and with its sender, a cancel for every bad or truncated
 packet and for no good one, no tag reused while its fate is pending, no
 operation, fate or grant during reset, no operation kind other than arrival
-and cancel unless the testbench is built with the event merge, and a
-register write pending for every ``cfg_apply`` pulse.
+and cancel unless the testbench is built with the event merge, a live
+configuration change only in the cycle after an apply, and live values equal
+to the reset values of the register map in the first cycle after each core
+reset.
 
 Pin checks
 ~~~~~~~~~~
@@ -307,7 +320,9 @@ carries a frame identifier, so each transmitted frame is tied to its
 arrival. Then:
 
 - A forwarded packet leaves with exactly the bytes the receiver got, and a
-  good CRC only if its frame was good and not cancelled.
+  good CRC only if its frame was good and not cancelled. A packet truncated
+  by a freeze may carry one zero word after the bytes received (datapath
+  note, "Freeze and truncation").
 - A trimmed packet leaves with exactly its 16 header bytes, then one FILLER
   word per payload word, then END, good only if its frame was good.
 - A dropped packet does not appear.
@@ -325,6 +340,9 @@ arrival. Then:
 - The END CRC covers the START field and the DATA words. A CRC that also
   covers the FILLER words is reported as a failure of its own.
 
+The first six failures of each kind are listed and the rest counted, so
+that a flood of one kind cannot hide another.
+
 Header latency is taken from the clock edge of the first header bit at the
 receive pins to the same edge at the transmit pins, for every good frame
 that arrives before the first forced stall of its port. A stall leaves a
@@ -335,16 +353,114 @@ arrival a hit or a miss. A hit must leave within 400 ns, and misses are
 reported. Two kinds of hits are also reported on their own: a hit whose
 arrival follows, within 1 us and at most one packet apart, a miss of another
 sender on the same set, and a hit with a grant or sweep operation taken
-since the previous arrival. The log gives the worst of each. The log splits the mean latency into receive pins to operation
-taken, engine, and fate to transmit pins, and ``<scenario>.latency.txt`` lists
-every timed packet.
+since the previous arrival. The log gives the worst of each, and splits the
+mean latency into receive pins to operation taken, engine, and fate to
+transmit pins. ``<scenario>.latency.txt`` lists every timed packet.
 
 Frames may be lost or damaged without failing the run only where the design
 is allowed to lose them:
 
 - from 5 us before a freeze to the unfreeze that ends it,
 - in a frame marked by a port fault,
-- within 5 us before and 3 us after a core reset.
+- within 5 us before and 3 us after a core reset,
+- from 3 us before a transmit domain reset to 10 us after ``tx_ready``
+  returns.
+
+Counters
+~~~~~~~~
+
+At the end of every scenario, once the traffic is over, the testbench reads
+counters through the QSPI pins and compares each with a count for the
+segment after the last core reset, because a core reset clears them.
+Reading all 73 counters takes 184 words, about 100 us at 15 MHz, so the
+short runs read a subset, and ``register_port`` and the long runs read all:
+
+- always every single counter of both ports and ``release_errors``
+  (counter addresses 0x00 to 0x1B, 56 words in one transfer, reserved ones
+  included and expected to read 0),
+- of the class counters, packets and bytes of every port, class and fate
+  that the RTL decided at least once. A class counter that the model gives
+  a count and that was not read fails the run.
+
+Counters and the counts they are compared with:
+
+==========================  ===================================================
+Counter                     Count
+==========================  ===================================================
+packets and bytes per       ``FATE`` lines of the model, with class and length
+class and fate              from the ``ARR`` line
+protocol_errors,            ``FATE`` lines with the protocol flag, reason
+duplicates, window_errors   ``DUP``, reason ``WINDOW``
+packets_cancelled,          the model's ``--counters`` report (cancels,
+judged_without_window       all_holes)
+ecc_corrected,              ``ECC`` lines, ``COR`` and ``UNC``
+ecc_uncorrectable
+grants_issued,              ``GRANT`` lines, ``NEW`` and ``RESEND``
+grants_resent
+relocks                     ``UNFREEZE`` lines of the input trace
+crc_errors                  ``END BAD`` lines of the input trace
+packets_lost                frames at the receive pins that never became
+                            arrivals, outside the times their port was frozen
+release_errors              messages of the release bus driver's log with a bad
+                            CRC or length or a class of 4 or more
+==========================  ===================================================
+
+Where the counter cannot be told exactly from the trace, the count is a
+range:
+
+- A bad end of a frame that was clean at the pins was made by the design
+  (a packet cut for room or by a new header), which ``crc_errors`` leaves
+  out, so such ends widen the range.
+- A clean frame that never became an arrival while its port was up must be
+  counted as lost, and a damaged one, or one that ended within 5 us before a
+  freeze, may be.
+- A release message that ended within 200 ns of a release bus reset edge may
+  or may not be counted, and one that ended inside the reset must not be.
+
+A read during traffic (``register_port``) is compared with a range too. The
+events of each counter are timed by the probes, so the range runs from the
+model's count less every event from 100 ns before the read transfer on, to
+the count less every event from 100 ns after it. ``<scenario>.counters.txt``
+lists every read with its range. The log gives how many reads were exact.
+
+Register port
+~~~~~~~~~~~~~
+
+Every configuration write goes through ``write_register`` or a multi-word
+write, which records the value masked to the register's width. At the end of
+the run each register written must be live with its last value, and every
+CFG line must carry a value the host wrote to that register before it. A
+probe in ``qspi_port`` records every write on the register bus, so a cut
+write can be shown never to reach it. The host and the policer must never
+drive IO in the same time step.
+
+Probes
+~~~~~~
+
+================================  =========================================  ==========================================
+Bound into                        Reports                                    Fails the run when
+================================  =========================================  ==========================================
+``header_parser``                 headers, closing beats, freeze, backlog    a receive item is taken in core reset
+``ledger_engine``                 operations, fates, ECC, grants, cancel     an operation, fate or grant in reset
+                                  and all-holes pulses
+``event_merge``                   ``cfg_apply`` with its stamp
+``rx_gear_seq``                   receive domain reset
+``link_rx_logic``                                                            a receive item is taken or ``rx_up`` is
+                                                                             high while the receive domain is in
+                                                                             reset, or the FIFO is written in rx_clk
+                                                                             reset
+``link_tx_logic``                                                            the transmit FIFO is written while either
+                                                                             side is in reset, or read in tx_clk reset
+``policer_top``                   ``tx_running``, first ``tx_ready`` and     a beat is taken while ``tx_running`` is
+                                  beat taken after it, control register      low
+``release_rx``                    ``rel_reset`` edges, in the time step of   an entry is written in ``rel_reset``, or
+                                  the edge                                   a count offered in core reset
+``qspi_port``                     core reset edges, register bus writes,     IO is driven or a register access is made
+                                  IO drive                                   in core reset
+``reg_port_config``               live configuration, values after reset     (see "Trace capture")
+================================  =========================================  ==========================================
+
+A probe that is not bound fails the run.
 
 Scenarios
 ---------
@@ -352,15 +468,16 @@ Scenarios
 Each scenario starts with both ports stopped, releases ``reset_n`` at
 200 ns, waits for ``init_done`` on both engines and for both ports to
 unfreeze, loads its ledgers, and then sends its traffic. After the last
-frame it runs 20 us more. Port A drifts between -100 and +100 ppm and port B
-runs 100 ppm fast, except where the table says otherwise.
+frame it runs 20 us more and reads the counters. Port A drifts between -100
+and +100 ppm and port B runs 100 ppm fast, except where the table says
+otherwise.
 
 =======================  ====================================  ====================================  =========
 Scenario                 Drives                                Checks beyond the common ones         Finding
 =======================  ====================================  ====================================  =========
-short_frames             64-byte packets back to back on       Protocol errors, previous-epoch
-                         both ports, loaded and default        credit and trimming are all
-                         ledgers, some epochs off by one or    exercised
+short_frames             64-byte packets back to back on       Protocol errors and previous-epoch
+                         both ports, loaded and default        credit are exercised
+                         ledgers, some epochs off by one or
                          wrong
 mixed_lengths            64 to 4,096 bytes at line rate,
                          training deferred behind long
@@ -382,10 +499,12 @@ clock_loss               Port A clock stopped for 5 us and     Relock time from 
                          bursts back. Port B at line rate
                          throughout
 resets                   Port B clock stopped for 2 us,        Model and pins across the reset,
-                         then ``reset_n`` for 1 us in          both ports relock
-                         mid-traffic, with frames, release
-                         bus and QSPI activity through the
-                         first cycles after it
+                         then ``reset_n`` for 1 us in          both ports relock, the transmit
+                         mid-traffic, with frames and          sequences, the release bus receiver
+                         release messages through it, a QSPI   and both receive sequencers are held
+                         read cut by it, and a QSPI read and   and restart, the read gives the
+                         a release message that start in the   identifier and control, the message
+                         first cycle after it                  is applied
 r1_evict_contention      Port A: sender X, four senders that   A stale fetch would give X its         R1
                          evict X dirty, then X three times     credit twice
                          with its credit running out. Port
@@ -403,8 +522,9 @@ r12_backlog_drain        Line rate on both ports, port A's     Backlog built dur
                          twice                                 times printed
 ecc_inject               One- and two-bit errors injected      ECC lines match the model, a          ECC
                          into quiet, uncached senders before   corrected ledger is written back
-                         their first packet, then each is      with good check bits
-                         evicted
+                         their first packet, then each is      with good check bits, ``ecc_sender``
+                         evicted                               holds the last uncorrectable sender
+                                                               and a write clears its valid bit
 reactive_senders         12 reactive senders per port on       No packet within credit is charged,
                          default ledgers, 64 to 512 bytes,     every fate belongs to a packet in
                          all four classes, 5% loss, 20%        flight, no grant two epochs ahead
@@ -435,16 +555,15 @@ about 530 ns and 66 ns of growth against the 50 ns allowed.
 Scenarios for the grant path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These scenarios need the grant scheduler, grant insertion, the release bus
-receiver and the register port. They are not in the default list of
-``run.sh``. ``run.sh --grants waiting`` runs them all, and each can be run by
-name. Their senders start from default ledgers with a random epoch, send
+These scenarios exercise the grant scheduler, grant insertion, the release
+bus receiver and the register port, and run in the default list. Their
+senders start from default ledgers with a random epoch, send
 64-byte packets unless the table says otherwise, see a 1 us network delay,
-and the NIC engine releases every microsecond. Each runs the common checks
-and the sender checks of ``reactive_senders``, and built with the grant path
-also the grant checks at the pins, the GRANT, GOPP, REL and CFG lines, and
-the release check (every applied count of a port and class was sent, in the
-order sent, and the last count sent is applied).
+and the NIC engine releases every microsecond. Each runs the common checks,
+the sender checks of ``reactive_senders``, the grant checks at the pins, the
+GRANT, GOPP, REL and CFG lines, and the release check (every applied count
+of a port and class below four was sent, in the order sent, and the last
+count sent is applied).
 
 =====================  ======================================  ======================================
 Scenario               Drives                                  Checks beyond the common ones
@@ -462,9 +581,10 @@ sender_bursts          24 senders per port on 4 sets, bursts   As the common one
                        of 8 back-to-back packets every 3 to    fetches, write-backs and grants to
                        5 us                                    uncached senders
 release_stalls         16 senders per port over 4 classes,     A grant at each port's pins within
-                       20% of release messages repeated and    40 us after each stall ends
-                       20% lost, the bus silent for 30 us
-                       twice
+                       20% of release messages repeated and    40 us after each stall ends, the
+                       20% lost, the bus silent for 30 us      dropped messages counted in
+                       twice, a bad CRC, a short message and   ``release_errors``
+                       a class of 4 to 6 three times
 clock_loss_grants      16 senders per port, port A's clock     Relock within 100 us, port B never
                        stopped for 5 us at 80 us               freezes, no grant issued or at the
                                                                pins while port A is frozen
@@ -475,63 +595,171 @@ ecc_grants             8 senders per port, each with four      ECC lines stamped
                        and it is neither cached nor touched
                        for 2 us. Delay 3 us
 cfg_writes             8 senders per port over 4 classes,      CFG lines match the model, every write
-                       64 to 1,024 bytes, overrun chance 0.2,  applied, identifier read back as
-                       six register writes at 20 us and two    0x52494F31
-                       more at 60 us
+                       64 to 1,024 bytes, overrun chance 0.2   applied, identifier read back as
+                       (0.5 in class 1), eight register        0x52494F31. While ``trim_enable.1``
+                       writes at 20 us, among them port B's    of port B is 0, the model drops at
+                       class 1 meter nearly shut and its       least one packet of the class, the RTL
+                       ``trim_enable`` 0, and three more at    drops the same ones and the model
+                       60 us, ``trim_enable`` back to 1        trims none
+register_port          500 packets of 64 to 256 bytes per      Reset values, status 0x0D, identifier,
+                       port from 8 senders on default          unmapped words read 0, writes to the
+                       ledgers, four classes. Through the      identifier and status ignored, every
+                       QSPI pins: identifier, control,         register read back as written, the cut
+                       status and every register, writes of    write never reaches the register bus
+                       every configuration register of both    and the write behind it lands, the read
+                       ports in two multi-word transfers       behind a cut read is whole, counters
+                       each, read back, a write cut after 5    read in mid-traffic within their
+                       nibbles with a write 15 ns behind it,   ranges, and every counter at the end
+                       a read cut in its dummy clocks with a
+                       read 50 ns behind it, counters read
+                       twice in mid-traffic
+tx_resets              450 packets per port at about half      Exactly one transmit reset per port,
+                       line rate and 6 reactive senders per    a beat waiting when ``tx_ready``
+                       port. Control bit 0 written at 30 us    returns and taken in that cycle, the
+                       and cleared 6 us later, then bit 1 at   first frame at the pins whole, a grant
+                       80 us                                   lost with the frame in flight sent
+                                                               again, neither port freezes, the other
+                                                               port loses nothing
+release_resets         8 reactive senders per port, classes    Counts sent in the reset never
+                       0 to 2. Release messages paused from    applied, the message after it applied
+                       38 to 54 us, control bit 2 written at   once with its first byte sampled on
+                       40 us, four messages (two good ones     the first rel_clk edge out of reset,
+                       of port A class 3, a bad CRC, class     the bad ones during the reset not
+                       5) in the reset, bit 2 cleared at       counted and those after it counted
+                       46 us with a message of port A class
+                       3 started on the falling edge after
+                       ``rel_reset`` falls, then a bad CRC
+                       and a class 4 message
 =====================  ======================================  ======================================
-
-Built without the grant path they also run on today's RTL, where every
-sender lives on its default credit. There ``release_stalls`` fails (no grant
-follows a stall) and ``cfg_writes`` fails (the identifier reads back as 0).
-The other six pass, but test nothing of the grant path.
 
 Figures from this release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These come from the short runs with seed 1, and from the long forms where
-the table says so.
+These come from the short runs with seed 1 on the working tree of this
+release, with the grant scheduler issuing grants but still being brought to
+the contract. No long form was run for this release.
 
 ==========================================  ====================  ==============
 Figure                                      Scenario              Value
 ==========================================  ====================  ==============
-Worst hit header latency                    r1_evict_contention   397.4 ns
-Worst hit behind a same-set miss            r1_evict_contention   397.4 ns
-Worst hit behind a same-set miss (899)      hit_latency           394.5 ns
-Worst miss, all missing, long form          line_rate_all_miss    363.3 ns
-Rate at the receive pins, long form         line_rate_all_miss    8.20 Mpps
-Engine rate draining a stall, long form     line_rate_all_miss    27.8 Mpps
-Hits in 40,000 arrivals, long form          line_rate_all_miss    0
-Latency max, first and last tenth, A        saturated_backlog     337.2, 297.7 ns
-Latency max, first and last tenth, B        saturated_backlog     350.3, 298.3 ns
+Worst hit header latency                    hit_latency           1,245.1 ns
+Worst hit with no grant-only frame          r1_evict_contention   410.8 ns
+Worst miss, all missing                     line_rate_all_miss    365.2 ns
+Rate at the receive pins                    line_rate_all_miss    8.20 Mpps
+Engine rate draining a stall                line_rate_all_miss    24.19 Mpps
+Latency max, first and last tenth, A        saturated_backlog     1,197.4, 1,163.1 ns
+Latency max, first and last tenth, B        saturated_backlog     1,217.0, 1,165.2 ns
+Counter values compared                     all 27                1,148
+Of them exact, ranges, differing            all 27                1,082, 66, 12
+QSPI read nibbles, worst setup slack        all 27                19,208, 9.8 ns
 ==========================================  ====================  ==============
 
-The worst hits come right behind misses on their own set and leave only
-2.6 ns of the 400 ns budget. No grant operation could be placed in front of
-them, because this release issues none, and the latency budget gives a
-grant ahead of a miss 40 ns. The engine rate is taken over the 10 arrivals
-that the parser's queue holds after a 1 us stall, so it is coarse, but it is
-three times the 9.375 Mpps that every unit is sized for.
+Two causes put hits over 400 ns:
+
+- A hit right behind a miss on its own set that waits for its own queued
+  write-back, 404.2 to 410.8 ns in ``r1_evict_contention``.
+- Grant-only frames between packets. In ``short_frames`` the model and the
+  RTL both resend the grant of sender 807 (epoch 4, 63 units) every 10 or 11
+  stamps, about 1,100 grants per port, and port A sends 731 grant-only
+  frames besides its 500 packets. At line rate the egress then falls
+  behind, and header latency grows by 13.3 ns a packet from 404.2 ns (tag
+  11) to 1,177.7 ns. Every scenario with grants shows it.
+
+The 12 differing counters are all ``grants_issued`` or ``grants_resent``,
+each one or a few off the model's GRANT lines, which differ from the RTL's
+in the same runs. The worst QSPI setup slack matches the 9.7 ns margin of
+the register port's budget, because the transfers sweep every phase of the
+oversampling.
 
 Every scenario also runs the common checks: the model comparison, the pin
 checks, the interface rules of the trace capture, the SRAM model's checks
-and the end-of-run SRAM scan, and errors on the transmit pins.
+and the end-of-run SRAM scan, errors on the transmit pins, and the counters.
 
 Resets
 ~~~~~~
 
-Only some clock domain resets can be reached from the pins:
+Every clock domain's reset is reached from the pins, each alone and in
+mid-traffic, with an access in the first cycle after it ends. The probes
+(see "Probes") fail the run if an interface takes a transfer while the logic
+behind it is in reset.
 
-- The core domain, with the release bus domain that follows it, is reset by
-  ``reset_n``. Frames, release messages (one every 50 ns from 1 us before
-  the reset to 3.5 us after it) and QSPI reads of the identifier are on the
-  pins during the reset and through the first cycles after it. The release
-  bus receiver and the QSPI port are not built in this release, so for them
-  this only shows that their pins are harmless.
-- A receive domain is reset by the gearing sequencer when its clock stops
-  and returns. Back-to-back frames keep a word on the pins in every cycle,
-  including the first after the domain reset ends.
-- A transmit domain is reset only while its gearing starts after PLL lock,
-  which happens once at power-up in every scenario. No pin resets it alone.
+=================  ====================  =================================  ===========================================
+Domain             Scenario              Reset from the pins                Access in the first cycle after it
+=================  ====================  =================================  ===========================================
+rx_clk A           ``clock_loss``        clock stopped 5 us, twice          a word on the receive pins at every
+                                                                            rx_clk edge, frames back to back
+rx_clk B           ``resets``,           clock stopped 2 us, four bad       as for port A
+                   ``crc_retry``         frames in a row
+tx_clk A and B     ``tx_resets``         control bit 0, then bit 1, for     a beat waiting in the cut-through buffer
+                                         6 us by QSPI writes                when ``tx_ready`` returns
+core_clk           ``resets``            ``reset_n`` low for 1 us           a QSPI read whose CS# falls in the time
+                                                                            step in which ``core_reset`` falls, a
+                                                                            release message whose first byte is
+                                                                            driven on the next falling rel_clk edge,
+                                                                            frames on the receive pins
+release bus        ``release_resets``    control bit 2 for 6 us             a message whose first byte is sampled on
+                                                                            the first rel_clk edge out of reset
+register port      ``register_port``,    a write cut by CS# after 5         a write with CS# high for 15 ns, the
+                   ``resets``            nibbles, a read cut in its dummy   least that the 75 MHz sampling must see,
+                                         clocks, the core reset             and a read after 50 ns, the least the
+                                                                            register note allows after a read
+=================  ====================  =================================  ===========================================
+
+Each scenario also checks what the reset does to the other domains, as
+the clock and reset plan ("Resets") gives it:
+
+- A transmit reset stops the port's egress (the forwarded clock stops, and
+  the egress decoder realigns afterwards), the frame in flight is lost, and
+  a grant it carried must be sent again. Neither port freezes and the other
+  port loses no frame.
+- A core reset returns both transmit sequences to HOLD and starts them
+  again, holds the release bus receiver, restarts both receive sequencers,
+  and clears the counters.
+- A receive reset freezes its port only. The other port never freezes.
+- A release bus reset drops the messages during it uncounted, and keeps the
+  ports running.
+
+Results of the short runs, seed 1:
+
+=================  ===========================================================================
+Domain             Result
+=================  ===========================================================================
+rx_clk A           relock 24.52 us and 43.92 us after the clock returned, a frame on the
+                   pins in the first rx_clk cycle after each receive domain reset, port B
+                   never froze
+rx_clk B           relock 24.28 us, a frame on the pins in the first cycle
+tx_clk A and B     held 9.61 us each, ``tx_ready`` 53.3 ns after ``tx_running``, a beat
+                   waiting and taken in that cycle, first frame at the pins whole, 10 and 11
+                   frames lost while the cut-through buffer was full and counted as lost
+                   exactly, no freeze
+core_clk           the QSPI read gave the identifier and control, the release message was
+                   applied once, both transmit sequences held 4.64 us and restarted, the
+                   release bus receiver held, both receive sequencers restarted
+release bus        first byte of the first message sampled 6.7 ns after ``rel_reset`` fell,
+                   applied once, the two counts sent during the reset never applied, the two
+                   bad messages during it not counted and the two after it counted
+register port      the cut write never reached the register bus, the write 15 ns behind it
+                   and the read 50 ns behind the cut read were whole
+=================  ===========================================================================
+
+Where the plan is silent or differs from the RTL or another note:
+
+- The plan does not say what happens to traffic while a transmit domain is in
+  reset. ``tx_ready`` stays low, the 64-beat cut-through buffer fills within
+  about 2 us at half line rate, and the parser then drops arriving packets
+  and counts them in ``packets_lost``. The scheduler asks for no grant
+  operation while the cut-through buffer's queue of four grants is full.
+- The plan does not say that the forwarded transmit clock stops during a
+  transmit reset from the control register, so that the NIC engine loses the
+  link's alignment. The comment in ``link_tx`` says that a reset of the
+  tx_clk domain alone keeps the clock running. That holds for the tx_clk
+  domain reset, not for the restart sequence in ``clock_gen``, which also
+  stops the edge clock.
+- The plan's rel_clk item covers the core reset as well as control bit 2 and
+  says that the core keeps the newest count it has per class. The release
+  bus receiver's note says that a core reset clears that table, and the RTL
+  clears every class's flag, so no count is offered after a core reset. The
+  plan holds for control bit 2 alone.
 
 Assumed figures
 ---------------
@@ -563,7 +791,8 @@ Network delay bound                         10 us
 Release bus clock phase                     first rising edge at 1.234 ns
 NIC engine drain time, release period       1 us, 1 us
 QSPI clock                                  15 MHz
-QSPI round trip, clock out and data back    10 ns
+QSPI read sample before the SCK edge        17 ns (3.0 in, 9.0 out, 5.0 setup)
+QSPI read hold before the SCK edge          3.4 ns (1.1 in, 3.3 out, 1.0 hold)
 ==========================================  ==================================
 
 Testbench shortcuts
@@ -580,8 +809,9 @@ Testbench shortcuts
 Checker self-test
 -----------------
 
-``run.sh --plants`` runs one scenario per planted fault and passes only if
-the run fails with the expected message.
+``run.sh --plants`` runs one scenario per planted fault, side by side, and
+passes only if the run fails with the expected message. Each plant keeps its
+traces in a folder of its own, ``build/tb_top/plant_<name>/``.
 
 ==========  =======================================  ============================
 Plant       Fault                                    Checker that must fail
@@ -592,6 +822,7 @@ crc         one good END expected inverted           pin END status
 order       two expected packets swapped             pin order
 drop        a forwarded packet expected dropped      dropped packet at the pins
 filler      one FILLER word too many expected        pin FILLER count
+            (``register_port``, which trims)
 latency     hit limit set to 50 ns                   header latency
 ecc         one column of the testbench code moved   SRAM check bits
 relock      relock limit set to 1 us                 relock time
@@ -603,6 +834,15 @@ charged     one reactive sender believes it holds    charged packets
             8,192 bytes of default credit
 grant       one issued grant left out (built with    grants at the pins
             the grant path only)
+counter     port B's cancel count expected one       counter comparison
+            higher
+qspi        SCK at 25 MHz (``register_port``)        read nibble inside its setup
+                                                     and hold window
+tx_reset    a beat offered while ``tx_running`` is   transmit reset probe
+            low taken as accepted (``tx_resets``)
+release     a byte on the release bus during         release bus reset probe
+_reset      ``rel_reset`` taken as a message
+            (``release_resets``)
 ==========  =======================================  ============================
 
 The link driver, decoder and SRAM model have their own self-test
@@ -629,46 +869,56 @@ parts for the grant path:
   repeated and lost messages.
 - The QSPI host against a register target at the pins: a write, a write cut
   short, which must not land, and a read back, with the target's data 5 ns
-  and 20 ns after the falling edge. With 28 ns the read must come back
-  wrong, which shows that the host samples 10 ns before the rising edge.
+  and 14 ns after the falling edge. With 20 ns the read must come back
+  wrong and every one of its 16 nibbles be flagged, which shows that the
+  host samples 17 ns before the rising edge and checks the window.
+- The register map: class register names, port blocks and reset values.
 
 Running
 -------
 
-``tb/top/run.sh --short`` builds into ``build/tb_top/`` and runs every
-scenario in its short form, which takes about 4 minutes on one core after a
-2 minute build. The
-long form of ``short_frames`` also runs the full ledger initialization. ``--long`` runs the long form, ``--plants`` the
-checker self-test, and scenario names pick a subset (``waiting`` picks the
-scenarios for the grant path). ``--merge`` and ``--grants`` build for the
-grant path (next section) into their own folders, ``--features
-window,meter,scheduler`` turns the units on in the model, and ``--seed N``
-changes the random choices. The script ends with
-one line ``N passed, M failed`` and exits non-zero on any failure, a missing
-tool or a missing model binary. Each scenario's log, traces and model output
-are kept in ``build/tb_top/``.
+``tb/top/run.sh`` builds into ``build/tb_top/`` and runs every scenario in
+its short form, side by side in a pool of ``-j N`` jobs (``TB_JOBS``, by
+default the number of cores up to 8), longest first. Results are printed in
+the list's order once every run has ended. ``--long`` runs the long form,
+``--plants`` the checker self-test, scenario names pick a subset, and
+``--seed N`` changes the random choices. The long form of ``short_frames``
+also runs the full ledger initialization. The script ends with one line
+``N passed, M failed`` and exits non-zero on any failure, a missing tool or a
+missing model binary. Each scenario's log, traces, model output and counter
+listing are kept in ``build/tb_top/``. The short run of all 27 scenarios
+took 3 minutes 38 seconds with the default 8 jobs on a 15-core machine,
+build included, and ``--plants`` 3 minutes 17 seconds.
 
-Building for the grant path
----------------------------
+``make tb`` runs ``scripts/tb_check.py``, which runs the same script and
+sorts the failures into known misses (``tests/known_misses.txt``) and real
+ones. A known-miss pattern that no scenario shows any more fails the check,
+so the list cannot go stale.
 
-The probes that need signals this release does not have are built only on
-request, so that the testbench still builds on today's RTL.
+Build options
+-------------
 
-=================  ============================================================
-Option             Effect
-=================  ============================================================
-``--merge``        Defines ``POLICER_MERGE`` for Verilator and the C++ code.
-                   Binds a probe into every ``event_merge``, takes operation
-                   kinds 2 to 5, writes GOPP, REL and CFG lines, checks the
-                   release counts and the register writes, and moves the
-                   forced stall between the merge and the engine.
-``--grants``       Also defines ``POLICER_GRANTS``. Binds a probe to the grant
-                   outputs of every ``ledger_engine``, writes GRANT lines,
-                   allows grants at the pins and checks them there, and adds
-                   the ``grant`` plant.
-=================  ============================================================
+The default build has the grant path and every unit's rules on.
 
-The design must then provide:
+======================  =========================================================
+Option                  Effect
+======================  =========================================================
+(default)               Defines ``POLICER_MERGE`` and ``POLICER_GRANTS`` for
+                        Verilator and the C++ code: probes in every
+                        ``event_merge`` and on the grant outputs of every
+                        ``ledger_engine``, operation kinds 2 to 5, GOPP, REL,
+                        CFG and GRANT lines, grants checked at the pins, the
+                        forced stall between the merge and the engine, and the
+                        ``grant`` plant. Built into ``obj_grants``.
+``--no-grants``         Only ``POLICER_MERGE``, into ``obj_merge``.
+``--no-merge``          Neither, into ``obj``, with the forced stall between
+                        parser and engine.
+``--features LIST``     The units whose rules the model applies, of ``window``,
+                        ``meter`` and ``scheduler``, all by default, or
+                        ``none``.
+======================  =========================================================
+
+``tb_check.py`` passes its arguments on. The design must provide:
 
 - ``policer_core`` holds each port as ``port_a`` and ``port_b``, each with
   its ``header_parser`` named ``parser``, ``event_merge`` named ``merge``
@@ -678,25 +928,28 @@ The design must then provide:
   ``port_b`` or ``portb``.
 - ``ledger_engine``: ``clk``, ``rst``, ``op_valid``, ``op_ready``,
   ``op_kind[2:0]`` and the other operation fields, ``fate_*``,
-  ``count_proto``, ``ecc_valid``, ``ecc_sender``, ``ecc_uncorrectable``,
-  ``init_done`` as today, and the outputs ``grant_valid``,
+  ``count_proto``, ``count_cancel``, ``count_all_holes``, ``ecc_valid``,
+  ``ecc_sender``, ``ecc_uncorrectable``, ``init_done``, ``grant_valid``,
   ``grant_word[31:0]`` (the grant field of the link format), ``grant_fresh``
   (1 for NEW) and ``grant_stamp[31:0]`` (the stamp of the grant operation),
   all valid in the cycle of ``grant_valid``.
 - ``event_merge``: ``clk``, ``reset``, ``op_ready`` as its input from the
-  engine, and ``cfg_apply`` high for one cycle per register write it
-  applies, in the order the writes completed on the register port, with
-  ``cfg_stamp[31:0]`` valid in that cycle.
+  engine, and ``cfg_apply`` high for one cycle with ``cfg_stamp[31:0]``
+  valid in that cycle.
+- ``reg_port_config``: the live ``cfg_*`` outputs, which change only on an
+  apply.
+- ``link_rx_logic`` (``rx_domain_reset``, ``rx_rst``, ``fifo_write``),
+  ``link_tx_logic`` (``fifo_active``, ``head_take``), ``release_rx``
+  (``bus_valid``, ``entry_write``), ``qspi_port`` and ``policer_top``
+  (``porta_tx_running``, ``control``) with the signals the probes name.
+  ``link_rx_logic`` and ``link_tx_logic`` share a file with another module,
+  so the run script names ``rtl/link_rx.v`` and ``rtl/link_tx.v`` on the
+  Verilator command line.
 - A good end operation (kind 3), where the design sends one, carries the
   stamp of the packet's closing beat.
 - An ECC error found by a grant's ledger read is reported on ``ecc_valid``
   without a fate of another sender in the same cycle, after the grant
   operation has been taken.
-
-Then every scenario is run with ``--grants --features
-window,meter,scheduler``, the scenarios of "Scenarios for the grant path"
-move into the default list of ``run.sh``, and ``scripts/tb_check.py`` takes
-the same options.
 
 Netlist smoke test
 ------------------
@@ -704,7 +957,8 @@ Netlist smoke test
 The integrated smoke test also runs on the gate-level netlist.
 ``flow/netlist.sh`` runs the same Yosys commands as the synthesis stage
 (``synth_ecp5 -nowidelut``) and writes the result with ``write_verilog`` to
-``build/netlist/policer_top.v``. The netlist holds about 26,000 cells. We
+``build/netlist/policer_top.v``. The netlist of this release holds 58,620
+cells, 156 of them DP16KD and 10 MULT18X18D. We
 simulate it with Icarus (``-g2012``), because Verilator rejects the Yosys
 model of ``TRELLIS_IO``, which compares its T input with ``z``.
 
@@ -717,10 +971,16 @@ The cell models come from three places:
   ``DP16KD`` in it as a black box, and ``MULT18X18D`` exists only as a black
   box in ``cells_bb.v``.
 - ``DP16KD`` and ``MULT18X18D`` from ``tb/netlist/``. They model only what
-  ``synth_ecp5`` maps: the x18 true dual-port and x36 pseudo dual-port RAM
-  modes without output register, with asynchronous reset and no initial
-  contents, and the multiplier with every register bypassed. Any other
-  setting stops the run.
+  ``synth_ecp5`` maps: the x36 pseudo dual-port RAM mode and each port of
+  the true dual-port mode at 1, 2, 4, 9 or 18 bits, mixed between the ports,
+  without output register, with synchronous or asynchronous reset and no
+  initial contents, and the multiplier with every register bypassed. Any
+  other setting stops the run. A narrow word is half of the next wider one,
+  and a x4 word leaves out bit 8 of its x9 word, which is the layout the
+  Yosys memory library for this block assumes. We checked that layout once
+  with a separate write at 18 bits and reads of all 16 bits at 1 bit, and a
+  1-bit write read back at 18 bits. The grant scheduler's queue and bitmaps
+  are the first users of the narrow modes.
 - The PLL, clock and DDR primitives from ``rtl/sim/``.
 
 ``tb/netlist/tb_netlist.sv`` is the RTL smoke test with the names that
@@ -731,7 +991,7 @@ RTL smoke test                 Netlist smoke test
 =============================  ================================================
 ``porta_tx_running``           a TRAIN word decoded at the port A transmit pins
 ``portb_tx_running``           100 edges of the port B forwarded clock
-``porta_rx_up``                ``port_frozen`` of the port A parser low
+``porta_rx_up``                ``port_frozen`` of ``core.port_a.parser`` low
 ``init_done``                  ``init_drain[2]`` of the SRAM controller
 ``init_ledger``, forced        its 17 registers, listed by the run script
 =============================  ================================================
@@ -748,22 +1008,24 @@ ignores that one change.
 Figure                      RTL, Verilator    RTL, Icarus       Netlist, Icarus
 ==========================  ================  ================  ================
 Port A receive up           28.335 us         28.335 us         28.415 us
-Header latency              335.2 ns          335.2 ns          342.7 ns
-Port A egress words         4,412             4,411             4,424
+Header latency              335.2 ns          335.2 ns          356.0 ns
+Port A egress words         4,412             4,411             4,426
 ==========================  ================  ================  ================
 
-The packet leaves port A byte for byte with a good CRC, and the one ledger
-read is clean. The netlist brings port A up 80 ns later and passes the
-header 7.5 ns later than the RTL. We have not traced the cause. It may be a
-different phase at one of the clock-domain crossings, because the netlist
+The RTL columns are from the previous release and were not run again. The
+netlist column is from this release. The packet leaves port A byte for byte
+with a good CRC, and the one ledger read is clean. The netlist brings port
+A up 80 ns later than the RTL did. We have not traced the cause. It may be
+a different phase at one of the clock-domain crossings, because the netlist
 has more zero-delay stages in its clock paths. The RTL smoke test itself
 fails under Icarus, on the X-to-0 clock event above only.
 
-``make netlist-smoke`` synthesizes when the RTL has changed (2.3 min),
-compiles (2 min) and runs (1.5 min). ``tb/netlist/run.sh --planted`` runs
-two faults, each of which must fail the run with its own message: a bad
-CRC sent by the testbench (``+plant=crc``), and data lanes 6 and 7 of port A
-swapped at the pins in a copy of the netlist.
+``make netlist-smoke`` synthesizes when the RTL has changed (about 10 min
+for this netlist), compiles (about 10 min) and runs (about 3 min).
+``tb/netlist/run.sh --planted`` runs two faults, each of which must fail the
+run with its own message: a bad CRC sent by the testbench (``+plant=crc``),
+and data lanes 6 and 7 of port A swapped at the pins in a copy of the
+netlist. Both were caught in this release, in 27 minutes.
 
 Not covered: port B traffic, timing (the netlist has no delays), and the
 block RAM modes that the models refuse.
@@ -789,15 +1051,20 @@ SRAM pins             ``sram_clk``, ``sram_addr``, ``sram_ce_n``,           end 
                       ``sram_cen_n``, ``sram_zz``, ``sram_mode``
 Receive handshakes    ``valid`` and ``ready`` of each receiver              end of the core reset
                       towards the core
-Ledger engines        ``op_valid``, ``op_ready`` and ``fate_valid``         end of the core reset
-                      of each engine
+Ledger engines        ``op_valid``, ``op_ready``, ``fate_valid`` and        end of the core reset
+                      ``grant_valid`` of each engine
+Core outputs          ``porta_tx_valid``, ``portb_tx_valid``, release       end of the core reset
+                      offers of both ports, ``release_error``,
+                      ``cfg_apply`` of both ports, ``cfg_pending``,
+                      ``control``, ``counter_data_valid``
+Register port         ``io_oe``, ``reg_write``, ``reg_read``                end of the core reset
 Transmit pins         clock, frame and data lanes of each port              end of that port's
                                                                             transmit reset
 ====================  ====================================================  =====================
 
-All 25 watches are clean, the core ones from 0.682 us and the transmit ones
+All 40 watches are clean, the core ones from 0.682 us and the transmit ones
 from 4.342 us. Both receivers are up at the end of the run. ``make xstate``
-takes under a minute. ``tb/xstate/run.sh --planted`` checks the watches
+takes about 1.5 minutes. ``tb/xstate/run.sh --planted`` checks the watches
 twice: ``op_valid`` of port A forced to X for 100 ns, and a copy of the RTL
 in which ``upd_valid`` of the ledger stage has no reset, which must flag
 ``fate_valid``.
@@ -808,62 +1075,86 @@ Limits of the run:
   a branch is not seen.
 - The ``rtl/sim`` models start at 0, as the configured device does.
 - The SRAM data pins are not watched, and no frame is sent.
+- ``rel_clk`` is tied low, so the release bus domain never leaves reset and
+  only the core side of the release bus receiver is watched. No QSPI
+  transfer is made.
 
 Line coverage
 -------------
 
 ``tb/coverage/run.sh`` builds the top-level testbench as ``tb/top/run.sh``
-does, with ``--coverage-line`` and a bound module (``coverage_write.sv``)
-that writes the counters from a ``final`` block. The bench deletes the model
-right after ``final``, and its own Verilator context never sees the command
-line, so the file name is taken from ``COVERAGE_FILE``. Every short scenario
-runs with seed 1, ``verilator_coverage`` merges the counters, and
+does by default (grant path, every unit's rules), with ``--coverage-line``
+and a bound module (``coverage_write.sv``) that writes the counters from a
+``final`` block. The bench deletes the model right after ``final``, and its
+own Verilator context never sees the command line, so the file name is taken
+from ``COVERAGE_FILE``. Every short scenario runs with seed 1, side by side
+as in ``tb/top/run.sh``, ``verilator_coverage`` merges the counters, and
 ``summary.py`` counts the points of each ``rtl/*.v`` file. ``rtl/sim`` and
 the testbench are left out. The run fails below 90% in total, and when a
-scenario leaves no counters or the merge fails.
+scenario leaves no counters or the merge fails. Coverage counts whether or
+not a scenario passes its own checks.
 
 Verilator places a point on each statement block and branch, not on each
-source line, and continuous assignments carry none. ``policer_top.v`` and
-``policer_core.v`` are wiring and assignments, so they have no points.
+source line, and continuous assignments carry none. ``policer_core.v``,
+``policer_port.v``, ``sched_log.v`` and ``sched_share.v`` are wiring and
+assignments, so they have no points.
 
 ==================  =======  ======  ========
 File                Covered  Points  Per cent
 ==================  =======  ======  ========
 cdc_fifo.v          54       54      100.0
 cdc_sync.v          7        7       100.0
+class_meter.v       43       43      100.0
 clock_gen.v         33       33      100.0
+counters.v          159      165     96.4
 crc32_d32.v         0        21      0.0
-cut_through.v       108      111     97.3
-header_parser.v     134      174     77.0
-ledger_engine.v     345      350     98.6
+cut_through.v       140      143     97.9
+event_merge.v       43       44      97.7
+grant_rules.v       13       13      100.0
+grant_scheduler.v   275      294     93.5
+header_parser.v     152      177     85.9
+ledger_engine.v     672      672     100.0
 ledger_ram.v        4        4       100.0
-ledger_rules.v      25       26      96.2
+ledger_rules.v      76       76      100.0
+ledger_scan.v       17       17      100.0
 ledger_secded39.v   26       26      100.0
+ledger_tests.v      6        6       100.0
 link_rx.v           420      435     96.6
-link_tx.v           124      126     98.4
+link_tx.v           126      126     100.0
+policer_top.v       9        9       100.0
+qspi_port.v         77       77      100.0
+reg_age_divider.v   31       31      100.0
+reg_port_config.v   82       82      100.0
+register_file.v     69       72      95.8
+release_rx.v        62       62      100.0
 reset_sync.v        5        5       100.0
 rx_gear_seq.v       67       76      88.2
+sched_bitmap.v      13       13      100.0
+sched_first.v       18       18      100.0
+sched_lanes.v       6        6       100.0
+sched_ram.v         7        8       87.5
+sched_step.v        50       50      100.0
 secded72.v          7        7       100.0
 sram_ctrl.v         123      123     100.0
 sram_phy.v          5        5       100.0
 stamp_counter.v     4        4       100.0
-Total               1,491    1,587   94.0
+Total               2,901    3,004   96.6
 ==================  =======  ======  ========
 
-The blocks never run in the three files under 90% are:
+The blocks never run in the four files under 90% are:
 
 - ``crc32_d32.v``: the constant functions that build the XOR taps. They run
   only at elaboration, so they can never be covered. Without them the total
-  is 95.2%.
-- ``header_parser.v``: a marker inside a packet or without room, a header
-  inside an open packet, a packet lost or cut for lack of buffer room, the
-  SKIP state, a cancel queued right behind its own arrival, and the
-  increments of the four event counters.
+  is 97.3%.
+- ``header_parser.v``: a marker inside a packet, a header inside an open
+  packet, a header or an end in the SKIP state, a cancel sent right behind
+  its own arrival (a bad packet of one beat), and the framing error count.
 - ``rx_gear_seq.v``: the restart and training time-outs, loss of the clock
   during training, and the recovery from an illegal state.
+- ``sched_ram.v``: the write of the second port.
 
-Note that a single scenario already reaches about 91%
-(``r1_evict_contention`` alone gives 90.7%), so the figure says little about
-how deep the checks go. ``make coverage`` takes about 3 minutes. The
-annotated sources are kept in ``build/coverage/annotated/``, and
-``run.sh --selftest`` checks the counting on a small made-up file.
+These figures are from the working tree of this run, with the grant
+scheduler still changing, and 16 of the 27 scenarios failing their own
+checks. ``make coverage`` took 5 minutes on 8 jobs. The annotated sources
+are kept in ``build/coverage/annotated/``, and ``run.sh --selftest`` checks
+the counting on a small made-up file.

@@ -1,6 +1,6 @@
 // Turns a port's receive items into ledger operations and cut-through buffer writes.
 module header_parser #(
-    parameter QUEUE_BITS = 4,                   // operation queue of 16
+    parameter QUEUE_BITS = 5,                   // operation queue of 32
     parameter CLASSES    = 4                    // 4 or 8
 ) (
     input  wire         clk,

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Run the short top-level testbench and sort its failures into known misses and real failures.
 
-A scenario that fails only with messages matching a known-miss pattern of
-tests/known_misses.txt is a known miss. Any other failure fails the check, and
-so does a known-miss pattern that no scenario shows any more. Other arguments
-go to the testbench's run script (for example --grants).
+The testbench runs every scenario with the grant path and every unit's rules
+on, side by side. A scenario that fails only with messages matching a
+known-miss pattern of tests/known_misses.txt is a known miss. Any other
+failure fails the check, and so does a known-miss pattern that no scenario
+shows any more. Other arguments go to the testbench's run script, for
+example --no-grants, --features none, -j 4 or scenario names.
 """
 import re
 import subprocess

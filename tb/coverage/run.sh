@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: run.sh [--target PERCENT] [--selftest] [SCENARIO...]
+# usage: run.sh [--target PERCENT] [-j JOBS] [--selftest] [SCENARIO...]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -8,12 +8,18 @@ out=$root/build/coverage
 target=90
 picked=()
 
-all=(short_frames mixed_lengths stalls crc_retry lane_slip clock_loss resets
-     r1_evict_contention r2_set_collision r10_all_miss r12_backlog_drain ecc_inject)
+jobs=${TB_JOBS:-$(( $(nproc) < 8 ? $(nproc) : 8 ))}
+
+# Every scenario of the top-level testbench, longest first
+all=(saturated_backlog incast_spread incast_one_set clock_loss ecc_grants resets tx_resets cfg_writes
+     sender_bursts release_stalls clock_loss_grants hit_latency register_port grant_race line_rate_all_miss
+     reactive_senders mixed_lengths stalls release_resets lane_slip r10_all_miss short_frames r12_backlog_drain
+     r2_set_collision crc_retry ecc_inject r1_evict_contention)
 
 while [ $# -gt 0 ]; do
     case $1 in
         --target) target=$2; shift ;;
+        -j|--jobs) jobs=$2; shift ;;
         --selftest) exec python3 "$here/summary.py" --selftest ;;
         -*) echo "run.sh: unknown option $1" >&2; exit 2 ;;
         *) picked+=("$1") ;;
@@ -33,25 +39,27 @@ if ! make -s -C "$root/model" BUILD="$root/build/model" > "$out/model_build.log"
 fi
 
 # VERILATOR BUILD
-# The top-level testbench's build, with line coverage and a bound module that
-# writes the counters when the model finishes.
-defines=()
+# The top-level testbench's build with the grant path, as tb/top/run.sh
+# makes it, with line coverage and a bound module that writes the counters
+# when the model finishes.
+defines=(+define+POLICER_MERGE +define+POLICER_GRANTS)
 grep -qs "^module ledger_engine" "$root"/rtl/*.v && defines+=(+define+TB_HAVE_LEDGER_ENGINE)
-cflags="-std=c++17 -O2 -I$root/tb/top"
+cflags="-std=c++17 -O2 -I$root/tb/top -DPOLICER_MERGE -DPOLICER_GRANTS"
 if grep -qs "policer_core" "$root/rtl/policer_top.v"; then
     defines+=(+define+TB_INTEGRATED)
     cflags+=" -DTB_INTEGRATED"
 fi
 
-verilator --cc --exe --build --timing -j 2 --top-module tb_top --coverage-line \
+top=$root/tb/top
+verilator --cc --exe --build --timing -j "$jobs" --top-module tb_top --coverage-line \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
     --Mdir "$out/obj" -o tb_top \
-    -I"$root/tb/top" -y "$root/rtl" -y "$root/rtl/sim" +libext+.v \
+    -I"$top" -y "$root/rtl" -y "$root/rtl/sim" +libext+.v \
     -CFLAGS "$cflags" \
     "${defines[@]}" \
-    "$root/tb/top/tb_top.sv" "$here/coverage_write.sv" \
-    "$root/tb/top/bench.cpp" "$root/tb/top/checks.cpp" "$root/tb/top/scenarios.cpp" \
-    "$root/tb/top/link.cpp" "$root/tb/top/sram.cpp" "$here/coverage_write.cpp" \
+    "$top/tb_top.sv" "$root/rtl/link_rx.v" "$root/rtl/link_tx.v" "$here/coverage_write.sv" \
+    "$top/bench.cpp" "$top/checks.cpp" "$top/scenarios.cpp" "$top/counts.cpp" "$top/link.cpp" "$top/sram.cpp" \
+    "$top/senders.cpp" "$top/buses.cpp" "$here/coverage_write.cpp" \
     > "$out/verilator.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$out/obj/tb_top" ]; then
     echo "FAIL testbench did not build, see $out/verilator.log"
@@ -61,15 +69,25 @@ fi
 
 # SCENARIOS
 # Coverage counts whether or not a scenario passes its own checks, but every
-# scenario must leave its counters.
+# scenario must leave its counters. Scenarios run side by side.
+for s in "${picked[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n
+    done
+    (
+        start=$(date +%s)
+        COVERAGE_FILE=$out/$s.dat timeout 1800 "$out/obj/tb_top" --short --seed 1 --model "$model" \
+            --features window,meter,scheduler --out "$out" "$s" > "$out/$s.log" 2>&1
+        echo $(( $(date +%s) - start )) > "$out/$s.seconds"
+    ) &
+done
+wait
+
 missing=0
 for s in "${picked[@]}"; do
-    start=$(date +%s)
-    COVERAGE_FILE=$out/$s.dat timeout 1200 "$out/obj/tb_top" --short --seed 1 --model "$model" \
-        --out "$out" "$s" > "$out/$s.log" 2>&1
     verdict=$(grep -m1 -E "^$s: (PASS|FAILED)" "$out/$s.log" || echo "$s: no verdict")
     if [ -s "$out/$s.dat" ]; then
-        echo "$verdict, $(( $(date +%s) - start )) s"
+        echo "$verdict, $(cat "$out/$s.seconds") s"
     else
         echo "FAIL $s left no coverage data, see $out/$s.log"
         missing=$((missing + 1))

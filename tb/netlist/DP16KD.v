@@ -100,12 +100,16 @@ module DP16KD #(
 );
 
     // SUPPORTED MODES
-    // Only the true dual-port x18 and the pseudo dual-port x36 modes, without
-    // output registers, resets asynchronous, and no initial contents. Any other
-    // setting stops the run, because a netlist that uses it would otherwise be
-    // simulated with the wrong behaviour.
+    // The pseudo dual-port x36 mode, and each port on its own at 1, 2, 4, 9 or
+    // 18 bits, without output registers, with either reset mode and no
+    // initial contents. Any other setting stops the run, because a netlist
+    // that uses it would otherwise be simulated with the wrong behaviour.
     localparam WIDE = (DATA_WIDTH_A == 36) && (DATA_WIDTH_B == 36);
-    localparam NARROW = (DATA_WIDTH_A == 18) && (DATA_WIDTH_B == 18);
+    localparam WIDTH_A_OK = DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4 || DATA_WIDTH_A == 9 ||
+                            DATA_WIDTH_A == 18;
+    localparam WIDTH_B_OK = DATA_WIDTH_B == 1 || DATA_WIDTH_B == 2 || DATA_WIDTH_B == 4 || DATA_WIDTH_B == 9 ||
+                            DATA_WIDTH_B == 18;
+    localparam SYNC_RESET = RESETMODE == "SYNC";
     localparam [20479:0] INITVAL = {
         INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C,
         INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
@@ -126,8 +130,9 @@ module DP16KD #(
     };
 
     initial begin
-        if (!(WIDE || NARROW) || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || RESETMODE != "ASYNC"
-            || CLKAMUX != "CLKA" || CLKBMUX != "CLKB" || INITVAL != 20480'd0) begin
+        if (!(WIDE || (WIDTH_A_OK && WIDTH_B_OK)) || REGMODE_A != "NOREG" || REGMODE_B != "NOREG"
+            || !(RESETMODE == "ASYNC" || RESETMODE == "SYNC") || CLKAMUX != "CLKA" || CLKBMUX != "CLKB"
+            || INITVAL != 20480'd0) begin
             $display("FAIL DP16KD %m: unsupported mode (widths %0d and %0d, %0s, %0s, %0s, %0s)",
                      DATA_WIDTH_A, DATA_WIDTH_B, REGMODE_A, REGMODE_B, RESETMODE, CLKAMUX);
             $fatal(1);
@@ -161,7 +166,10 @@ module DP16KD #(
     // ARRAY
     // 1,024 words of 18 bits. A x36 word is the pair at 2n and 2n + 1, the
     // nine-bit bytes selected by AD3 to AD0 in the x36 mode and AD1 to AD0 in
-    // the x18 mode.
+    // the x18 mode. A narrower word is half of the next wider one, low half at
+    // the even address, and a x4 word leaves out bit 8 of its x9 word, as the
+    // Yosys memory library for this block assumes. Bits 8 and 17 are then
+    // reached only at 9 and 18 bits.
     reg [17:0] memory [0:1023];
     integer i;
 
@@ -177,10 +185,55 @@ module DP16KD #(
                  enables[0] ? new_word[8:0] : old_word[8:0]};
     endfunction
 
+    // Lowest bit of the access in its 18-bit word
+    function [4:0] offset_of;
+        input integer width;
+        input [13:0] address;
+        case (width)
+            18:      offset_of = 5'd0;
+            9:       offset_of = address[3] ? 5'd9 : 5'd0;
+            4:       offset_of = (address[3] ? 5'd9 : 5'd0) + (address[2] ? 5'd4 : 5'd0);
+            2:       offset_of = (address[3] ? 5'd9 : 5'd0) + (address[2] ? 5'd4 : 5'd0) +
+                                 (address[1] ? 5'd2 : 5'd0);
+            default: offset_of = (address[3] ? 5'd9 : 5'd0) + (address[2] ? 5'd4 : 5'd0) + {3'd0, address[1:0]};
+        endcase
+    endfunction
+
+    function [17:0] mask_of;
+        input integer width;
+        mask_of = (width == 18) ? 18'h3FFFF : ((18'd1 << width) - 18'd1);
+    endfunction
+
+    // Write of one port at its width
+    function [17:0] written;
+        input integer width;
+        input [17:0] old_word;
+        input [17:0] data;
+        input [13:0] address;
+        reg [4:0] offset;
+        begin
+            offset = offset_of(width, address);
+            if (width == 18)
+                written = merge(old_word, data, address[1:0]);
+            else
+                written = (old_word & ~(mask_of(width) << offset)) | ((data & mask_of(width)) << offset);
+        end
+    endfunction
+
+    function [17:0] read_of;
+        input integer width;
+        input [17:0] word;
+        input [13:0] address;
+        read_of = (word >> offset_of(width, address)) & mask_of(width);
+    endfunction
+
     // PORT A
-    // x18 read and write port, or the x36 write port
-    always @(posedge CLKA or posedge RSTA) begin
-        if (RSTA) begin
+    // Read and write port at its own width, or the x36 write port
+    wire       reset_a_async = !SYNC_RESET && RSTA;
+    wire [9:0] word_a = address_a[13:4];
+
+    always @(posedge CLKA or posedge reset_a_async) begin
+        if (reset_a_async || (SYNC_RESET && RSTA)) begin
             out_a <= 18'd0;
         end else if (CEA && select_a) begin
             if (WIDE) begin
@@ -189,21 +242,26 @@ module DP16KD #(
                     memory[{address_a[13:5], 1'b1}] <= merge(memory[{address_a[13:5], 1'b1}], data_b, address_a[3:2]);
                 end
             end else if (WEA) begin
-                memory[address_a[13:4]] <= merge(memory[address_a[13:4]], data_a, address_a[1:0]);
+                memory[word_a] <= written(DATA_WIDTH_A, memory[word_a], data_a, address_a);
                 if (WRITEMODE_A == "WRITETHROUGH")
-                    out_a <= merge(memory[address_a[13:4]], data_a, address_a[1:0]);
+                    out_a <= read_of(DATA_WIDTH_A, written(DATA_WIDTH_A, memory[word_a], data_a, address_a),
+                                     address_a);
                 else if (WRITEMODE_A == "READBEFOREWRITE")
-                    out_a <= memory[address_a[13:4]];
+                    out_a <= read_of(DATA_WIDTH_A, memory[word_a], address_a);
             end else begin
-                out_a <= memory[address_a[13:4]];
+                out_a <= read_of(DATA_WIDTH_A, memory[word_a], address_a);
             end
         end
     end
 
     // PORT B
-    // x18 read and write port, or the x36 read port on both output halves
-    always @(posedge CLKB or posedge RSTB) begin
-        if (RSTB) begin
+    // Read and write port at its own width, or the x36 read port on both
+    // output halves
+    wire       reset_b_async = !SYNC_RESET && RSTB;
+    wire [9:0] word_b = address_b[13:4];
+
+    always @(posedge CLKB or posedge reset_b_async) begin
+        if (reset_b_async || (SYNC_RESET && RSTB)) begin
             out_b <= 18'd0;
             out_wide <= 18'd0;
         end else if (CEB && select_b) begin
@@ -211,13 +269,14 @@ module DP16KD #(
                 out_wide <= memory[{address_b[13:5], 1'b0}];
                 out_b <= memory[{address_b[13:5], 1'b1}];
             end else if (WEB) begin
-                memory[address_b[13:4]] <= merge(memory[address_b[13:4]], data_b, address_b[1:0]);
+                memory[word_b] <= written(DATA_WIDTH_B, memory[word_b], data_b, address_b);
                 if (WRITEMODE_B == "WRITETHROUGH")
-                    out_b <= merge(memory[address_b[13:4]], data_b, address_b[1:0]);
+                    out_b <= read_of(DATA_WIDTH_B, written(DATA_WIDTH_B, memory[word_b], data_b, address_b),
+                                     address_b);
                 else if (WRITEMODE_B == "READBEFOREWRITE")
-                    out_b <= memory[address_b[13:4]];
+                    out_b <= read_of(DATA_WIDTH_B, memory[word_b], address_b);
             end else begin
-                out_b <= memory[address_b[13:4]];
+                out_b <= read_of(DATA_WIDTH_B, memory[word_b], address_b);
             end
         end
     end

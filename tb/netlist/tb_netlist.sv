@@ -150,7 +150,7 @@ module tb_netlist;
     // NETLIST NAMES
     // Synthesis keeps only some register names, so transmit start is seen at
     // the pins instead.
-    wire        porta_unfrozen = dut.\core.a_parser.port_frozen  === 1'b0;
+    wire        porta_unfrozen = dut.\core.port_a.parser.port_frozen  === 1'b0;
     wire        init_busy = dut.\core.sram.init_busy ;
     wire        init_finished = dut.\core.sram.init_drain [2];
     wire        ledger_read = dut.\core.sram.a_rd_valid ;

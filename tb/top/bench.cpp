@@ -54,10 +54,24 @@ extern "C" int tb_probe_port(const char* path, int kind)
     return port;
 }
 
+// Probes of units shared by both ports, from bit 20 up
+extern "C" int tb_probe_shared(int kind)
+{
+    if (bench)
+        bench->probes_seen |= 1 << (20 + kind);
+    return 0;
+}
+
+extern "C" int tb_plant_is(const char* name)
+{
+    return bench && bench->options.plant == name;
+}
+
+// Probes of shared units pass a port of -1
 extern "C" void tb_probe_error(int port, const char* text)
 {
     if (bench)
-        bench->probe_errors.push_back(std::string(port ? "port B: " : "port A: ") + text);
+        bench->probe_errors.push_back(std::string(port < 0 ? "" : port ? "port B: " : "port A: ") + text);
 }
 
 extern "C" void tb_parser_event(int port, int what, int stamp, int arg)
@@ -71,9 +85,12 @@ extern "C" void tb_parser_event(int port, int what, int stamp, int arg)
     switch (what) {
     case 0:  // core reset asserted
         b->core_in_reset = true;
+        if (port == 0)
+            b->core_reset_marks.push_back({now, true});
         return;
     case 1:  // core reset released
         if (port == 0) {
+            b->core_reset_marks.push_back({now, false});
             if (!b->segments.empty() && b->core_reset_end != 0) {
                 b->segment().end = now;
                 b->segments.emplace_back();
@@ -111,6 +128,7 @@ extern "C" void tb_parser_event(int port, int what, int stamp, int arg)
         bool bad = arg & 1, blank = arg >> 1 & 1, up = arg >> 2 & 1;
         admitted.back().end = !bad ? STATUS_GOOD : (blank && !up) ? STATUS_TRUNC : STATUS_BAD;
         admitted.back().end_stamp = s;
+        admitted.back().end_time = now;
         return;
     }
     case 6:
@@ -201,6 +219,7 @@ extern "C" void tb_op(int port, int kind, int sender, int op_class, int epoch, i
         }
         arrival.cancelled = true;
         arrival.cancel_stamp = (uint32_t)stamp;
+        arrival.cancel_time = b->now;
         auto found = b->sender_of.find((uint32_t)port << 16 | arrival.sender);
         if (found != b->sender_of.end())
             found->second->cancel(header_of(arrival));
@@ -311,19 +330,135 @@ extern "C" void tb_grant(int port, int word, int fresh, int stamp)
     b->segment().port[port].grants.push_back(grant);
 }
 
+// The register file copies the whole shadow on an apply, so the fields that
+// change in the cycle after it are the CFG lines of that apply
 extern "C" void tb_cfg_apply(int port, int stamp)
 {
     Bench* b = bench;
     if (!b)
         return;
-    if (b->config_writes[port].empty()) {
-        b->probe_errors.push_back(std::string(port ? "port B" : "port A") +
-                                  ": configuration applied with no register write outstanding");
+    b->apply_time[port] = b->now;
+    b->apply_stamp[port] = (uint32_t)stamp;
+    b->applies[port]++;
+}
+
+extern "C" void tb_cfg_live(int port, int field, int index, int value, int first)
+{
+    Bench* b = bench;
+    if (!b || (field >= 3 && index >= b->options.classes))
+        return;
+    static const char* names[] = {"default_credit", "hole_timeout", "age_period", "meter_rate", "meter_burst",
+                                  "trim_enable", "pool_size"};
+    std::string name = names[field];
+    if (field >= 3)
+        name += "." + std::to_string(index);
+    char text[200];
+    if (first) {
+        b->live_config[port][name] = (uint32_t)value;
+        if ((uint32_t)value != register_reset(name)) {
+            snprintf(text, sizeof text, "port %c: live %s is %d after reset, the reset value is %u", port ? 'B' : 'A',
+                     name.c_str(), value, register_reset(name));
+            b->probe_errors.push_back(text);
+        }
         return;
     }
-    ConfigWrite write = b->config_writes[port].front();
-    b->config_writes[port].pop_front();
-    b->segment().port[port].cfg.push_back({(uint32_t)stamp, b->now, write.name, write.value});
+    b->live_config[port][name] = (uint32_t)value;
+    if (b->apply_time[port] == NEVER || b->now - b->apply_time[port] > 20000) {
+        snprintf(text, sizeof text, "port %c: live %s changed to %d at %.3f us without an apply in the cycle before",
+                 port ? 'B' : 'A', name.c_str(), value, b->now / 1e6);
+        b->probe_errors.push_back(text);
+        return;
+    }
+    b->segment().port[port].cfg.push_back({b->apply_stamp[port], b->now, name, (uint32_t)value});
+}
+
+// Counter events that no other probe reports
+extern "C" void tb_count_event(int port, int what)
+{
+    Bench* b = bench;
+    if (!b)
+        return;
+    if (what == 0)
+        b->segment().cancel_times[port].push_back(b->now);
+    else
+        b->segment().all_holes_times[port].push_back(b->now);
+}
+
+// TRANSMIT DOMAINS AND CONTROL REGISTER
+extern "C" void tb_tx_event(int port, int what, int valid)
+{
+    Bench* b = bench;
+    if (!b)
+        return;
+    auto& restarts = b->tx_restarts[port];
+    switch (what) {
+    case 0:
+        restarts.emplace_back();
+        restarts.back().down = b->now;
+        return;
+    case 1:
+        if (!restarts.empty() && restarts.back().up == NEVER)
+            restarts.back().up = b->now;
+        return;
+    case 2:
+        if (!restarts.empty() && restarts.back().ready == NEVER) {
+            restarts.back().ready = b->now;
+            restarts.back().offered = valid != 0;
+            if (valid)
+                restarts.back().first_take = b->now;
+        }
+        return;
+    case 3:
+        if (!restarts.empty() && restarts.back().first_take == NEVER)
+            restarts.back().first_take = b->now;
+        return;
+    }
+}
+
+extern "C" void tb_control(int value)
+{
+    if (bench)
+        bench->control_marks.push_back({bench->now, value});
+}
+
+// RELEASE BUS RECEIVER
+extern "C" void tb_release_reset(int asserted)
+{
+    Bench* b = bench;
+    if (!b)
+        return;
+    b->rel_reset_marks.push_back({b->now, asserted != 0});
+    if (!asserted && b->on_release_reset_end) {
+        auto action = b->on_release_reset_end;
+        b->on_release_reset_end = nullptr;
+        action();
+    }
+}
+
+// REGISTER PORT
+extern "C" void tb_qspi_drive(int on)
+{
+    if (bench)
+        bench->port_driving = on != 0;
+}
+
+extern "C" void tb_qspi_reset(int asserted)
+{
+    Bench* b = bench;
+    if (!b)
+        return;
+    b->qspi_reset_marks.push_back({b->now, asserted != 0});
+    if (!asserted && b->on_core_reset_end) {
+        auto action = b->on_core_reset_end;
+        b->on_core_reset_end = nullptr;
+        action();
+    }
+}
+
+extern "C" void tb_reg_write(int address, int data)
+{
+    if (bench)
+        bench->bus_writes.push_back({bench->now, (uint16_t)address, (uint32_t)data});
 }
 
 extern "C" void tb_init_done(int port, int done)
@@ -484,6 +619,13 @@ void Bench::observe()
     pins.rtl_value = top->sram_rtl_value;
     sram.observe(now, pins);
     qspi.observe(now, top->qspi_in);
+    if (port_driving && top->qspi_out_en) {
+        if (!contention++) {
+            char text[120];
+            snprintf(text, sizeof text, "QSPI IO driven by the host and the policer at %.3f us", now / 1e6);
+            first_contention = text;
+        }
+    }
     for (int port = 0; port < 2; port++)
         if (frames_seen[port] < decoder[port]->frames.size())
             take_frames(port);
@@ -635,9 +777,9 @@ void Bench::write_register(int port, uint16_t offset, uint32_t value)
 {
     uint32_t mask = 0;
     std::string name = register_name(offset, &mask);
-    if (!name.empty())
-        config_writes[port].push_back({name, value & mask});
-    qspi.write((uint16_t)((port & 1) << 12 | (offset & 0x0FFF)), {value});
+    if (!name.empty() && !(name == "age_period" && (value & mask) == 0))
+        host_writes[port].push_back({name, value & mask, now});
+    qspi.write((uint16_t)(port_block(port) + (offset & 0x00FF)), {value});
 }
 
 void Bench::start_nic(ps_t period, ps_t drain)

@@ -45,6 +45,9 @@ struct Arrival {
 
     int model_fate = FATE_NONE;      // from the reference model
     std::string model_reason;
+    int model_proto = 0;
+    ps_t end_time = 0;               // closing beat, or the cancel of a bad one
+    ps_t cancel_time = 0;
     TxFrame* frame = nullptr;        // sent frame this arrival came from
     bool hit = false;                // directory mirror
     ps_t out_time = 0;               // first header bit at the transmit pins
@@ -55,6 +58,7 @@ struct Admitted {
     uint32_t stamp;
     int end = STATUS_NONE;
     uint32_t end_stamp = 0;
+    ps_t end_time = 0;
 };
 
 struct PortMark {
@@ -120,14 +124,57 @@ struct PortTrace {
     }
 };
 
+// Totals of the model's output and its --counters report for one port
+struct ModelCounts {
+    bool valid = false;
+    uint64_t cancels = 0, all_holes = 0;
+    uint64_t grants_new = 0, grants_resend = 0;
+    uint64_t ecc_corrected = 0, ecc_uncorrectable = 0;
+};
+
 struct Segment {
     PortTrace port[2];
     std::vector<EccEvent> ecc;
     std::vector<Inject> injects;
     std::vector<Load> loads;
+    ModelCounts model[2];
+    std::vector<ps_t> cancel_times[2];       // count_cancel pulses
+    std::vector<ps_t> all_holes_times[2];    // count_all_holes pulses
     ps_t start = 0;
     ps_t end = 0;
 };
+
+// A counter as read through the register port
+struct CounterRead {
+    int address;                     // counter block address
+    uint64_t value;
+    ps_t start, end;                 // the read transfer
+    size_t segment;
+    bool final;                      // read once the traffic was over
+};
+
+// A transmit domain held in reset and running again, as the core sees it
+struct TxRestart {
+    ps_t down = NEVER;               // tx_running low
+    ps_t up = NEVER;                 // tx_running high again
+    ps_t ready = NEVER;              // first tx_ready after it
+    bool offered = false;            // a beat was waiting in that cycle
+    ps_t first_take = NEVER;
+};
+
+struct HostWrite {
+    std::string name;
+    uint32_t value;
+    ps_t time;
+};
+
+struct BusWrite {
+    ps_t time;
+    uint16_t address;
+    uint32_t data;
+};
+
+
 
 // DIRECTORY MIRROR
 // Tree pseudo-LRU, bit 0 picks the pair, bits 1 and 2 the way within it. Each
@@ -200,16 +247,12 @@ struct Options {
     std::string build_dir;
     std::string model;
     std::string plant;               // checker self-test fault
+    bool all_counters = false;       // read every counter at the end, not only the used ones
     bool fast_init = true;
-    bool window = false;             // model features, as the RTL has them
-    bool meter = false;
-    bool scheduler = false;
+    bool window = true;              // model features, as the RTL has them
+    bool meter = true;
+    bool scheduler = true;
     int classes = 4;
-};
-
-struct ConfigWrite {
-    std::string name;
-    uint32_t value;
 };
 
 // BENCH
@@ -261,7 +304,38 @@ public:
     ReactiveSender* add_sender(int port, uint16_t id, const SenderConfig& config);
     bool senders_done() const;
     void write_register(int port, uint16_t offset, uint32_t value);
-    std::deque<ConfigWrite> config_writes[2];
+    std::vector<HostWrite> host_writes[2];
+
+    // REGISTER PORT AND CONFIGURATION AS THE PROBES SEE THEM
+    std::map<std::string, uint32_t> live_config[2];
+    ps_t apply_time[2] = {NEVER, NEVER};
+    uint32_t apply_stamp[2] = {0, 0};
+    int applies[2] = {0, 0};
+    std::vector<BusWrite> bus_writes;
+    bool port_driving = false;       // qspi_port io_oe
+    uint64_t contention = 0;
+    std::string first_contention;
+    std::vector<std::pair<ps_t, bool>> qspi_reset_marks;
+    std::function<void()> on_core_reset_end;
+
+    // OTHER DOMAINS
+    std::vector<TxRestart> tx_restarts[2];
+    std::vector<IssuedGrant> lost_grants[2];
+    std::vector<std::pair<ps_t, int>> control_marks;
+    std::vector<std::pair<ps_t, bool>> rel_reset_marks;
+    std::vector<std::pair<ps_t, bool>> core_reset_marks;
+    std::function<void()> on_release_reset_end;
+
+    // COUNTERS, in counts.cpp
+    std::vector<CounterRead> counter_reads;
+    bool final_reads = false;
+    std::vector<TxFrame*> unreached[2];     // frames that never became arrivals
+    void read_counters(bool all);
+    void read_counter_range(int first, int count);
+    bool wait_registers(ps_t limit);
+    void check_counters();
+    void check_registers();
+    int counters_compared = 0, counters_exact = 0, counter_mismatches = 0;
 
     // NIC engine: frees the bytes of every packet forwarded to it after a
     // drain time and reports them on the release bus
@@ -302,6 +376,7 @@ public:
     void check_grants();
     void check_releases();
     void check_senders(bool grants_expected);
+    void check_tx_restarts();
     bool passed() const { return result.failures.empty(); }
     void print_summary();
 

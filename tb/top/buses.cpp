@@ -23,12 +23,8 @@ double ReleaseDriver::chance()
     return (double)(rng() >> 11) / (double)(1ull << 53);
 }
 
-void ReleaseDriver::send(int port, int traffic_class, uint32_t count)
+ReleaseDriver::Message ReleaseDriver::message_of(int port, int traffic_class, uint32_t count) const
 {
-    if (loss > 0 && chance() < loss) {
-        lost++;
-        return;
-    }
     Message message;
     message.bytes = {(uint8_t)((port & 1) << 7 | (traffic_class & 7) << 4), (uint8_t)(count >> 24),
                      (uint8_t)(count >> 16), (uint8_t)(count >> 8), (uint8_t)count};
@@ -36,6 +32,16 @@ void ReleaseDriver::send(int port, int traffic_class, uint32_t count)
     message.record.port = port;
     message.record.traffic_class = traffic_class;
     message.record.count = count;
+    return message;
+}
+
+void ReleaseDriver::send(int port, int traffic_class, uint32_t count)
+{
+    if (loss > 0 && chance() < loss) {
+        lost++;
+        return;
+    }
+    Message message = message_of(port, traffic_class, count);
     queue.push_back(message);
     if (repeat > 0 && chance() < repeat) {
         repeated++;
@@ -43,12 +49,23 @@ void ReleaseDriver::send(int port, int traffic_class, uint32_t count)
     }
 }
 
-void ReleaseDriver::send_raw(const std::vector<uint8_t>& bytes)
+void ReleaseDriver::send_first(int port, int traffic_class, uint32_t count)
+{
+    Message message = message_of(port, traffic_class, count);
+    message.first = true;
+    queue.push_front(message);
+}
+
+void ReleaseDriver::send_raw(const std::vector<uint8_t>& bytes, bool first)
 {
     Message message;
     message.bytes = bytes;
     message.record.good = false;
-    queue.push_back(message);
+    message.first = first;
+    if (first)
+        queue.push_front(message);
+    else
+        queue.push_back(message);
 }
 
 bool ReleaseDriver::stalled(ps_t t) const
@@ -90,7 +107,7 @@ void ReleaseDriver::apply(ps_t now, uint8_t& clock, uint8_t& valid, uint8_t& dat
         }
 
         // Falling edge: drive the next byte, or idle
-        if (left == 0 && !queue.empty() && idle >= gap_cycles && !stalled(t)) {
+        if (left == 0 && !queue.empty() && idle >= gap_cycles && (!stalled(t) || queue.front().first)) {
             current = queue.front();
             queue.pop_front();
             left = (int)current.bytes.size();
@@ -125,12 +142,22 @@ void ReleaseMonitor::observe(ps_t, uint8_t clock, uint8_t valid, uint8_t data)
 
 // QSPI HOST
 
+// SCK runs at exactly a fifth of core_clk, so the default gap moves each
+// transfer's phase against core_clk by a step, and the transfers sweep
+// every phase of the oversampling
+ps_t QspiHost::next_default_gap()
+{
+    return gap_ps + (queued++ * phase_step_ps) % 13333;
+}
+
 void QspiHost::write(uint16_t address, const std::vector<uint32_t>& words, std::function<void()> done)
 {
     Transfer transfer;
     transfer.address = address;
     transfer.words = words;
     transfer.done_write = done;
+    transfer.gap = gap_override != NEVER ? gap_override : next_default_gap();
+    gap_override = NEVER;
     queue.push_back(transfer);
 }
 
@@ -141,16 +168,21 @@ void QspiHost::read(uint16_t address, int words, std::function<void(const std::v
     transfer.address = address;
     transfer.read_words = words;
     transfer.done_read = done;
+    transfer.gap = gap_override != NEVER ? gap_override : next_default_gap();
+    gap_override = NEVER;
     queue.push_back(transfer);
 }
 
 void QspiHost::cut_write(uint16_t address, uint32_t word, int nibbles)
 {
-    Transfer transfer;
-    transfer.address = address;
-    transfer.words = {word};
-    transfer.cut_nibbles = nibbles;
-    queue.push_back(transfer);
+    write(address, {word});
+    queue.back().cut_clocks = nibbles;
+}
+
+void QspiHost::cut_read(uint16_t address, int clocks)
+{
+    read(address, 1, nullptr);
+    queue.back().cut_clocks = clocks;
 }
 
 // Step 0 drops CS#, step 2k + 1 is the rising edge of clock k, step 2k + 2
@@ -171,8 +203,8 @@ void QspiHost::begin(ps_t now)
     step = 0;
     nibbles_in.clear();
     int data_clocks = current.read ? 8 + 8 * current.read_words : 8 * (int)current.words.size();
-    if (current.cut_nibbles >= 0)
-        data_clocks = current.cut_nibbles;
+    if (current.cut_clocks >= 0)
+        data_clocks = current.cut_clocks;
     clocks = 24 + data_clocks;
 }
 
@@ -205,17 +237,43 @@ uint8_t QspiHost::sample(ps_t t) const
     return value;
 }
 
+// IO must hold still from the latest sampling time to the earliest time at
+// which a change could reach the host inside its hold time
+void QspiHost::check_window(ps_t edge)
+{
+    ps_t setup_at = edge - (ps_t)std::llround(sck_in_max_ps + io_out_max_ps + setup_ps);
+    ps_t hold_at = edge - (ps_t)std::llround(sck_in_min_ps + io_out_min_ps - hold_ps);
+    ps_t last_change = 0;
+    for (auto& change : history) {
+        if (change.first > hold_at)
+            break;
+        if (change.first > setup_at) {
+            window_violations++;
+            if (first_violation.empty()) {
+                char text[200];
+                snprintf(text, sizeof text, "read nibble %llu at %.3f us changed %.1f ns before the rising edge, "
+                         "inside its setup and hold window (%.1f to %.1f ns)", (unsigned long long)nibbles_read,
+                         edge / 1e6, (edge - change.first) / 1e3, (edge - setup_at) / 1e3, (edge - hold_at) / 1e3);
+                first_violation = text;
+            }
+        }
+        last_change = change.first;
+    }
+    if (last_change && last_change <= setup_at)
+        worst_setup_ps = std::min(worst_setup_ps, (double)(setup_at - last_change));
+}
+
 ps_t QspiHost::next_time()
 {
     if (!active)
-        return queue.empty() ? NEVER : free_at;
+        return queue.empty() ? NEVER : std::max(free_at, free_at + queue.front().gap);
     return (ps_t)std::llround(step_time(step));
 }
 
 void QspiHost::apply(ps_t now, uint8_t& sck, uint8_t& cs_n, uint8_t& out, uint8_t& out_en)
 {
     if (!active) {
-        if (queue.empty() || now < free_at)
+        if (queue.empty() || now < free_at + queue.front().gap)
             return;
         begin(now);
     }
@@ -233,23 +291,27 @@ void QspiHost::apply(ps_t now, uint8_t& sck, uint8_t& cs_n, uint8_t& out, uint8_
             out_en = 0;
             out = 0;
             active = false;
-            free_at = now + gap_ps;
+            free_at = now;
             transfers++;
-            if (current.read && current.done_read) {
+            bool whole = current.cut_clocks < 0;
+            if (current.read && current.done_read && whole) {
                 std::vector<uint32_t> words((size_t)current.read_words, 0);
                 for (size_t k = 0; k < nibbles_in.size() && k / 8 < words.size(); k++)
                     words[k / 8] |= (uint32_t)nibbles_in[k] << (28 - 4 * (k % 8));
                 current.done_read(words);
             }
-            if (!current.read && current.cut_nibbles < 0 && current.done_write)
+            if (!current.read && whole && current.done_write)
                 current.done_write();
             continue;
         }
         int clock = (index - 1) / 2;
         if (index & 1) {
             sck = 1;
-            if (current.read && clock >= 32)
-                nibbles_in.push_back(sample(now - (ps_t)std::llround(pin_delay_ps)));
+            if (current.read && clock >= 32) {
+                check_window(now);
+                nibbles_in.push_back(sample(now - (ps_t)std::llround(sck_in_max_ps + io_out_max_ps + setup_ps)));
+                nibbles_read++;
+            }
         } else {
             sck = 0;
             if (clock + 1 < clocks)
@@ -267,18 +329,24 @@ void QspiHost::observe(ps_t now, uint8_t in)
 }
 
 // REGISTER MAP
+// Port blocks at 0x0100 (A) and 0x0200 (B), class c at block + 0x40 + 0x10 c
+
+uint16_t port_block(int port)
+{
+    return port ? 0x0200 : 0x0100;
+}
 
 std::string register_name(uint16_t offset, uint32_t* mask)
 {
-    uint16_t local = offset & 0x0FFF;
+    uint16_t local = offset & 0x00FF;
     *mask = 0;
     switch (local) {
-    case 0x008: *mask = 0xFFFF; return "default_credit";
-    case 0x00C: *mask = 0xFFFFFF; return "hole_timeout";
-    case 0x010: *mask = 0xFFFF; return "age_period";
+    case 0x08: *mask = 0xFFFF; return "default_credit";
+    case 0x0C: *mask = 0xFFFFFF; return "hole_timeout";
+    case 0x10: *mask = 0xFFFF; return "age_period";
     }
-    if (local >= 0x100 && local < 0x180) {
-        int traffic_class = (local - 0x100) >> 4;
+    if (local >= 0x40 && local < 0xC0) {
+        int traffic_class = (local - 0x40) >> 4;
         static const char* names[] = {"meter_rate", "meter_burst", "trim_enable", "pool_size"};
         static const uint32_t masks[] = {0xFFFF, 0xFFFFFF, 1, 0xFFFFFF};
         int field = (local & 0xF) >> 2;
@@ -288,4 +356,24 @@ std::string register_name(uint16_t offset, uint32_t* mask)
         }
     }
     return "";
+}
+
+uint32_t register_reset(const std::string& name)
+{
+    std::string base = name.substr(0, name.find('.'));
+    if (base == "default_credit")
+        return 4096;
+    if (base == "hole_timeout")
+        return 7500;
+    if (base == "age_period")
+        return 375;
+    if (base == "meter_rate")
+        return 64;
+    if (base == "meter_burst")
+        return 8192;
+    if (base == "trim_enable")
+        return 1;
+    if (base == "pool_size")
+        return 16384;
+    return 0;
 }

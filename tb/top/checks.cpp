@@ -4,6 +4,7 @@
 #include <cstdlib>
 #include <fstream>
 #include <map>
+#include <set>
 #include <sstream>
 #include <sys/stat.h>
 #include <sys/wait.h>
@@ -85,6 +86,18 @@ void Bench::check_trace()
         result.fail("event merge probes not bound, no CFG line can be captured");
         return;
     }
+#endif
+#ifdef TB_INTEGRATED
+    static const struct {
+        int bits;
+        const char* what;
+    } others[] = {
+        {3 << 10, "receive link"}, {3 << 12, "transmit link"}, {3 << 14, "live configuration"},
+        {1 << 20, "top level"}, {1 << 21, "release bus receiver"}, {1 << 22, "register port"},
+    };
+    for (auto& probe : others)
+        if ((probes_seen & probe.bits) != probe.bits)
+            result.fail(std::string(probe.what) + " probes not bound");
 #endif
     if (!file_exists(options.model)) {
         result.fail("reference model " + options.model + " is missing");
@@ -188,12 +201,21 @@ void Bench::check_trace()
             }
             auto kept = [&](uint32_t stamp, ps_t time) { return stamp < cutoff && time < late; };
 
+            // The scheduler keeps a grant in flight while its queue holds a
+            // sender, so grants taken in the segment's last microsecond may
+            // not have reached their ledger stage; they and their grants are
+            // left out of both traces.
+            const ps_t grant_late = std::min(late, seg.end > 1000000 ? seg.end - 1000000 : 0);
+            std::set<uint32_t> opportunities;
+
             size_t good_end = 0;
             for (const OtherOp& op : trace.ops) {
                 if (!kept(op.stamp, op.time))
                     continue;
-                if (op.kind == 2 || op.kind == 5)
+                if ((op.kind == 2 || op.kind == 5) && op.time < grant_late) {
                     events.push_back({{op.stamp, 7}, text_of("%u %c GOPP", op.stamp, p)});
+                    opportunities.insert(op.stamp);
+                }
                 else if (op.kind == 4)
                     events.push_back({{op.stamp, 5}, text_of("%u %c REL %d %u", op.stamp, p, op.traffic_class,
                                                              op.count)});
@@ -215,7 +237,7 @@ void Bench::check_trace()
                     events.push_back({{line.stamp, 2}, text_of("%u %c CFG %s %u", line.stamp, p, line.name.c_str(),
                                                                line.value)});
             for (const IssuedGrant& grant : trace.grants) {
-                if (!kept(grant.stamp, grant.time))
+                if (!kept(grant.stamp, grant.time) || !opportunities.count(grant.stamp))
                     continue;
                 GrantField field = decode_grant(grant.word);
                 grant_lines.push_back({grant.stamp, text_of("%u %c GRANT %u %u %u %s", grant.stamp, p, field.sender,
@@ -264,6 +286,7 @@ void Bench::check_trace()
         std::string input_path = base + ".in.trace";
         std::string rtl_path = base + ".rtl.trace";
         std::string model_path = base + ".model.trace";
+        std::string counts_path = base + ".model.counts";
         {
             std::ofstream input(input_path);
             input << "# " << name << " segment " << index << ", captured from the RTL\n";
@@ -281,10 +304,11 @@ void Bench::check_trace()
         }
 
         std::string log;
-        int status = run_command(options.model + " < " + input_path + " > " + model_path + " 2>&1", &log);
+        int status = run_command(options.model + " --counters < " + input_path + " > " + model_path + " 2> " +
+                                 counts_path, &log);
         if (status != 0) {
             std::string why;
-            std::ifstream text(model_path);
+            std::ifstream text(counts_path);
             std::getline(text, why);
             result.fail(text_of("segment %zu: reference model stopped with status %d: %s", index, status, why.c_str()));
             continue;
@@ -302,23 +326,55 @@ void Bench::check_trace()
             result.note(text_of("segment %zu model compare: %s", index, line.c_str()));
         }
 
-        // Model fates for the pin checks
+        // Model fates for the pin checks, and the model's totals for the counters
         std::ifstream model(model_path);
         std::string line;
         while (std::getline(model, line)) {
             std::istringstream fields(line);
-            std::string stamp, port, keyword, tag, fate, reason;
+            std::string stamp, port, keyword;
             fields >> stamp >> port >> keyword;
+            int p = port == "B";
+            if (keyword == "GRANT") {
+                std::string sender, epoch, units, kind;
+                fields >> sender >> epoch >> units >> kind;
+                (kind == "NEW" ? seg.model[p].grants_new : seg.model[p].grants_resend)++;
+                continue;
+            }
+            if (keyword == "ECC") {
+                std::string sender, kind;
+                fields >> sender >> kind;
+                (kind == "COR" ? seg.model[p].ecc_corrected : seg.model[p].ecc_uncorrectable)++;
+                continue;
+            }
             if (keyword != "FATE")
                 continue;
-            fields >> tag >> fate >> reason;
-            int p = port == "B";
+            std::string tag, fate, reason;
+            int proto = 0;
+            fields >> tag >> fate >> reason >> proto;
             size_t t = std::stoul(tag);
             if (t < seg.port[p].arrivals.size()) {
                 Arrival& a = seg.port[p].arrivals[t];
                 a.model_fate = fate == "FWD" ? FATE_FWD : fate == "TRIM" ? FATE_TRIM : FATE_DROP;
                 a.model_reason = reason;
+                a.model_proto = proto;
             }
+        }
+        std::ifstream counts(counts_path);
+        while (std::getline(counts, line)) {
+            std::istringstream fields(line);
+            std::string port, key;
+            fields >> port;
+            if (port != "A" && port != "B")
+                continue;
+            ModelCounts& totals = seg.model[port == "B"];
+            uint64_t value;
+            while (fields >> key >> value) {
+                if (key == "cancels")
+                    totals.cancels = value;
+                else if (key == "all_holes")
+                    totals.all_holes = value;
+            }
+            totals.valid = true;
         }
     }
 }
@@ -403,6 +459,8 @@ void Bench::check_pins()
                     TxFrame* f = frames[port][skip].get();
                     bool allowed = !f->good() || f->delivered.size() < 16 || inside(lossy, f->start_time) ||
                                    inside(lossy, f->end_time);
+                    if (f->started)
+                        unreached[port].push_back(f);
                     if (!allowed)
                         result.fail(text_of("port %c: frame id %llu (sender %u) sent at %.3f us never reached the "
                                             "ledger engine", p, (unsigned long long)f->id, f->sender(),
@@ -425,6 +483,8 @@ void Bench::check_pins()
         // Frames sent while the port was up that never showed up at all
         for (size_t skip = cursor; skip < frames[port].size(); skip++) {
             TxFrame* f = frames[port][skip].get();
+            if (f->started)
+                unreached[port].push_back(f);
             if (f->started && f->good() && !inside(lossy, f->start_time) && f->end_time + 20000000 < now)
                 result.fail(text_of("port %c: frame id %llu sent at %.3f us is missing from the trace", p,
                                     (unsigned long long)f->id, f->start_time / 1e6));
@@ -470,9 +530,10 @@ void Bench::check_pins()
         int planted_crc = options.plant == "crc" ? 1 : 0;
         int planted_filler = options.plant == "filler" ? 1 : 0;
         std::map<std::string, int> tally;
+        // The first few failures of each kind are shown, so that a flood of
+        // one kind cannot hide another
         auto report = [&](const std::string& text) {
-            if (reported++ < 12)
-                result.fail(text);
+            reported++;
             std::string kind;
             bool skip = false;
             for (char ch : text.substr(text.find(':') + 1)) {
@@ -480,7 +541,8 @@ void Bench::check_pins()
                 if (!skip && ch != ')' && !(ch >= '0' && ch <= '9') && ch != '.')
                     kind += ch;
             }
-            tally[kind]++;
+            if (tally[kind]++ < 6)
+                result.fail(text);
         };
         auto excused = [&](const Arrival* a) {
             return !a->frame || inside(lossy, a->frame->start_time) || inside(lossy, a->frame->end_time);
@@ -567,8 +629,15 @@ void Bench::check_pins()
                 else if (whole && g.bytes != want && g.end != END_CUT)
                     what = "forwarded bytes differ from the bytes sent";
                 else if (known && (g.bytes.size() > want.size() ||
-                                   !std::equal(g.bytes.begin(), g.bytes.end(), want.begin())))
-                    what = "forwarded bytes are not a prefix of the bytes sent";
+                                   !std::equal(g.bytes.begin(), g.bytes.end(), want.begin()))) {
+                    // A packet truncated by a freeze leaves with one zero word after what was received
+                    bool truncated = a->end == STATUS_TRUNC && g.end != END_GOOD && g.bytes.size() >= 4 &&
+                                     g.bytes.size() - 4 <= want.size() &&
+                                     std::equal(g.bytes.begin(), g.bytes.end() - 4, want.begin()) &&
+                                     std::all_of(g.bytes.end() - 4, g.bytes.end(), [](uint8_t x) { return x == 0; });
+                    if (!truncated)
+                        what = "forwarded bytes are not a prefix of the bytes sent";
+                }
             } else {
                 bool header_ok = g.data_words == 4 && want.size() >= 16 &&
                                  (!known || std::equal(want.begin(), want.begin() + 16, g.bytes.begin()));
@@ -592,7 +661,16 @@ void Bench::check_pins()
                 else if (g.crc_skips_filler)
                     what = "END CRC leaves out the FILLER words";
             }
-            if (what)
+            if (what && fate == FATE_FWD && g.filler_words == 0) {
+                size_t first = 0;
+                while (first < g.bytes.size() && first < want.size() && g.bytes[first] == want[first])
+                    first++;
+                report(text_of("port %c tag %llu (%s, sender %u, %zu bytes, sent at %.3f us): %s (%zu bytes at the pins "
+                               "from %.3f us, first difference at byte %zu, END %s)", p, (unsigned long long)a->tag,
+                               fate_name(fate), a->sender, want.size(), a->frame->header_time / 1e6, what,
+                               g.bytes.size(), g.start_time / 1e6, first,
+                               g.end == END_GOOD ? "good" : g.end == END_CUT ? "missing" : "bad"));
+            } else if (what)
                 report(text_of("port %c tag %llu (%s, sender %u, %zu bytes, sent at %.3f us): %s", p,
                                (unsigned long long)a->tag, fate_name(fate), a->sender, want.size(),
                                a->frame->header_time / 1e6, what));
@@ -653,8 +731,8 @@ void Bench::check_pins()
                                (unsigned long long)missing->tag, fate_name(missing->model_fate)));
         }
 
-        if (reported > 12)
-            for (auto& entry : tally)
+        for (auto& entry : tally)
+            if (entry.second > 6)
                 result.fail(text_of("port %c: %d in all of%s", p, entry.second, entry.first.c_str()));
 
         // Link-level errors on the transmit pins
@@ -708,6 +786,11 @@ void Bench::finish()
 #ifdef POLICER_MERGE
     check_releases();
 #endif
+#ifdef TB_INTEGRATED
+    check_registers();
+    check_counters();
+    check_tx_restarts();
+#endif
 }
 
 // GRANTS AT THE PINS
@@ -742,6 +825,8 @@ void Bench::check_grants()
         GrantMatch match = match_grants(issued, tap[port].grants, [&](ps_t t) { return inside(lossy, t); }, now,
                                         failures);
         grants_matched += match.matched;
+        for (size_t k : match.lost)
+            lost_grants[port].push_back(issued[k]);
         max_grant_delay_ns = std::max(max_grant_delay_ns, match.max_delay_ns);
         for (size_t k = 0; k < failures.size() && k < 10; k++)
             result.fail(text_of("port %c: %s", p, failures[k].c_str()));
@@ -761,13 +846,75 @@ void Bench::check_grants()
     }
 }
 
+// TRANSMIT RESTARTS
+// After a transmit domain runs again the first beat offered is taken in the
+// first cycle of tx_ready, the first frame at the pins is whole, and a
+// grant lost with the frame in flight is sent again under the epoch rules.
+void Bench::check_tx_restarts()
+{
+    for (int port = 0; port < 2; port++) {
+        char p = port_letter(port);
+        for (const TxRestart& r : tx_restarts[port]) {
+            if (r.down < ready_time)
+                continue;
+            if (r.up == NEVER || r.ready == NEVER) {
+                result.fail(text_of("port %c: transmit domain reset at %.3f us never ran again", p, r.down / 1e6));
+                continue;
+            }
+            std::string taken = r.offered ? "taken in that cycle"
+                                : r.first_take == NEVER ? "none offered"
+                                                        : text_of("none waiting, first taken %.1f ns later",
+                                                                  (r.first_take - r.ready) / 1e3);
+            const RxFrame* first = nullptr;
+            for (const RxFrame& g : decoder[port]->frames)
+                if (g.start_time > r.ready) {
+                    first = &g;
+                    break;
+                }
+            ps_t realigned = NEVER;
+            for (ps_t t : decoder[port]->align_times)
+                if (t > r.down && t < r.ready + 20000000 && realigned == NEVER)
+                    realigned = t;
+            std::string text = text_of("port %c transmit reset held %.2f us, tx_ready %.1f ns after tx_running, "
+                                       "a beat %s, egress %s, first frame at the pins %s", p, (r.up - r.down) / 1e6,
+                                       (r.ready - r.up) / 1e3, taken.c_str(),
+                                       realigned == NEVER ? "kept its alignment"
+                                       : realigned < r.ready
+                                           ? text_of("realigned %.0f ns before tx_ready", (r.ready - realigned) / 1e3).c_str()
+                                           : text_of("realigned %.0f ns after tx_ready", (realigned - r.ready) / 1e3).c_str(),
+                                       !first ? "none"
+                                       : first->end == END_GOOD
+                                           ? text_of("%.0f ns later, good", (first->start_time - r.ready) / 1e3).c_str()
+                                           : "not good");
+            result.note(text);
+            if (!first || first->end != END_GOOD)
+                result.fail(text + ", first frame after the transmit reset is not whole");
+
+            for (const IssuedGrant& lost : lost_grants[port]) {
+                if (lost.time + 5000000 < r.down || lost.time > r.up + 2000000)
+                    continue;
+                GrantField field = decode_grant(lost.word);
+                bool again = false;
+                for (const PinGrant& pin : tap[port].grants) {
+                    GrantField seen = decode_grant(pin.word);
+                    again |= pin.time > r.up && pin.good && seen.sender == field.sender &&
+                             (seen.epoch == field.epoch || seen.epoch == ((field.epoch + 1) & 15));
+                }
+                if (!again)
+                    result.fail(text_of("port %c: grant to sender %u epoch %u lost in the transmit reset at %.3f us "
+                                        "was never sent again", p, field.sender, field.epoch, r.down / 1e6));
+            }
+        }
+    }
+}
+
 // RELEASE MESSAGES
 // Each applied count of a port and class is one that was sent, in the order
 // sent, and the last count sent is applied once the bus has been quiet.
 void Bench::check_releases()
 {
     for (int port = 0; port < 2; port++) {
-        for (int c = 0; c < 8; c++) {
+        for (int c = 0; c < options.classes; c++) {
             std::vector<const SentRelease*> sent;
             for (const SentRelease& message : release.log)
                 if (message.good && message.port == port && message.traffic_class == c)
@@ -793,10 +940,6 @@ void Bench::check_releases()
                                     port_letter(port), c, sent.back()->count, sent.back()->time / 1e6));
         }
     }
-    for (int port = 0; port < 2; port++)
-        if (!config_writes[port].empty())
-            result.fail(text_of("port %c: %zu configuration writes never applied, first %s", port_letter(port),
-                                config_writes[port].size(), config_writes[port].front().name.c_str()));
 }
 
 // REACTIVE SENDERS
@@ -805,15 +948,18 @@ void Bench::check_releases()
 void Bench::check_senders(bool grants_expected)
 {
     uint64_t charged = 0, ahead = 0, unmatched = 0, taken = 0;
+    std::string first;
     for (auto& sender : senders) {
+        if (first.empty())
+            first = sender->first_charge;
         charged += sender->charged;
         ahead += sender->grants_ahead;
         unmatched += sender->unmatched;
         taken += sender->grants_taken;
     }
     if (charged)
-        result.fail(text_of("%llu packets sent within credit were charged as unsolicited or as protocol errors",
-                            (unsigned long long)charged));
+        result.fail(text_of("%llu packets sent within credit were charged as unsolicited or as protocol errors, "
+                            "the first of one sender %s", (unsigned long long)charged, first.c_str()));
     if (ahead)
         result.fail(text_of("%llu grants reached a sender two epochs ahead of its newest", (unsigned long long)ahead));
     if (unmatched)

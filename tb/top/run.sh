@@ -8,35 +8,38 @@ mode=--short
 plants=0
 seed=1
 picked=()
+jobs=${TB_JOBS:-$(( $(nproc) < 8 ? $(nproc) : 8 ))}
 
-all=(short_frames mixed_lengths stalls crc_retry lane_slip clock_loss resets
-     r1_evict_contention r2_set_collision r10_all_miss r12_backlog_drain ecc_inject
-     reactive_senders hit_latency line_rate_all_miss saturated_backlog)
+# Longest first, so that the pool ends together
+all=(saturated_backlog incast_spread incast_one_set clock_loss ecc_grants resets tx_resets cfg_writes
+     sender_bursts release_stalls clock_loss_grants hit_latency register_port grant_race line_rate_all_miss
+     reactive_senders mixed_lengths stalls release_resets lane_slip r10_all_miss short_frames r12_backlog_drain
+     r2_set_collision crc_retry ecc_inject r1_evict_contention)
 
-# Scenarios that need the grant scheduler, grant insertion, release receiver
-# and register port. They run only when named, or all of them as "waiting".
-waiting=(incast_spread incast_one_set grant_race sender_bursts release_stalls
-         clock_loss_grants ecc_grants cfg_writes)
-
-merge=0
-grants=0
-features=
+# The grant path and every unit's rules are on unless turned off
+merge=1
+grants=1
+features=window,meter,scheduler
 
 while [ $# -gt 0 ]; do
     case $1 in
         --short|--long) mode=$1 ;;
         --plants) plants=1 ;;
         --seed) seed=$2; shift ;;
-        --merge) merge=1 ;;
+        -j|--jobs) jobs=$2; shift ;;
+        --merge) merge=1; grants=0 ;;
         --grants) merge=1; grants=1 ;;
+        --no-grants) grants=0 ;;
+        --no-merge) merge=0; grants=0 ;;
         --features) features=$2; shift ;;
         -*) echo "unknown option $1" >&2; exit 2 ;;
         *) picked+=("$1") ;;
     esac
     shift
 done
+[ "$features" = none ] && features=
 [ ${#picked[@]} -eq 0 ] && picked=("${all[@]}")
-[ "${picked[*]}" = waiting ] && picked=("${waiting[@]}")
+[ "$jobs" -ge 1 ] 2> /dev/null || jobs=1
 
 passed=0
 failed=0
@@ -97,15 +100,16 @@ if [ $grants -eq 1 ]; then
     obj=$out/obj_grants
 fi
 
-verilator --cc --exe --build --timing -j 2 --top-module tb_top \
+verilator --cc --exe --build --timing -j "$jobs" --top-module tb_top \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
     --Mdir "$obj" -o tb_top \
     -I"$root/tb/top" -y "$root/rtl" -y "$root/rtl/sim" +libext+.v \
     -CFLAGS "$cflags" \
     "${defines[@]}" \
-    "$root/tb/top/tb_top.sv" \
+    "$root/tb/top/tb_top.sv" "$root/rtl/link_rx.v" "$root/rtl/link_tx.v" \
     "$root/tb/top/bench.cpp" "$root/tb/top/checks.cpp" "$root/tb/top/scenarios.cpp" \
-    "$root/tb/top/link.cpp" "$root/tb/top/sram.cpp" "$root/tb/top/senders.cpp" "$root/tb/top/buses.cpp" \
+    "$root/tb/top/counts.cpp" "$root/tb/top/link.cpp" "$root/tb/top/sram.cpp" "$root/tb/top/senders.cpp" \
+    "$root/tb/top/buses.cpp" \
     > "$out/verilator.log" 2>&1
 built=$?
 
@@ -116,54 +120,91 @@ if [ $built -ne 0 ] || [ ! -x "$obj/tb_top" ]; then
     finish
 fi
 
-# SCENARIOS
+# JOB POOL
+# Every run writes its own log and status file. Results are printed in the
+# order of the list once all have ended.
 run_one() {
-    local name=$1 log=$2
-    shift 2
+    local name=$1 log=$2 dir=$3
+    shift 3
     if [ $model_ok -eq 0 ]; then
         echo "reference model missing" > "$log"
         return 1
     fi
-    local extra=()
-    [ -n "$features" ] && extra+=(--features "$features")
-    timeout 3600 "$obj/tb_top" $mode --seed "$seed" --model "$model" --out "$out" "${extra[@]}" "$@" "$name" \
-        > "$log" 2>&1
+    mkdir -p "$dir"
+    timeout 3600 "$obj/tb_top" $mode --seed "$seed" --model "$model" --out "$dir" --features "${features:-none}" \
+        "$@" "$name" > "$log" 2>&1
+}
+
+launch() {
+    local key=$1
+    shift
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n
+    done
+    (
+        start=$(date +%s)
+        run_one "$@"
+        echo "$? $(( $(date +%s) - start ))" > "$out/$key.status"
+    ) &
+}
+
+result_of() {
+    local key=$1
+    cat "$out/$key.status" 2> /dev/null || echo "1 0"
 }
 
 if [ $plants -eq 0 ]; then
     for s in "${picked[@]}"; do
-        start=$(date +%s)
+        rm -f "$out/$s.status"
+        launch "$s" "$s" "$out/$s.log" "$out"
+    done
+    wait
+    for s in "${picked[@]}"; do
         log=$out/$s.log
-        if run_one "$s" "$log"; then
-            pass "$s ($(( $(date +%s) - start )) s)"
+        read -r status seconds <<< "$(result_of "$s")"
+        if [ "$status" -eq 0 ]; then
+            pass "$s ($seconds s)"
         else
             fail "$s" "$(grep -m1 'FAIL' "$log" || tail -1 "$log")"
         fi
-        grep -E "latency max|latency behind|grants at the pins|split|relock [0-9.]+ us from|never unfroze|drained|model compare|in all of|fairness|senders sent|Mpps|first tenth" "$log" | sed 's/^/    /'
+        grep -E "latency max|latency behind|grants at the pins|split|relock [0-9.]+ us from|never unfroze|drained|model compare|in all of|fairness|senders sent|Mpps|first tenth|counters read|reset (ended|held)" \
+            "$log" | sed 's/^/    /'
     done
     finish
 fi
 
 # CHECKER SELF-TEST
 # Each planted fault must make its checker fail with the expected message.
+# Plants of one scenario run side by side, so each keeps its traces in a
+# folder of its own.
 declare -A plant_scenario=(
     [fate]=short_frames [byte]=short_frames [crc]=short_frames [order]=short_frames
-    [drop]=short_frames [filler]=short_frames [latency]=short_frames [ecc]=short_frames
+    [drop]=short_frames [filler]=register_port [latency]=short_frames [ecc]=short_frames
     [relock]=clock_loss [drain]=r12_backlog_drain [cancel]=short_frames [lost]=short_frames
-    [charged]=reactive_senders [grant]=incast_spread
+    [charged]=reactive_senders [grant]=incast_spread [counter]=short_frames [qspi]=register_port
+    [tx_reset]=tx_resets [release_reset]=release_resets
 )
 declare -A plant_message=(
     [fate]="different FATE" [byte]="differ from the bytes sent" [crc]="ended with a good CRC"
     [order]="out of order" [drop]="dropped packet appeared" [filler]="wrong number of FILLER words"
     [latency]="exceeds 50 ns" [ecc]="check bits" [relock]="over the 100 us limit"
     [drain]="over 20 us" [cancel]="never cancelled" [lost]="never reached the ledger engine"
-    [charged]="charged as unsolicited" [grant]="grant at the pins"
+    [charged]="charged as unsolicited" [grant]="grant at the pins" [counter]="counter .* read as"
+    [qspi]="inside its setup and hold window" [tx_reset]="while its transmit domain is in reset"
+    [release_reset]="while the release bus receiver is in reset"
 )
-plants_run=(fate byte crc order drop filler latency ecc relock drain cancel lost charged)
+plants_run=(fate byte crc order drop filler latency ecc relock drain cancel lost charged counter qspi tx_reset
+            release_reset)
 [ $grants -eq 1 ] && plants_run+=(grant)
 for plant in "${plants_run[@]}"; do
+    rm -f "$out/plant_$plant.status"
+    launch "plant_$plant" "${plant_scenario[$plant]}" "$out/plant_$plant.log" "$out/plant_$plant" --plant "$plant"
+done
+wait
+for plant in "${plants_run[@]}"; do
     log=$out/plant_$plant.log
-    if run_one "${plant_scenario[$plant]}" "$log" --plant "$plant"; then
+    read -r status seconds <<< "$(result_of "plant_$plant")"
+    if [ "$status" -eq 0 ]; then
         fail "plant_$plant" "checker did not fail"
     elif grep -q "FAIL.*${plant_message[$plant]}" "$log"; then
         pass "plant_$plant"

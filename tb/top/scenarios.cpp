@@ -286,18 +286,35 @@ static void resets(Bench& b, Traffic& t)
     b.driver[1]->stop_clock(stop, stop + 2 * US);
 
     // Core domain, with release messages and register reads through the
-    // reset and the first cycles after it
+    // reset. A read and a release message start in the first cycle after it.
     ps_t reset_at = b.now + 130 * US;
     b.at(reset_at, [&b]() {
         b.reset_core(1 * US);
         if (b.options.fast_init)
             b.sram.fill_default();
     });
-    for (int k = 0; k < 90; k++)
-        b.at(reset_at - 1 * US + (ps_t)k * 50 * NS, [&b, k]() { b.release.send(k & 1, k % 4, 1000u * (uint32_t)k); });
-    b.at(reset_at - 1 * US, [&b]() {
-        for (int k = 0; k < 3; k++)
-            b.qspi.read(0x0000, 1, [](const std::vector<uint32_t>&) {});
+    for (int k = 0; k < 90; k++) {
+        ps_t when = reset_at - 1 * US + (ps_t)k * 50 * NS;
+        bool quiet = when > reset_at + 600 * NS && when < reset_at + 1600 * NS;
+        if (!quiet && !(k % 4 == 3 && (k & 1) && when < reset_at + 6 * US))
+            b.at(when, [&b, k]() { b.release.send(k & 1, k % 4, 1000u * (uint32_t)k); });
+    }
+    b.at(reset_at - 2 * US, [&b]() { b.qspi.read(0x0000, 1, [](const std::vector<uint32_t>&) {}); });
+    b.at(reset_at - 100 * NS, [&b]() {
+        b.on_core_reset_end = [&b]() {
+            ps_t ended = b.now;
+            b.qspi.next_gap(0);
+            b.qspi.read(0x0000, 2, [&b, ended](const std::vector<uint32_t>& words) {
+                char text[200];
+                snprintf(text, sizeof text, "read with CS# falling %.1f ns after the core reset ended gave %08X %08X",
+                         (b.qspi.transfer_start() - ended) / 1e3, words[0], words[1]);
+                if (words[0] != 0x52494F31u || words[1] != 0)
+                    b.result.fail(std::string(text) + ", not the identifier and control");
+                else
+                    b.result.note(text);
+            });
+            b.release.send_first(1, 3, 5000);
+        };
     });
     b.tolerate[0].push_back({reset_at - 5 * US, reset_at + 3 * US});
     b.tolerate[1].push_back({reset_at - 5 * US, reset_at + 3 * US});
@@ -412,6 +429,38 @@ static void ecc_inject(Bench& b, Traffic& t)
                 t.send(port, (uint16_t)((sender & 1023) + (w << 10) + 0x4000), 64, 1);
         }
     }
+}
+
+// The ecc_sender register holds the last sender whose ledger was
+// uncorrectable, and a write clears its valid bit
+static void check_ecc_sender(Bench& b)
+{
+    for (int port = 0; port < 2; port++) {
+        int last = -1;
+        for (auto& seg : b.segments)
+            for (auto& ecc : seg.ecc)
+                if (ecc.port == port && !ecc.corrected)
+                    last = ecc.sender;
+        uint32_t want = last < 0 ? 0 : 0x80000000u | (uint32_t)last;
+        uint16_t address = (uint16_t)(port_block(port) + 0x04);
+        std::string what = std::string("port ") + (port ? "B" : "A") + " ecc_sender";
+        b.qspi.read(address, 1, [&b, want, what](const std::vector<uint32_t>& words) {
+            char text[160];
+            snprintf(text, sizeof text, "register port: %s read as 0x%08X, last uncorrectable error gives 0x%08X",
+                     what.c_str(), words[0], want);
+            if (words[0] != want)
+                b.result.fail(text);
+            else
+                b.result.note(text);
+        });
+        b.qspi.write(address, {0});
+        b.qspi.read(address, 1, [&b, want, what](const std::vector<uint32_t>& words) {
+            if (words[0] != (want & 0xFFFF))
+                b.result.fail("register port: " + what + " still valid after a write, or its sender changed");
+        });
+    }
+    if (!b.wait_registers(100 * US))
+        b.result.fail("ecc_sender reads did not finish");
 }
 
 
@@ -617,6 +666,16 @@ static void release_stalls(Bench& b, Traffic&)
     b.release.repeat = 0.2;
     b.release.loss = 0.2;
     b.start_nic(1 * US, 1 * US);
+
+    // Messages the receiver must drop and count: a bad CRC, a short one and
+    // a class beyond the base product's four
+    for (int k = 0; k < 3; k++)
+        b.at(start + (ps_t)(20 + 80 * k) * US, [&b, k]() {
+            b.release.send_raw({0x00, 0, 0, 1, 0, 0x12});
+            b.release.send_raw({0x80, 0, 0});
+            b.release.send(k & 1, 4 + k, 100);
+        });
+
     int stalls = b.options.long_mode ? 10 : 2;
     for (int k = 0; k < stalls; k++) {
         ps_t from = start + 60 * US + (ps_t)k * 100 * US;
@@ -732,7 +791,8 @@ static void ecc_grants(Bench& b, Traffic&)
 }
 
 // Configuration writes through the register port in mid-traffic, and a read
-// of the identifier
+// of the identifier. Class 1 of port B drops instead of trimming from the
+// first batch of writes to the second.
 static void cfg_writes(Bench& b, Traffic&)
 {
     ps_t start = b.now;
@@ -741,7 +801,7 @@ static void cfg_writes(Bench& b, Traffic&)
         for (int k = 0; k < 8; k++) {
             SenderConfig config = sender_defaults(b);
             config.sizes = {64, 256, 1024};
-            config.overrun = 0.2;
+            config.overrun = k % 4 == 1 ? 0.5 : 0.2;
             config.traffic_class = k % 4;
             config.start_ps = start + (ps_t)k * 300 * NS;
             config.stop_ps = until;
@@ -750,21 +810,336 @@ static void cfg_writes(Bench& b, Traffic&)
     }
     b.start_nic(1 * US, 1 * US);
     b.at(start + 20 * US, [&b]() {
-        b.write_register(0, 0x100, 2048);             // meter_rate of class 0
-        b.write_register(0, 0x104, 1024);             // meter_burst of class 0
-        b.write_register(1, 0x108 + 0x10, 0);         // class 1 drops instead of trimming
-        b.write_register(1, 0x10C + 0x20, 4096);      // pool_size of class 2
-        b.write_register(0, 0x010, 200);              // age_period
-        b.write_register(1, 0x008, 1024);             // default_credit
+        b.write_register(0, 0x40, 2048);              // meter_rate of class 0
+        b.write_register(0, 0x44, 1024);              // meter_burst of class 0
+        b.write_register(1, 0x40 + 0x10, 1);          // class 1 meter nearly shut
+        b.write_register(1, 0x44 + 0x10, 256);
+        b.write_register(1, 0x48 + 0x10, 0);          // class 1 drops instead of trimming
+        b.write_register(1, 0x4C + 0x20, 4096);       // pool_size of class 2
+        b.write_register(0, 0x10, 200);               // age_period
+        b.write_register(1, 0x08, 1024);              // default_credit
     });
     b.at(start + 60 * US, [&b]() {
         b.qspi.read(0x0000, 1, [&b](const std::vector<uint32_t>& words) {
             if (words.size() != 1 || words[0] != 0x52494F31u)
                 b.result.fail("register port: id read back as " + std::to_string(words.empty() ? 0 : words[0]));
         });
-        b.write_register(0, 0x104, 8192);
-        b.write_register(1, 0x108 + 0x10, 1);
+        b.write_register(0, 0x44, 8192);
+        b.write_register(1, 0x48 + 0x10, 1);
     });
+}
+
+// Packets of a class that arrive while its trim_enable is 0 are dropped
+// where they would have been trimmed, and the model drops the same ones
+static void check_trim_window(Bench& b, int port, int traffic_class)
+{
+    std::string name = "trim_enable." + std::to_string(traffic_class);
+    char p = port ? 'B' : 'A';
+    Segment& seg = b.segments.back();
+    uint32_t from = ~0u, until = ~0u;
+    for (const CfgLine& line : seg.port[port].cfg) {
+        if (line.name != name)
+            continue;
+        if (line.value == 0 && from == ~0u)
+            from = line.stamp;
+        else if (line.value == 1 && from != ~0u && until == ~0u)
+            until = line.stamp;
+    }
+    char text[240];
+    if (from == ~0u) {
+        snprintf(text, sizeof text, "port %c: %s never went live as 0", p, name.c_str());
+        b.result.fail(text);
+        return;
+    }
+    int dropped = 0, trimmed = 0, agreed = 0;
+    for (const Arrival& a : seg.port[port].arrivals) {
+        if (a.traffic_class != traffic_class || a.stamp < from || a.stamp >= until)
+            continue;
+        trimmed += a.model_fate == FATE_TRIM;
+        if (a.model_fate == FATE_DROP) {
+            dropped++;
+            agreed += a.fate == FATE_DROP;
+        }
+    }
+    snprintf(text, sizeof text, "port %c class %d: %s 0 from stamp %u to %u, %d packets dropped by the model, %d of "
+             "them by the RTL, %d trimmed", p, traffic_class, name.c_str(), from, until, dropped, agreed, trimmed);
+    b.result.note(text);
+    if (!dropped)
+        b.result.fail(std::string(text) + ", and none was over its limit");
+    if (trimmed)
+        b.result.fail(std::string(text) + ", and the model trimmed while trimming was off");
+    if (agreed != dropped)
+        b.result.fail(std::string(text) + ", and the RTL differs");
+}
+
+// REGISTER PORT
+// Reads a block of words and compares each with what it must hold
+static void expect_words(Bench& b, uint16_t address, const std::vector<uint32_t>& want, const std::string& what)
+{
+    b.qspi.read(address, (int)want.size(), [&b, address, want, what](const std::vector<uint32_t>& words) {
+        for (size_t k = 0; k < want.size(); k++) {
+            if (words[k] == want[k])
+                continue;
+            char text[200];
+            snprintf(text, sizeof text, "register port: %s, word at 0x%04zX read as 0x%08X, expected 0x%08X",
+                     what.c_str(), address + 4 * k, words[k], want[k]);
+            b.result.fail(text);
+        }
+    });
+}
+
+struct PortSettings {
+    uint32_t default_credit, hole_timeout, age_period;
+    uint32_t meter_rate[4], meter_burst[4], trim_enable[4], pool_size[4];
+};
+
+static PortSettings reset_settings()
+{
+    PortSettings s = {4096, 7500, 375, {}, {}, {}, {}};
+    for (int c = 0; c < 4; c++) {
+        s.meter_rate[c] = 64;
+        s.meter_burst[c] = 8192;
+        s.trim_enable[c] = 1;
+        s.pool_size[c] = 16384;
+    }
+    return s;
+}
+
+static std::vector<uint32_t> class_words(const PortSettings& s)
+{
+    std::vector<uint32_t> words;
+    for (int c = 0; c < 4; c++) {
+        words.push_back(s.meter_rate[c]);
+        words.push_back(s.meter_burst[c]);
+        words.push_back(s.trim_enable[c]);
+        words.push_back(s.pool_size[c]);
+    }
+    return words;
+}
+
+// A whole port's configuration in two transfers, each word recorded for the
+// CFG check
+static void write_settings(Bench& b, int port, const PortSettings& s)
+{
+    uint16_t block = port_block(port);
+    std::vector<uint32_t> global = {s.default_credit, s.hole_timeout, s.age_period};
+    std::vector<uint32_t> classes = class_words(s);
+    for (size_t k = 0; k < global.size(); k++) {
+        uint32_t mask;
+        std::string name = register_name((uint16_t)(0x08 + 4 * k), &mask);
+        b.host_writes[port].push_back({name, global[k] & mask, b.now});
+    }
+    for (size_t k = 0; k < classes.size(); k++) {
+        uint32_t mask;
+        std::string name = register_name((uint16_t)(0x40 + 4 * k), &mask);
+        b.host_writes[port].push_back({name, classes[k] & mask, b.now});
+    }
+    b.qspi.write((uint16_t)(block + 0x08), global);
+    b.qspi.write((uint16_t)(block + 0x40), classes);
+}
+
+// Every configuration register of both ports written and read back, status,
+// identifier, unmapped addresses, cut transfers followed at once by whole
+// ones, and counters, all through the pins at 15 MHz in mid-traffic. Every
+// counter is read at the end.
+static void register_port(Bench& b, Traffic& t)
+{
+    int count = b.options.long_mode ? 2000 : 500;
+    for (int k = 0; k < count; k++)
+        for (int port = 0; port < 2; port++) {
+            uint16_t sender = (uint16_t)(0xE000 + 64 * port + t.pick(8));
+            TxFrame* f = t.send(port, sender, t.length(64, 256), sender & 15, k % 4);
+            f->gap_before = t.pick(24);
+        }
+
+    ps_t start = b.now;
+    PortSettings reset = reset_settings();
+    PortSettings set[2] = {reset, reset};
+    set[0].default_credit = 3000;
+    set[0].hole_timeout = 6000;
+    set[0].age_period = 500;
+    set[1].default_credit = 5000;
+    set[1].hole_timeout = 9000;
+    set[1].age_period = 250;
+    for (int c = 0; c < 4; c++) {
+        set[0].meter_rate[c] = 48 + 16 * c;
+        set[0].meter_burst[c] = 6144 + 1024 * c;
+        set[0].pool_size[c] = 12288 + 2048 * c;
+        set[1].meter_rate[c] = 96 - 8 * c;
+        set[1].meter_burst[c] = 10240 - 512 * c;
+        set[1].pool_size[c] = 20480 - 1024 * c;
+    }
+
+    // Reset values, status and unmapped addresses
+    b.at(start + 5 * US, [&b, reset]() {
+        expect_words(b, 0x0000, {0x52494F31u, 0}, "identifier and control");
+        for (int port = 0; port < 2; port++) {
+            uint16_t block = port_block(port);
+            expect_words(b, block, {0x0D, 0, reset.default_credit, reset.hole_timeout, reset.age_period, 0},
+                         std::string("port ") + (port ? "B" : "A") + " status and reset values");
+            expect_words(b, (uint16_t)(block + 0x40), class_words(reset),
+                         std::string("port ") + (port ? "B" : "A") + " class reset values");
+        }
+        expect_words(b, 0x0008, {0, 0}, "unmapped words after control");
+        expect_words(b, 0x0300, {0, 0}, "unmapped block");
+        b.qspi.write(0x0000, {0xFFFFFFFFu});
+        b.qspi.write(0x0100, {0xFFFFFFFFu});
+        expect_words(b, 0x0000, {0x52494F31u}, "identifier after a write");
+    });
+
+    // Every configuration register, then read back while traffic runs
+    b.at(start + 30 * US, [&b, set]() {
+        for (int port = 0; port < 2; port++)
+            write_settings(b, port, set[port]);
+        b.read_counter_range(0x00, 0x1C);
+        b.read_counter_range(0x40, 32);
+        b.read_counter_range(0x80, 32);
+        for (int port = 0; port < 2; port++) {
+            uint16_t block = port_block(port);
+            const PortSettings& s = set[port];
+            expect_words(b, (uint16_t)(block + 0x08), {s.default_credit, s.hole_timeout, s.age_period},
+                         std::string("port ") + (port ? "B" : "A") + " settings");
+            expect_words(b, (uint16_t)(block + 0x40), class_words(s),
+                         std::string("port ") + (port ? "B" : "A") + " class settings");
+        }
+    });
+
+    // A write cut after 5 nibbles, then a write with CS# high for 15 ns, and
+    // a read cut in its dummy clocks, then a read with CS# high for 50 ns
+    b.at(start + 110 * US, [&b, set]() {
+        size_t writes_before = b.bus_writes.size();
+        b.qspi.cut_write(0x0108, 0x00000777u, 5);
+        b.qspi.next_gap(15 * NS);
+        b.write_register(0, 0x0C, 6500);
+        b.qspi.cut_read(0x0000, 3);
+        b.qspi.next_gap(50 * NS);
+        expect_words(b, 0x0000, {0x52494F31u}, "read 50 ns after a cut read");
+        expect_words(b, 0x0108, {set[0].default_credit, 6500}, "words after a cut write and the write behind it");
+        b.qspi.read(0x0000, 1, [&b, writes_before](const std::vector<uint32_t>&) {
+            for (size_t k = writes_before; k < b.bus_writes.size(); k++)
+                if (b.bus_writes[k].address == 0x0108)
+                    b.result.fail("register port: the cut write reached the register bus");
+        });
+        b.read_counter_range(0x40, 32);
+    });
+}
+
+// Each port's transmit domain held in reset from the control register in
+// mid-traffic, at about half line rate, with reactive senders waiting on
+// grants. The other port must not notice.
+static void tx_resets(Bench& b, Traffic& t)
+{
+    int count = b.options.long_mode ? 3000 : 450;
+    for (int k = 0; k < count; k++)
+        for (int port = 0; port < 2; port++) {
+            TxFrame* f = t.send(port, (uint16_t)(0xE800 + t.pick(64)), t.length(64, 256), 1, 1);
+            f->gap_before = (int)f->bytes.size() / 4 + 2;
+        }
+    ps_t start = b.now;
+    for (int port = 0; port < 2; port++)
+        for (int k = 0; k < 6; k++) {
+            SenderConfig config = sender_defaults(b);
+            config.traffic_class = 2;
+            config.start_ps = start + (ps_t)k * 400 * NS;
+            config.stop_ps = start + (b.options.long_mode ? 1000 : 150) * US;
+            b.add_sender(port, (uint16_t)(0xE900 + 5 * k), config);
+        }
+    b.start_nic(1 * US, 1 * US);
+    for (int port = 0; port < 2; port++) {
+        ps_t from = start + (ps_t)(30 + 50 * port) * US;
+        uint32_t bit = 1u << port;
+        b.at(from, [&b, bit]() { b.qspi.write(0x0004, {bit}); });
+        b.at(from + 6 * US, [&b]() { b.qspi.write(0x0004, {0}); });
+    }
+}
+
+static void check_tx_resets(Bench& b)
+{
+    int restarts[2] = {0, 0};
+    for (int port = 0; port < 2; port++)
+        for (const TxRestart& r : b.tx_restarts[port]) {
+            if (r.down < b.ready_time)
+                continue;
+            restarts[port]++;
+            if (!r.offered)
+                b.result.fail(std::string("port ") + (port ? "B" : "A") + ": no beat was waiting in the first "
+                              "cycle of tx_ready after the transmit reset");
+        }
+    for (int port = 0; port < 2; port++) {
+        if (restarts[port] != 1)
+            b.result.fail(std::string("port ") + (port ? "B" : "A") + ": " + std::to_string(restarts[port]) +
+                          " transmit resets seen, one written");
+        for (const PortMark& mark : b.segments.back().port[port].marks)
+            if (mark.frozen && mark.time > b.ready_time)
+                b.result.fail(std::string("port ") + (port ? "B" : "A") + " froze during the transmit resets");
+    }
+}
+
+// The release bus receiver held in reset from the control register while
+// the NIC engine's messages pause. Messages sent during the reset must be
+// dropped and not counted, the first one after it taken, and bad ones after
+// it counted.
+static void release_resets(Bench& b, Traffic&)
+{
+    ps_t start = b.now;
+    for (int port = 0; port < 2; port++)
+        for (int k = 0; k < 8; k++) {
+            SenderConfig config = sender_defaults(b);
+            config.traffic_class = k % 3;
+            config.start_ps = start + (ps_t)k * 300 * NS;
+            config.stop_ps = start + (b.options.long_mode ? 1000 : 150) * US;
+            b.add_sender(port, (uint16_t)(0xEA00 + 7 * k + 64 * port), config);
+        }
+    b.start_nic(1 * US, 1 * US);
+
+    ps_t from = start + 40 * US;
+    b.release.stall(from - 2 * US, from + 14 * US);
+    b.at(from, [&b]() { b.qspi.write(0x0004, {4}); });
+    b.at(from + 4 * US, [&b]() {
+        b.release.send_first(0, 3, 2000);
+        b.release.send_first(0, 3, 1000);
+        b.release.send_raw({0x30, 0, 0, 0, 1, 0x55}, true);
+        b.release.send_first(1, 5, 700);
+    });
+    b.at(from + 6 * US, [&b]() {
+        b.on_release_reset_end = [&b]() { b.release.send_first(0, 3, 4000); };
+        b.qspi.write(0x0004, {0});
+    });
+    b.at(from + 12 * US, [&b]() {
+        b.release.send_raw({0x10, 0, 0, 2, 0, 0x00}, true);
+        b.release.send_first(1, 4, 900);
+    });
+}
+
+static void check_release_resets(Bench& b)
+{
+    int taken_first = 0;
+    for (Segment& seg : b.segments)
+        for (const OtherOp& op : seg.port[0].ops) {
+            if (op.kind != 4 || op.traffic_class != 3)
+                continue;
+            if (op.count == 1000 || op.count == 2000)
+                b.result.fail("port A class 3: release count " + std::to_string(op.count) +
+                              " sent while the receiver was in reset was applied");
+            taken_first += op.count == 4000;
+        }
+    ps_t released = NEVER;
+    for (auto& mark : b.rel_reset_marks)
+        if (!mark.second && mark.first > b.ready_time)
+            released = mark.first;
+    ps_t sampled = NEVER;
+    for (const SentRelease& message : b.release.log)
+        if (message.port == 0 && message.traffic_class == 3 && message.count == 4000)
+            sampled = message.time - (ps_t)std::llround(5 * b.release.period_ps);
+    char text[200];
+    snprintf(text, sizeof text, "release receiver out of reset at %.3f us, first message's first byte sampled "
+             "%.1f ns later, applied %d times", released == NEVER ? -1.0 : released / 1e6,
+             released == NEVER || sampled == NEVER ? -1.0 : (sampled - released) / 1e3, taken_first);
+    b.result.note(text);
+    if (taken_first != 1)
+        b.result.fail(std::string(text) + ", not once");
+    if (released == NEVER || sampled == NEVER || sampled < released || sampled > released + 7 * NS)
+        b.result.fail(std::string(text) + ", not on the first rel_clk edge out of reset");
 }
 
 // Both ports at line rate with 64-byte packets that all miss the cache. The
@@ -873,6 +1248,9 @@ static const Scenario scenarios[] = {
     {"clock_loss_grants", clock_loss_grants},
     {"ecc_grants", ecc_grants},
     {"cfg_writes", cfg_writes},
+    {"register_port", register_port},
+    {"tx_resets", tx_resets},
+    {"release_resets", release_resets},
     {"line_rate_all_miss", line_rate_all_miss},
     {"hit_latency", hit_latency},
     {"saturated_backlog", saturated_backlog},
@@ -935,6 +1313,55 @@ static void check_first_access(Bench& b)
         if (!busy)
             b.result.fail(text);
     }
+}
+
+// What a core reset does to the other domains: both transmit sequences
+// back to HOLD, the release bus receiver held, both receive sequencers
+// restarted, and a release message in the first cycle after it taken
+static void check_core_reset_effects(Bench& b)
+{
+    ps_t from = NEVER, until = NEVER;
+    for (auto& mark : b.core_reset_marks) {
+        if (mark.second && mark.first > b.ready_time && from == NEVER)
+            from = mark.first;
+        if (!mark.second && from != NEVER && mark.first > from && until == NEVER)
+            until = mark.first;
+    }
+    if (from == NEVER || until == NEVER) {
+        b.result.fail("core reset not seen");
+        return;
+    }
+    auto held = [from, until](const std::vector<std::pair<ps_t, bool>>& marks) {
+        ps_t up = NEVER, down = NEVER;
+        for (auto& mark : marks) {
+            if (mark.second && mark.first >= from && mark.first <= until && up == NEVER)
+                up = mark.first;
+            if (!mark.second && up != NEVER && mark.first > up && down == NEVER)
+                down = mark.first;
+        }
+        return up != NEVER && down != NEVER;
+    };
+    for (int port = 0; port < 2; port++) {
+        std::string p = port ? "port B" : "port A";
+        bool tx_held = false;
+        for (const TxRestart& r : b.tx_restarts[port])
+            tx_held |= r.down >= from && r.down <= until && r.up != NEVER;
+        if (!tx_held)
+            b.result.fail(p + ": the core reset did not hold the transmit sequence and start it again");
+        if (!held(b.rx_reset_marks[port]))
+            b.result.fail(p + ": the core reset did not restart the receive sequencer");
+    }
+    if (!held(b.rel_reset_marks))
+        b.result.fail("the core reset did not hold the release bus receiver");
+    int taken = 0;
+    for (const OtherOp& op : b.segments.back().port[1].ops)
+        taken += op.kind == 4 && op.traffic_class == 3 && op.count == 5000;
+    char text[160];
+    snprintf(text, sizeof text, "core reset held %.3f us, release message begun in the first cycle after it applied "
+             "%d times", (until - from) / 1e6, taken);
+    b.result.note(text);
+    if (taken != 1)
+        b.result.fail(std::string(text) + ", not once");
 }
 
 static void check_other_port_kept_running(Bench& b, int victim)
@@ -1081,8 +1508,8 @@ static void check_latency_trend(Bench& b)
 
 static void usage()
 {
-    fprintf(stderr, "usage: tb_top [--long] [--seed N] [--plant CHECK] [--full-init] [--features LIST] --model PATH "
-                    "--out DIR SCENARIO\n");
+    fprintf(stderr, "usage: tb_top [--long] [--seed N] [--plant CHECK] [--full-init] [--all-counters] "
+                    "[--features LIST|none] --model PATH --out DIR SCENARIO\n");
     fprintf(stderr, "scenarios:");
     for (auto& s : scenarios)
         fprintf(stderr, " %s", s.name);
@@ -1105,6 +1532,8 @@ int main(int argc, char** argv)
             options.seed = strtoull(argv[++k], nullptr, 0);
         else if (arg == "--plant" && k + 1 < argc)
             options.plant = argv[++k];
+        else if (arg == "--all-counters")
+            options.all_counters = true;
         else if (arg == "--features" && k + 1 < argc) {
             std::string list = argv[++k];
             options.window = list.find("window") != std::string::npos;
@@ -1133,6 +1562,8 @@ int main(int argc, char** argv)
     // The long run of the first scenario takes the full ledger initialization
     if (options.long_mode && which == "short_frames")
         options.fast_init = false;
+    if (options.long_mode || which == "register_port")
+        options.all_counters = true;
 
     Verilated::commandArgs(argc, argv);
     Bench b(options, scenario->name);
@@ -1157,6 +1588,9 @@ int main(int argc, char** argv)
         b.driver[0]->skew_ps[5] = 0.05 * BIT_PS;
     }
 
+    if (options.plant == "qspi")
+        b.qspi.period_ps = 1e6 / 25.0;
+
     if (b.start()) {
         scenario->setup(b, traffic);
         bool reactive = !b.senders.empty();
@@ -1165,6 +1599,24 @@ int main(int argc, char** argv)
         if (!wait_idle(b, 20000 * US))
             b.result.fail("traffic did not finish in the time allowed");
         b.run_until(b.now + 20 * US);
+        if (which == "ecc_inject" || which == "ecc_grants")
+            check_ecc_sender(b);
+#ifdef TB_INTEGRATED
+        if (!b.wait_registers(2000 * US))
+            b.result.fail("register transfers of the scenario did not finish in the time allowed");
+        b.read_counters(b.options.all_counters);
+        if (!b.wait_registers(2000 * US))
+            b.result.fail("counter reads did not finish in the time allowed");
+        b.run_until(b.now + 1 * US);
+#endif
+
+        // Frames in the transmit FIFO or the cut-through buffer may be lost
+        // while a transmit domain is in reset
+        for (int port = 0; port < 2; port++)
+            for (const TxRestart& r : b.tx_restarts[port])
+                if (r.down >= b.ready_time)
+                    b.tolerate[port].push_back({r.down > 3 * US ? r.down - 3 * US : 0,
+                                                r.ready == NEVER ? NEVER : r.ready + 10 * US});
         b.finish();
         if (which == "clock_loss") {
             check_relock(b);
@@ -1173,7 +1625,14 @@ int main(int argc, char** argv)
         if (which == "resets") {
             check_relock(b);
             check_first_access(b);
+            check_core_reset_effects(b);
         }
+        if (which == "cfg_writes")
+            check_trim_window(b, 1, 1);
+        if (which == "tx_resets")
+            check_tx_resets(b);
+        if (which == "release_resets")
+            check_release_resets(b);
         if (which == "clock_loss")
             check_first_access(b);
         if (which == "stalls" || which == "r12_backlog_drain" || which == "line_rate_all_miss")

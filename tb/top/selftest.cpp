@@ -1059,11 +1059,10 @@ struct QspiTarget {
     }
 };
 
-static bool qspi_round(double tco_ps, double delay_ps, bool check_cut)
+static bool qspi_round(double tco_ps, bool check_cut, uint64_t* violations)
 {
     QspiHost host;
     QspiTarget target;
-    host.pin_delay_ps = delay_ps;
     target.tco_ps = tco_ps;
     std::vector<uint32_t> got;
     bool wrote = false;
@@ -1090,21 +1089,32 @@ static bool qspi_round(double tco_ps, double delay_ps, bool check_cut)
             last_rise = now;
         }
     }
+    *violations = host.window_violations;
     bool ok = wrote && got.size() == 2 && got[0] == 0x12345678u && got[1] == 0x9ABCDEF0u;
     if (check_cut)
         ok &= target.registers.count(0x0008) == 0 && period_min >= 66666 && host.transfers == 3;
     return ok;
 }
 
+// The host samples 17 ns before its rising edge (3 ns in, 9 ns out, 5 ns
+// setup) and flags a change up to 3.4 ns before it, so data 14 ns after the
+// falling edge passes and data 20 ns after it does not
 static void test_qspi()
 {
-    expect(qspi_round(5000, 10000, true), "QSPI write, cut write and read back at 15 MHz");
-    expect(qspi_round(20000, 10000, false), "QSPI read with data 20 ns after the falling edge");
-    expect(!qspi_round(28000, 10000, false), "QSPI read fails once data comes later than the pin delay allows");
+    uint64_t violations = 0;
+    expect(qspi_round(5000, true, &violations) && violations == 0, "QSPI write, cut write and read back at 15 MHz");
+    expect(qspi_round(14000, false, &violations) && violations == 0,
+           "QSPI read with data 14 ns after the falling edge");
+    bool ok = qspi_round(20000, false, &violations);
+    expect(!ok && violations == 16, "QSPI read fails, each nibble flagged, once data comes 20 ns after the falling edge");
     uint32_t mask;
-    expect(register_name(0x1130, &mask) == "meter_rate.3" && mask == 0xFFFF, "register map, class register");
-    expect(register_name(0x000C, &mask) == "hole_timeout" && register_name(0x0200, &mask).empty(),
-           "register map, port register and counter");
+    expect(register_name(0x70, &mask) == "meter_rate.3" && mask == 0xFFFF, "register map, class register");
+    expect(register_name(0x58, &mask) == "trim_enable.1" && mask == 1, "register map, trim_enable of class 1");
+    expect(register_name(0x0C, &mask) == "hole_timeout" && register_name(0x00, &mask).empty() &&
+               register_name(0x04, &mask).empty(),
+           "register map, port register, status and ECC sender");
+    expect(port_block(0) == 0x0100 && port_block(1) == 0x0200 && register_reset("pool_size.2") == 16384,
+           "register map, port blocks and a reset value");
 }
 
 int main(int argc, char** argv)

@@ -89,6 +89,7 @@ GrantMatch match_grants(const std::vector<IssuedGrant>& issued, const std::vecto
         for (size_t k = next; k < found; k++) {
             if (lossy(issued[k].time)) {
                 result.excused++;
+                result.lost.push_back(k);
                 continue;
             }
             snprintf(text, sizeof text, "grant issued at stamp %u (%s) never left the transmit pins, or left out of "
@@ -104,6 +105,8 @@ GrantMatch match_grants(const std::vector<IssuedGrant>& issued, const std::vecto
     for (size_t k = next; k < issued.size(); k++) {
         if (lossy(issued[k].time) || issued[k].time + 20000000 > now) {
             result.excused++;
+            if (lossy(issued[k].time))
+                result.lost.push_back(k);
             continue;
         }
         snprintf(text, sizeof text, "grant issued at stamp %u (%s) never left the transmit pins", issued[k].stamp,
@@ -339,8 +342,16 @@ void ReactiveSender::fate(const PacketHeader& header, int code, int reason, bool
         return;
     }
     // Reason codes: 0 CREDIT, 1 METER, 2 OVER, 3 DUP, 4 WINDOW
-    if (copy->within && (proto || reason == 1 || reason == 2))
-        charged++;
+    if (copy->within && (proto || reason == 1 || reason == 2)) {
+        if (!charged++) {
+            char text[200];
+            snprintf(text, sizeof text, "port %c sender %u seq %u epoch %u, %d bytes, judged %s%s at %.3f us",
+                     port ? 'B' : 'A', id, header.seq, header.epoch, header.length,
+                     reason == 1 ? "METER" : reason == 2 ? "OVER" : "CREDIT", proto ? " with a protocol error" : "",
+                     host.time() / 1e6);
+            first_charge = text;
+        }
+    }
     if (code == 0) {
         copy->forwarded = true;
         admitted_bytes += (uint64_t)copy->length;

@@ -54,6 +54,7 @@ struct GrantMatch {
     int matched = 0;
     int excused = 0;
     double max_delay_ns = 0;
+    std::vector<size_t> lost;        // issued grants excused as lost
 };
 GrantMatch match_grants(const std::vector<IssuedGrant>& issued, const std::vector<PinGrant>& pins,
                         std::function<bool(ps_t)> lossy, ps_t now, std::vector<std::string>& failures);
@@ -134,6 +135,7 @@ public:
     uint64_t trimmed = 0, dropped = 0, cancelled = 0, timeouts = 0;
     uint64_t grants_taken = 0, grants_ignored = 0, grants_ahead = 0;
     uint64_t charged = 0;            // sent within credit, yet METER, OVER or protocol error
+    std::string first_charge;
     uint64_t unmatched = 0;          // fates that match no packet in flight
     std::vector<std::string> notes;
 

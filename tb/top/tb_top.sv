@@ -259,6 +259,8 @@ module tb_ledger_probe (
     input wire         ecc_valid,
     input wire [15:0]  ecc_sender,
     input wire         ecc_uncorrectable,
+    input wire         count_cancel,
+    input wire         count_all_holes,
     input wire         init_done
 );
 
@@ -272,6 +274,7 @@ module tb_ledger_probe (
                                         input int with_fate);
     import "DPI-C" function void tb_init_done(input int port, input int done);
     import "DPI-C" function void tb_probe_error(input int port, input string text);
+    import "DPI-C" function void tb_count_event(input int port, input int what);
 
     int port;
     reg init_seen = 1'b0;
@@ -294,6 +297,10 @@ module tb_ledger_probe (
                 tb_probe_error(port, "protocol error flag without a fate");
             if (ecc_valid)
                 tb_ecc(port, {16'd0, ecc_sender}, {31'd0, ecc_uncorrectable}, {31'd0, fate_valid});
+            if (count_cancel)
+                tb_count_event(port, 0);
+            if (count_all_holes)
+                tb_count_event(port, 1);
         end
         if (init_done != init_seen)
             tb_init_done(port, {31'd0, init_done});
@@ -370,6 +377,8 @@ bind ledger_engine tb_ledger_probe ledger_probe (
     .ecc_valid         (ecc_valid),
     .ecc_sender        (ecc_sender),
     .ecc_uncorrectable (ecc_uncorrectable),
+    .count_cancel      (count_cancel),
+    .count_all_holes   (count_all_holes),
     .init_done         (init_done)
 );
 `endif
@@ -441,5 +450,354 @@ bind event_merge tb_cfg_probe cfg_probe (
     .reset     (reset),
     .cfg_apply (cfg_apply),
     .cfg_stamp (cfg_stamp)
+);
+`endif
+
+`ifdef TB_INTEGRATED
+// RECEIVE LINK PROBE
+module tb_rx_probe (
+    input wire         core_clk,
+    input wire         rx_domain_reset,
+    input wire         rx_valid,
+    input wire         rx_ready,
+    input wire         rx_up,
+    input wire         rx_clk,
+    input wire         rx_rst,
+    input wire         fifo_write
+);
+
+    import "DPI-C" context function int tb_probe_port(input string path, input int kind);
+    import "DPI-C" function void tb_probe_error(input int port, input string text);
+
+    int port;
+
+    initial port = tb_probe_port($sformatf("%m"), 5);
+
+    always @(posedge core_clk) begin
+        if (rx_domain_reset && rx_valid && rx_ready)
+            tb_probe_error(port, "receive item taken while its receive domain is in reset");
+        if (rx_domain_reset && rx_up)
+            tb_probe_error(port, "rx_up high while its receive domain is in reset");
+    end
+
+    always @(posedge rx_clk)
+        if (rx_rst && fifo_write)
+            tb_probe_error(port, "receive FIFO written while its rx_clk domain is in reset");
+
+endmodule
+
+bind link_rx_logic tb_rx_probe rx_probe (
+    .core_clk        (core_clk),
+    .rx_domain_reset (rx_domain_reset),
+    .rx_valid        (rx_valid),
+    .rx_ready        (rx_ready),
+    .rx_up           (rx_up),
+    .rx_clk          (rx_clk),
+    .rx_rst          (rx_rst),
+    .fifo_write      (fifo_write)
+);
+
+// TRANSMIT LINK PROBE
+// The core side of the crossing and the tx_clk side that empties it
+module tb_tx_probe (
+    input wire         core_clk,
+    input wire         core_rst,
+    input wire         tx_valid,
+    input wire         tx_ready,
+    input wire         fifo_active,
+    input wire         tx_clk,
+    input wire         tx_rst,
+    input wire         head_take
+);
+
+    import "DPI-C" context function int tb_probe_port(input string path, input int kind);
+    import "DPI-C" function void tb_probe_error(input int port, input string text);
+
+    int port;
+
+    initial port = tb_probe_port($sformatf("%m"), 6);
+
+    always @(posedge core_clk)
+        if (tx_valid && tx_ready && (core_rst || !fifo_active))
+            tb_probe_error(port, "transmit FIFO written while its transmit domain is in reset");
+
+    always @(posedge tx_clk)
+        if (tx_rst && head_take)
+            tb_probe_error(port, "transmit FIFO read while its tx_clk domain is in reset");
+
+endmodule
+
+bind link_tx_logic tb_tx_probe tx_probe (
+    .core_clk    (core_clk),
+    .core_rst    (core_rst),
+    .tx_valid    (tx_valid),
+    .tx_ready    (tx_ready),
+    .fifo_active (fifo_active),
+    .tx_clk      (tx_clk),
+    .tx_rst      (tx_rst),
+    .head_take   (head_take)
+);
+
+// TOP-LEVEL PROBE
+// Transmit handshakes against tx_running, and the control register
+module tb_top_probe (
+    input wire         core_clk,
+    input wire         core_reset,
+    input wire         porta_tx_valid,
+    input wire         porta_tx_ready,
+    input wire         porta_tx_running,
+    input wire         portb_tx_valid,
+    input wire         portb_tx_ready,
+    input wire         portb_tx_running,
+    input wire [2:0]   control
+);
+
+    import "DPI-C" context function int tb_probe_shared(input int kind);
+    import "DPI-C" function int tb_plant_is(input string name);
+    import "DPI-C" function void tb_probe_error(input int port, input string text);
+    import "DPI-C" function void tb_tx_event(input int port, input int what, input int valid);
+    import "DPI-C" function void tb_control(input int value);
+
+    int planted;
+    int unused;
+    reg [1:0] running_seen = 2'b00;
+    reg [1:0] waiting_ready = 2'b00;   // running again, ready not yet seen
+    reg [1:0] waiting_take = 2'b00;    // ready seen with no beat offered, none taken yet
+    reg [2:0] control_seen = 3'd0;
+
+    wire [1:0] valid   = {portb_tx_valid, porta_tx_valid};
+    wire [1:0] ready   = {portb_tx_ready, porta_tx_ready};
+    wire [1:0] running = {portb_tx_running, porta_tx_running};
+    wire [1:0] armed   = waiting_ready | (running & ~running_seen);
+
+    initial begin
+        unused = tb_probe_shared(0);
+        planted = tb_plant_is("tx_reset");
+    end
+
+    // The tx_reset plant treats an offered beat as taken
+    integer port;
+    always @(posedge core_clk) begin
+        for (port = 0; port < 2; port = port + 1) begin
+            if (!core_reset && valid[port] && (ready[port] || planted != 0) && !running[port])
+                tb_probe_error(port, "beat taken while its transmit domain is in reset");
+            if (running[port] != running_seen[port])
+                tb_tx_event(port, {31'd0, running[port]}, {31'd0, valid[port]});
+            if (armed[port] && ready[port])
+                tb_tx_event(port, 2, {31'd0, valid[port]});
+            if (waiting_take[port] && valid[port] && ready[port])
+                tb_tx_event(port, 3, 1);
+
+            if (armed[port] && ready[port]) begin
+                waiting_ready[port] <= 1'b0;
+                waiting_take[port]  <= !valid[port];
+            end else begin
+                waiting_ready[port] <= armed[port] && running[port];
+                if (valid[port] && ready[port])
+                    waiting_take[port] <= 1'b0;
+            end
+        end
+        running_seen <= running;
+        if (control != control_seen)
+            tb_control({29'd0, control});
+        control_seen <= control;
+    end
+
+endmodule
+
+bind policer_top tb_top_probe top_probe (
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .porta_tx_valid   (porta_tx_valid),
+    .porta_tx_ready   (porta_tx_ready),
+    .porta_tx_running (porta_tx_running),
+    .portb_tx_valid   (portb_tx_valid),
+    .portb_tx_ready   (portb_tx_ready),
+    .portb_tx_running (portb_tx_running),
+    .control          (control)
+);
+
+// RELEASE BUS PROBE
+module tb_release_probe (
+    input wire         rel_clk,
+    input wire         rel_reset,
+    input wire         bus_valid,
+    input wire         entry_write,
+    input wire         core_clk,
+    input wire         core_reset,
+    input wire         porta_release_valid,
+    input wire         portb_release_valid
+);
+
+    import "DPI-C" context function int tb_probe_shared(input int kind);
+    import "DPI-C" function int tb_plant_is(input string name);
+    import "DPI-C" function void tb_probe_error(input int port, input string text);
+    import "DPI-C" function void tb_release_reset(input int asserted);
+
+    int planted;
+    int unused;
+
+    initial begin
+        unused = tb_probe_shared(1);
+        planted = tb_plant_is("release_reset");
+    end
+
+    // The release_reset plant treats a byte on the bus as a message taken
+    always @(posedge rel_clk)
+        if (rel_reset && (entry_write || (planted != 0 && bus_valid)))
+            tb_probe_error(-1, "message taken while the release bus receiver is in reset");
+
+    // Reported in the time step of the change, so that a message can start
+    // on the next falling edge
+    always @(posedge rel_reset)
+        tb_release_reset(1);
+
+    always @(negedge rel_reset)
+        tb_release_reset(0);
+
+    always @(posedge core_clk)
+        if (core_reset && (porta_release_valid || portb_release_valid))
+            tb_probe_error(-1, "release count offered while the core is in reset");
+
+endmodule
+
+bind release_rx tb_release_probe release_probe (
+    .rel_clk             (rel_clk),
+    .rel_reset           (rel_reset),
+    .bus_valid           (bus_valid),
+    .entry_write         (entry_write),
+    .core_clk            (core_clk),
+    .core_reset          (core_reset),
+    .porta_release_valid (porta_release_valid),
+    .portb_release_valid (portb_release_valid)
+);
+
+// REGISTER PORT PROBE
+module tb_qspi_probe (
+    input wire         clk,
+    input wire         reset,
+    input wire         io_oe,
+    input wire         reg_write,
+    input wire         reg_read,
+    input wire [15:0]  reg_address,
+    input wire [31:0]  reg_wdata
+);
+
+    import "DPI-C" context function int tb_probe_shared(input int kind);
+    import "DPI-C" function void tb_probe_error(input int port, input string text);
+    import "DPI-C" function void tb_qspi_drive(input int on);
+    import "DPI-C" function void tb_qspi_reset(input int asserted);
+    import "DPI-C" function void tb_reg_write(input int address, input int data);
+
+    int unused;
+
+    initial unused = tb_probe_shared(2);
+
+    always @(posedge clk) begin
+        if (reset && (io_oe || reg_write || reg_read))
+            tb_probe_error(-1, "register port active while the core is in reset");
+        if (!reset && reg_write)
+            tb_reg_write({16'd0, reg_address}, reg_wdata);
+    end
+
+    // Reported in the time step of the change, so that CS# can fall in the
+    // first cycle after the reset
+    always @(posedge reset)
+        tb_qspi_reset(1);
+
+    always @(negedge reset)
+        tb_qspi_reset(0);
+
+    always @(io_oe)
+        tb_qspi_drive({31'd0, io_oe});
+
+endmodule
+
+bind qspi_port tb_qspi_probe qspi_probe (
+    .clk         (clk),
+    .reset       (reset),
+    .io_oe       (io_oe),
+    .reg_write   (reg_write),
+    .reg_read    (reg_read),
+    .reg_address (reg_address),
+    .reg_wdata   (reg_wdata)
+);
+
+// LIVE CONFIGURATION PROBE
+// Reports the live copy of a port's configuration in the first cycle after
+// reset and every field that changes after that. Ports are sized for eight
+// classes.
+module tb_live_probe (
+    input wire         clk,
+    input wire         reset,
+    input wire [15:0]  default_credit,
+    input wire [23:0]  hole_timeout,
+    input wire [15:0]  age_period,
+    input wire [127:0] meter_rate,
+    input wire [191:0] meter_burst,
+    input wire [7:0]   trim_enable,
+    input wire [191:0] pool_size
+);
+
+    import "DPI-C" context function int tb_probe_port(input string path, input int kind);
+    import "DPI-C" function void tb_cfg_live(input int port, input int field, input int index, input int value,
+                                             input int first);
+
+    int port;
+    reg         seen = 1'b0;
+    reg [15:0]  last_default_credit;
+    reg [23:0]  last_hole_timeout;
+    reg [15:0]  last_age_period;
+    reg [127:0] last_meter_rate;
+    reg [191:0] last_meter_burst;
+    reg [7:0]   last_trim_enable;
+    reg [191:0] last_pool_size;
+
+    initial port = tb_probe_port($sformatf("%m"), 7);
+
+    integer c;
+    always @(posedge clk) begin
+        if (reset) begin
+            seen <= 1'b0;
+        end else begin
+            if (!seen || default_credit != last_default_credit)
+                tb_cfg_live(port, 0, 0, {16'd0, default_credit}, {31'd0, !seen});
+            if (!seen || hole_timeout != last_hole_timeout)
+                tb_cfg_live(port, 1, 0, {8'd0, hole_timeout}, {31'd0, !seen});
+            if (!seen || age_period != last_age_period)
+                tb_cfg_live(port, 2, 0, {16'd0, age_period}, {31'd0, !seen});
+            for (c = 0; c < 8; c = c + 1) begin
+                if (!seen || meter_rate[16 * c +: 16] != last_meter_rate[16 * c +: 16])
+                    tb_cfg_live(port, 3, c, {16'd0, meter_rate[16 * c +: 16]}, {31'd0, !seen});
+                if (!seen || meter_burst[24 * c +: 24] != last_meter_burst[24 * c +: 24])
+                    tb_cfg_live(port, 4, c, {8'd0, meter_burst[24 * c +: 24]}, {31'd0, !seen});
+                if (!seen || trim_enable[c] != last_trim_enable[c])
+                    tb_cfg_live(port, 5, c, {31'd0, trim_enable[c]}, {31'd0, !seen});
+                if (!seen || pool_size[24 * c +: 24] != last_pool_size[24 * c +: 24])
+                    tb_cfg_live(port, 6, c, {8'd0, pool_size[24 * c +: 24]}, {31'd0, !seen});
+            end
+            seen <= 1'b1;
+        end
+        last_default_credit <= default_credit;
+        last_hole_timeout   <= hole_timeout;
+        last_age_period     <= age_period;
+        last_meter_rate     <= meter_rate;
+        last_meter_burst    <= meter_burst;
+        last_trim_enable    <= trim_enable;
+        last_pool_size      <= pool_size;
+    end
+
+endmodule
+
+bind reg_port_config tb_live_probe live_probe (
+    .clk            (clk),
+    .reset          (reset),
+    .default_credit (cfg_default_credit),
+    .hole_timeout   (cfg_hole_timeout),
+    .age_period     (cfg_age_period),
+    .meter_rate     (cfg_meter_rate),
+    .meter_burst    (cfg_meter_burst),
+    .trim_enable    (cfg_trim_enable),
+    .pool_size      (cfg_pool_size)
 );
 `endif

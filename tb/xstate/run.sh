@@ -78,7 +78,7 @@ expect_failure() {
 
 build "$rtl" "$out/obj" || exit 1
 run "$out/obj" "$out/plant_force.log" +run_us=10 +plant=op_valid > /dev/null
-expect_failure force a_engine.op_valid "$out/plant_force.log"
+expect_failure force port_a.engine.op_valid "$out/plant_force.log"
 
 # The ledger stage of both engines loses the reset of upd_valid, in a copy of the RTL
 copy=$out/plant_reset_rtl
@@ -91,7 +91,7 @@ if cmp -s "$rtl/ledger_engine.v" "$copy/ledger_engine.v"; then
     failures=$((failures + 1))
 elif build "$copy" "$out/obj_reset"; then
     run "$out/obj_reset" "$out/plant_reset.log" +run_us=10 > /dev/null
-    expect_failure reset a_engine.fate_valid "$out/plant_reset.log"
+    expect_failure reset port_a.engine.fate_valid "$out/plant_reset.log"
 else
     failures=$((failures + 1))
 fi

@@ -138,18 +138,33 @@ module tb_xstate;
     xstate_watch #(.NAME("porta_rx_ready"))           w10 (core_armed, dut.porta_rx_ready);
     xstate_watch #(.NAME("portb_rx_valid"))           w11 (core_armed, dut.portb_rx_valid);
     xstate_watch #(.NAME("portb_rx_ready"))           w12 (core_armed, dut.portb_rx_ready);
-    xstate_watch #(.NAME("a_engine.op_valid"))        w13 (core_armed, dut.core.a_engine.op_valid);
-    xstate_watch #(.NAME("a_engine.op_ready"))        w14 (core_armed, dut.core.a_engine.op_ready);
-    xstate_watch #(.NAME("a_engine.fate_valid"))      w15 (core_armed, dut.core.a_engine.fate_valid);
-    xstate_watch #(.NAME("b_engine.op_valid"))        w16 (core_armed, dut.core.b_engine.op_valid);
-    xstate_watch #(.NAME("b_engine.op_ready"))        w17 (core_armed, dut.core.b_engine.op_ready);
-    xstate_watch #(.NAME("b_engine.fate_valid"))      w18 (core_armed, dut.core.b_engine.fate_valid);
+    xstate_watch #(.NAME("port_a.engine.op_valid"))        w13 (core_armed, dut.core.port_a.engine.op_valid);
+    xstate_watch #(.NAME("port_a.engine.op_ready"))        w14 (core_armed, dut.core.port_a.engine.op_ready);
+    xstate_watch #(.NAME("port_a.engine.fate_valid"))      w15 (core_armed, dut.core.port_a.engine.fate_valid);
+    xstate_watch #(.NAME("port_b.engine.op_valid"))        w16 (core_armed, dut.core.port_b.engine.op_valid);
+    xstate_watch #(.NAME("port_b.engine.op_ready"))        w17 (core_armed, dut.core.port_b.engine.op_ready);
+    xstate_watch #(.NAME("port_b.engine.fate_valid"))      w18 (core_armed, dut.core.port_b.engine.fate_valid);
     xstate_watch #(.NAME("porta_tx_clk"))             w19 (porta_armed, porta_tx_clk);
     xstate_watch #(.NAME("porta_tx_frame"))           w20 (porta_armed, porta_tx_frame);
     xstate_watch #(.NAME("porta_tx_data"), .WIDTH(8)) w21 (porta_armed, porta_tx_data);
     xstate_watch #(.NAME("portb_tx_clk"))             w22 (portb_armed, portb_tx_clk);
     xstate_watch #(.NAME("portb_tx_frame"))           w23 (portb_armed, portb_tx_frame);
     xstate_watch #(.NAME("portb_tx_data"), .WIDTH(8)) w24 (portb_armed, portb_tx_data);
+    xstate_watch #(.NAME("port_a.engine.grant_valid")) w25 (core_armed, dut.core.port_a.engine.grant_valid);
+    xstate_watch #(.NAME("port_b.engine.grant_valid")) w26 (core_armed, dut.core.port_b.engine.grant_valid);
+    xstate_watch #(.NAME("porta_tx_valid"))            w27 (core_armed, dut.porta_tx_valid);
+    xstate_watch #(.NAME("portb_tx_valid"))            w28 (core_armed, dut.portb_tx_valid);
+    xstate_watch #(.NAME("porta_release_valid"))       w29 (core_armed, dut.porta_release_valid);
+    xstate_watch #(.NAME("portb_release_valid"))       w30 (core_armed, dut.portb_release_valid);
+    xstate_watch #(.NAME("release_error"))             w31 (core_armed, dut.release_error);
+    xstate_watch #(.NAME("porta_cfg_apply"))           w32 (core_armed, dut.porta_cfg_apply);
+    xstate_watch #(.NAME("portb_cfg_apply"))           w33 (core_armed, dut.portb_cfg_apply);
+    xstate_watch #(.NAME("cfg_pending"), .WIDTH(2))    w34 (core_armed, dut.cfg_pending);
+    xstate_watch #(.NAME("control"), .WIDTH(3))        w35 (core_armed, dut.control);
+    xstate_watch #(.NAME("counter_data_valid"))        w36 (core_armed, dut.counter_data_valid);
+    xstate_watch #(.NAME("qspi.io_oe"))                w37 (core_armed, dut.qspi.io_oe);
+    xstate_watch #(.NAME("qspi.reg_write"))            w38 (core_armed, dut.qspi.reg_write);
+    xstate_watch #(.NAME("qspi.reg_read"))             w39 (core_armed, dut.qspi.reg_read);
 
     // PLANTED FAULT
     // +plant=op_valid forces port A's operation valid unknown for 100 ns.
@@ -161,9 +176,9 @@ module tb_xstate;
         if (plant == "op_valid") begin
             wait (core_armed);
             #(1000.0);
-            force dut.core.a_engine.op_valid = 1'bx;
+            force dut.core.port_a.engine.op_valid = 1'bx;
             #(100.0);
-            release dut.core.a_engine.op_valid;
+            release dut.core.port_a.engine.op_valid;
         end
     end
 
@@ -234,6 +249,21 @@ module tb_xstate;
         w22.report(failed); errors += failed;
         w23.report(failed); errors += failed;
         w24.report(failed); errors += failed;
+        w25.report(failed); errors += failed;
+        w26.report(failed); errors += failed;
+        w27.report(failed); errors += failed;
+        w28.report(failed); errors += failed;
+        w29.report(failed); errors += failed;
+        w30.report(failed); errors += failed;
+        w31.report(failed); errors += failed;
+        w32.report(failed); errors += failed;
+        w33.report(failed); errors += failed;
+        w34.report(failed); errors += failed;
+        w35.report(failed); errors += failed;
+        w36.report(failed); errors += failed;
+        w37.report(failed); errors += failed;
+        w38.report(failed); errors += failed;
+        w39.report(failed); errors += failed;
 
         if (errors == 0)
             $display("PASS four-state run, no unknown control output");
