@@ -243,18 +243,21 @@ A reset of each domain alone does the following.
   again under the epoch rules.
 * rx_clk of one port (clock or alignment lost, relock). The port freezes and
   relocks as the architecture describes, and the other port runs on.
-* rel_clk (core reset, or bit 2 of the control register). The receiver
-  drops the message in progress and every byte up to the next gap, and
-  the crossing FIFO's entries in flight are lost. The core keeps the newest
-  count it has per class, and release messages carry cumulative counts, so
-  none is lost for good. If rel_clk stops, the release FIFO's write side
-  stops with it.
+* rel_clk alone (bit 2 of the control register). The receiver drops the
+  message in progress and every byte up to the next gap, and the crossing
+  FIFO's entries in flight are lost. The core keeps the newest count it has
+  per class, and release messages carry cumulative counts, so none is lost
+  for good. A core reset clears those counts with the rest of the core. If
+  rel_clk stops, the release FIFO's write side stops with it.
 * Register port. It runs in core_clk and has no reset of its own besides
   the core's. CS# rising ends a transfer at once, a write cut short has no
   effect, and a transfer whose CS# falls in the first cycle after a core
   reset is served.
 * A transmitter alone can also be held in reset from the control register
-  (bit 0 port A, bit 1 port B), with the effect described for tx_clk.
+  (bit 0 port A, bit 1 port B), with the effect described for tx_clk. Its
+  forwarded clock stops with the gearing, so the NIC engine must realign
+  when it returns. Meanwhile the cut-through buffer fills and the parser
+  drops and counts the packets that find no room.
 
 No interface accepts a transfer while the logic behind it is in reset.
 
