@@ -151,7 +151,18 @@ event_discarded[15:0]      out  grant: ``credit_prev`` discarded by a new
                                 epoch
 event_uncached             out  grant: the ledger came from SRAM
 event_count[31:0]          out  release: cumulative freed bytes
+early_valid                out  an event comes in the next cycle
+early_kind[2:0]            out  its kind
+early_sender[15:0]         out  its sender
 =========================  ===  ==============================================
+
+In the cycle before each ``event_valid`` (the operation's ledger stage) the
+engine drives ``early_valid`` with the coming event's kind and sender. The
+scheduler starts its block RAM reads of the sender's bits there, so that
+its outputs follow each event in the cycle after ``event_valid``, the next
+ledger stage at the earliest. The scheduler clears its RAMs for 1,024
+cycles after reset and takes no event meanwhile; the engine takes no
+operation in that time.
 
 Scheduler to engine
 -------------------

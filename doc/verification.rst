@@ -1095,9 +1095,10 @@ scenario leaves no counters or the merge fails. Coverage counts whether or
 not a scenario passes its own checks.
 
 Verilator places a point on each statement block and branch, not on each
-source line, and continuous assignments carry none. ``policer_core.v``,
-``policer_port.v``, ``sched_log.v`` and ``sched_share.v`` are wiring and
-assignments, so they have no points.
+source line, and continuous assignments carry none. ``policer_core.v`` and
+``policer_port.v`` are wiring and assignments, so they have no points. The
+table below is from the run on the RTL of d6ac553, whose scheduler still
+had ``sched_log.v`` and ``sched_share.v``.
 
 ==================  =======  ======  ========
 File                Covered  Points  Per cent

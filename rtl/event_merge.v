@@ -75,7 +75,8 @@ module event_merge #(
     wire older      = parser_valid && $signed(parser_stamp - held_stamp) <= 0;
     wire offer      = held_valid && !older;
     wire cfg_wait   = cfg_pending && !cfg_apply;
-    wire open_slot  = !reset && !held_valid && quiet && !cfg_wait;
+    wire cfg_busy   = cfg_pending || cfg_apply;     // no request in the apply cycle
+    wire open_slot  = !reset && !held_valid && quiet && !cfg_busy;
     wire take_rel   = open_slot && release_valid && (release_turn || !sched_valid);
     wire take_sched = open_slot && sched_valid && !take_rel;
 

@@ -74,6 +74,18 @@ module grant_scheduler #(
         limit = |units[17:10] ? 10'd1023 : units[9:0];
     endfunction
 
+    // The pool_size of the classes whose select bits are set, ORed
+    function [23:0] size_or;
+        input [CLASSES-1:0]    hot;
+        input [24*CLASSES-1:0] sizes;
+        integer c;
+        begin
+            size_or = 24'd0;
+            for (c = 0; c < CLASSES; c = c + 1)
+                size_or = size_or | (sizes[24*c +: 24] & {24{hot[c]}});
+        end
+    endfunction
+
     // Pool or pool size in 64-byte units, limited to 0 to 1,024, from the
     // byte count shifted right by six
     function [10:0] units_of;
@@ -227,7 +239,9 @@ module grant_scheduler #(
     // ARRIVAL UPDATE
     // Every write that an arrival makes is known from the event alone. The
     // bits from the RAMs decide only what is counted: the queue push, the
-    // unqueued count and the class moves.
+    // unqueued count and the class moves. The terms from the event are kept
+    // as nets, because the mapper takes every input as early and would
+    // otherwise place the late RAM bits deepest.
     (* keep *) wire left_out   = judged && event_request && !room;                  // a new sender finds the queue full
     (* keep *) wire leaves_out = judged && ((event_request && room) || withdrawn);  // an unqueued sender is pushed or withdraws
 
@@ -531,30 +545,14 @@ module grant_scheduler #(
     assign unqueued_count = unqueued;
 
     // POOL SIZE INPUTS
-    // One AND-OR over a one-hot select serves the cap of the event's class
-    // and, in a cycle without an event, the class a share refresh picked.
-    // The select holds a register, so synthesis cannot prove it one-hot and
-    // keeps the AND-OR, which costs fewer LUTs than a multiplexer tree.
     wire [23:0] pool_size [0:CLASSES-1];
-    wire [23:0] size_here;
+    wire [23:0] size_here;                      // of the event's class, or of the class a refresh picked
 
     generate
         for (g = 0; g < CLASSES; g = g + 1) begin : size_inputs
             assign pool_size[g] = cfg_pool_size[24*g +: 24];
         end
     endgenerate
-
-    function [23:0] size_of;
-        input [CLASSES-1:0]    hot;
-        input [24*CLASSES-1:0] sizes;
-        integer c;
-        begin
-            size_of = 24'd0;
-            for (c = 0; c < CLASSES; c = c + 1)
-                size_of = size_of | (sizes[24*c +: 24] & {24{hot[c]}});
-        end
-    endfunction
-
 
     // CLASS STATE
     // Each class keeps its count n, the shift ceil(log2(max(1, n))), its
@@ -579,14 +577,11 @@ module grant_scheduler #(
     // EVENT CLASS SELECT
     // The share register of each class takes its share at n + 1 or at n - 1
     // in the event cycle. Which of the two is known from the event alone, so
-    // the pending bit and counted class from the RAMs only enable the write.
-    // Only the event's own class can rise, so its share at n + 1 is read
-    // from the table by event_class. A class that a move leaves can be any
-    // class, so every class keeps its share at n - 1 in a register.
-    // Three LUT levels behind the RAMs: the lane OR, the class match with
-    // its term, and the choice by the pending bit. The terms from the event
-    // are kept as nets, so that the mapper cannot place the late RAM bits
-    // deeper than the terms.
+    // the pending bit and counted class from the RAMs only enable the write,
+    // three LUT levels behind the RAMs. Only the event's own class can rise,
+    // so its share at n + 1 comes from the table. A class that a move leaves
+    // can be any class, so every class keeps its share at n - 1 in a
+    // register.
     reg  [CLASSES-1:0] committed;               // a share refresh writes this class
     wire [CLASSES-1:0] takes_bus;
     wire [CLASSES-1:0] changes;
@@ -611,6 +606,8 @@ module grant_scheduler #(
     reg [INDEX_BITS-1:0] own_class;
     reg                  left_down;
     reg [INDEX_BITS-1:0] left_class;
+
+    wire own_write = own_up || own_down;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -746,14 +743,13 @@ module grant_scheduler #(
     // again from the new size at its present shift (the capture) and written
     // in the first later cycle with the table port free and no event (the
     // commit). A step that writes the class in between makes its shift
-    // stale, so the capture is dropped and taken again. The cap of the pools
-    // reads cfg_pool_size itself and waits for none of this. One class is
-    // handled at a time: it is picked from the compare, its size is selected
-    // by the registered pick, and it is captured in the cycle after, so no
-    // select is formed in the cycle that uses it. Its copy of the size is
-    // written at the commit, so a dropped capture leaves it stale.
-    wire                  own_write   = own_up || own_down;
-    reg                   table_init;           // the clear's first cycles, one per class
+    // stale, so the capture is dropped and taken again. One class is handled
+    // at a time. It is picked from the compare, its size is taken through
+    // the cap's selection in a cycle without an event, and it is captured in
+    // the cycle after. Its copy of the size is written at the commit, so a
+    // dropped capture leaves it stale. The cap reads cfg_pool_size itself
+    // and waits for none of this.
+    reg table_init;                             // the clear's first cycles, one per class
 
     always @(posedge clk) begin
         if (reset)
@@ -940,6 +936,10 @@ module grant_scheduler #(
     (* ram_style = "distributed" *) reg [31:0] released [0:CLASSES-1];    // last cumulative count
     reg [10:0] pool_units [0:CLASSES-1];
 
+    // One AND-OR over a one-hot select serves the cap of the event's class
+    // and, in a cycle without an event, the class that a refresh picked. The
+    // select holds a register, so synthesis cannot prove it one-hot and
+    // keeps the AND-OR, which takes fewer LUTs than a multiplexer tree.
     wire [39:0] pool_here = pool[event_index];
     wire [CLASSES-1:0] size_hot;
 
@@ -949,7 +949,7 @@ module grant_scheduler #(
         end
     endgenerate
 
-    assign size_here = size_of(size_hot, cfg_pool_size);
+    assign size_here = size_or(size_hot, cfg_pool_size);
     wire [31:0] freed     = event_count - released[event_index];
 
     // The arrival's loss enters as its complement with a carry in, so no
@@ -980,8 +980,11 @@ module grant_scheduler #(
     wire        unused_sum_low;
 
     assign {pool_sum, unused_sum_low} = {pool_here[39], pool_here, 1'b1} + {{7{change[33]}}, change, seen_arrival};
-    wire        over_cap    = change_capped && !cap_sign;
-    wire        below_floor = pool_sum[40] && !pool_sum[39];
+
+    // Kept as nets, so that each bit of the new pool is one LUT behind them
+    (* keep *) wire over_cap    = change_capped && !cap_sign;
+    (* keep *) wire below_floor = pool_sum[40] && !pool_sum[39];
+
     wire [39:0] pool_new    = over_cap ? {16'd0, size_here} : below_floor ? {1'b1, 39'd0} : pool_sum[39:0];
     wire [10:0] units_new   = over_cap ? units_of({17'd0, size_here[23:6]}) : units_of(pool_sum[40:6]);
 

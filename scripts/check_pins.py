@@ -113,7 +113,7 @@ def top_ports(top_file):
         raise PlanError("yosys not found on PATH, cannot read %s" % top_file)
     with tempfile.TemporaryDirectory() as scratch:
         out = Path(scratch) / "ports.json"
-        run = subprocess.run(["yosys", "-q", "-p", "read_verilog %s; write_json %s" % (top_file, out)],
+        run = subprocess.run(["yosys", "-q", "-p", "read_verilog %s; proc; write_json %s" % (top_file, out)],
                              capture_output=True, text=True)
         if run.returncode != 0 or not out.is_file():
             raise PlanError("yosys could not read %s:\n%s" % (top_file, run.stderr))

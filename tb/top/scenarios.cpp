@@ -716,17 +716,22 @@ static void clock_loss_grants(Bench& b, Traffic&)
     // No grant leaves a frozen port
     b.at(until, [&b]() {
         for (auto& seg : b.segments) {
+            // A grant stamped before the freeze may leave the engine after
+            // it, because the freeze takes effect in stamp order.
             ps_t frozen_at = NEVER;
+            uint32_t frozen_stamp = 0;
             for (auto& mark : seg.port[0].marks) {
-                if (mark.frozen && mark.time > b.ready_time)
+                if (mark.frozen && mark.time > b.ready_time) {
                     frozen_at = mark.time;
+                    frozen_stamp = mark.stamp;
+                }
                 if (!mark.frozen && frozen_at != NEVER) {
                     for (auto& g : b.tap[0].grants)
                         if (g.time > frozen_at + 1 * US && g.time < mark.time)
                             b.result.fail("port A: grant at the pins while the port was frozen");
                     for (auto& g : seg.port[0].grants)
-                        if (g.time > frozen_at && g.time < mark.time)
-                            b.result.fail("port A: engine issued a grant while the port was frozen");
+                        if (g.stamp > frozen_stamp && g.stamp < mark.stamp)
+                            b.result.fail("port A: engine issued a grant stamped while the port was frozen");
                     frozen_at = NEVER;
                 }
             }

@@ -48,7 +48,7 @@ RUNS="mixed:1 mixed:2 mixed:3 mixed:4 pools:1 pools:2 throttle:1 overflow:1 over
 # run_one TB LOG NAME SEED: one scenario, sets $outcome
 run_one() {
     local tb=$1 log=$2
-    timeout 600 "$tb" --scenario "$3" --seed "$4" --delay "${SCHEDULER_DELAY:-1}" --settle "${SCHEDULER_SETTLE:-0}" > "$log" 2>&1
+    timeout 600 "$tb" --scenario "$3" --seed "$4" --delay "${SCHEDULER_DELAY:-1}" --settle "${SCHEDULER_SETTLE:-1024}" > "$log" 2>&1
     local status=$?
     if [ $status -eq 0 ] && tail -n 1 "$log" | grep -q '^PASS'; then
         outcome=pass

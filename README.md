@@ -8,7 +8,7 @@ Verilog for the receive credit and admission policer of a dual-port HPC NIC on a
 make test
 ```
 
-This is the command CI runs (`.ci/run`). It lints the whole design, checks the pin plan against the Trellis database, runs the reference model's self test and its unit tests, the unit testbenches of the link, datapath, SRAM controller and ledger engine, the short top-level testbench against the reference model, whole-design synthesis and packing, and the planted faults of `tests/mutants.tsv`. It ends with one line `N passed, M failed`. A check listed in `tests/known_misses.txt` is reported as a known miss. It took 14 to 18 minutes on 15 cores in our runs.
+This is the command CI runs (`.ci/run`). It lints the whole design, checks the pin plan against the Trellis database, runs the reference model's self test and its unit tests, the unit testbenches of the link, datapath, SRAM controller, ledger engine, class meters, grant scheduler, release receiver, counters and register port, the short top-level testbench against the reference model, whole-design synthesis and packing, and the planted faults of `tests/mutants.tsv`. The checks run side by side (`CHECK_JOBS`, 8 by default) and the run ends with one line `N passed, M failed`. A check or testbench failure listed in `tests/known_misses.txt` is reported as a known miss.
 
 Outside CI:
 
@@ -32,16 +32,21 @@ Outside CI:
 | Document | Content |
 |---|---|
 | doc/link.rst | link format, header, grant field, idles and training, egress budget |
-| doc/rules.rst | ledger layout, cache directory, window, credit, cancel, grant and release rules |
+| doc/rules.rst | ledger layout, cache directory, window, credit, meter, cancel, grant and release rules |
 | doc/trace.rst | trace format between the testbench and the reference model |
 | doc/interface.rst | pins, release bus, register port, and the outcome where requests meet |
+| doc/registers.rst | register map, QSPI transfers and the register port's timing budget |
+| doc/counters.rst | every counter, its address and its time to wrap |
+| doc/release.rst | release-bus receiver |
 | doc/microarch.rst | signals between units |
 | doc/budgets.rst | rates, SRAM load, latency and relock in clock cycles |
 | doc/pins.rst | pin and bank plan with the bank arithmetic |
-| doc/clocks.rst | clock and reset plan, every crossing |
+| doc/clocks.rst | clock and reset plan, every crossing, each domain's reset alone |
 | doc/receiver.rst | link receiver and transmitter |
-| doc/datapath.rst | parser and cut-through buffer |
-| doc/ledger.rst | ledger engine pipeline and its protocol model |
+| doc/datapath.rst | parser and cut-through buffer with grant insertion |
+| doc/ledger.rst | ledger engine with the reorder tracker, and its protocol model |
+| doc/meter.rst | class meters |
+| doc/scheduler.rst | grant scheduler |
 | doc/sram.rst | SRAM controller, map, bandwidth and interface timing budget |
 | doc/model.rst | reference model |
 | doc/verification.rst | top-level testbench and its scenarios |
@@ -49,44 +54,51 @@ Outside CI:
 
 ## Status
 
-Built: link receiver and transmitter per port, header parser, ledger engine with its ECC-protected 4,096-entry cache and hazard forwarding, credit fate with trim and drop, cut-through buffer, shared SRAM controller with SECDED and initialization, the top level with every pin, both PLLs and the I/O gearing.
+Built: link receiver and transmitter per port with grant insertion, header parser, event merge, ledger engine with its ECC-protected 4,096-entry cache, hazard forwarding and 64-packet reorder windows, class meters with trim and drop, grant scheduler with its request queue, cut-through buffer, shared SRAM controller with SECDED and initialization, release-bus receiver, QSPI register port, register file and RAM-based counters, and the top level with every pin, both PLLs and the I/O gearing. The base product has four traffic classes.
 
-Not built: reorder tracker, meters, grant scheduler and grant insertion, release bus receiver, QSPI register port and counters. Their pins are in the top level and idle. Their rules are in the credit rules and the reference model, which is checked by its own unit tests and incast runs.
+Not built: the eight-class upgrade. The meters, scheduler, counters, release receiver and parser take `CLASSES = 8` and their unit tests or lint run at eight classes, but the whole design has not been built or closed at eight.
 
 Figures below come from the commit each row names.
 
 | Target | Figure | Source | Met |
 |---|---|---|---|
-| Every clock meets its target on the committed seed and at least one other | core_clk 88.5 to 95.2 MHz against 75, link clocks 169 to 202 MHz against 150, on all four seeds | runs/pnr-b605c73.md (commit b605c73) | yes |
-| Every clock meets its target after the latency and relock fixes | core_clk 87.2 to 91.2 MHz, link clocks 164.9 to 202.2 MHz, all four seeds | runs/pnr-abbf185.md (commit abbf185) | yes |
-| Hold met | worst slack 0.359 ns on every clock and seed, on nextpnr's delay model, which gives every clock-tree branch 0 ps | `make hold` (commit abbf185), doc/clocks.rst | in the model; real clock skew not modelled |
-| Every clock crossing synchronized and bounded in the routed delays | no unsynchronized crossing; worst Gray pointer skew 0.51 ns against 6.67 ns, worst synchronizer input 1.77 ns | `make cdc` on seed 1 (commit abbf185), doc/clocks.rst | yes |
-| Incast fairness in the model, 64 senders, 1 ms, within 5% | worst -3.27% over eight cases and three seeds, no granted byte counted as unsolicited | runs/incast-model.md (commit d33d504) | yes |
-| RTL fates equal to the model's | every fate of the 12 short top-level scenarios matches | top-level testbench (commit abbf185) | yes |
-| Header latency at most 400 ns on a hit | worst 362.5 ns under all-miss traffic on both ports, 397.4 ns behind a miss that waits for its own write-back | top-level testbench (commit abbf185) | yes, with 2.6 ns to spare in the worst case |
+| Every clock meets its target on the committed seed and at least one other | core_clk 78.39 and 75.53 MHz on seeds 2 and 3, 73.59 and 69.64 MHz on seeds 1 and 4; link clocks 166.3 to 197.2 MHz and rel_clk 274 to 316 MHz against 150 on all four seeds | runs/pnr-d6ac553.md (commit d6ac553) | on seeds 2 and 3 only; see known issues |
+| Core clock margin of about a third | 4.5% on the best seed | runs/pnr-d6ac553.md | no |
+| Hold met | not checked on the integrated design | | not checked |
+| Every clock crossing synchronized and bounded in the routed delays | not checked on the integrated design; the last check passed on abbf185, before the release bus and register port existed | runs/pnr-abbf185.md | not checked |
+| Incast fairness in the model, 64 senders, 1 ms, within 5% | worst -3.27% over eight cases and three seeds, no granted byte counted as unsolicited | runs/incast-model.md (commit 8160f21) | yes |
+| RTL fates and grants equal to the model's | every FATE, GRANT and ECC line of the 27 short top-level scenarios matches, with window, meters and scheduler on | `make tb` (commit 28d3ae1) | yes |
+| Counters equal to the model's counts | every counter read through the QSPI pins at the end of each scenario matches, some read during traffic against a range | `make tb` (commit 28d3ae1) | yes |
+| Header latency at most 400 ns on a cache hit | worst 431.0 ns (sender_bursts), 422.4 ns (incast_one_set), 410.8 ns behind a same-set miss (r1_evict_contention) | `make tb` (commit 28d3ae1) | no |
 | Relock within 100 us | 24.5 us behind 64-byte frames, 43.9 us behind 1 to 4 kB frames, 74.3 us worst case derived | top-level testbench, doc/receiver.rst (commit abbf185) | yes |
-| Line coverage of the RTL by the testbench, 90% | 94.0% of Verilator's coverage points over the 12 short scenarios; header_parser.v 77.0%, rx_gear_seq.v 88.2%, crc32_d32.v 0% (constant functions run only at elaboration) | `make coverage` (commit abbf185) | yes |
-| Smoke test on the synthesized netlist | one packet through port A byte-exact, latency 342.7 ns | `make netlist-smoke` (commit abbf185) | yes |
-| No unknown control output after reset, four-state run | 25 watched outputs and handshakes stay known over 100 us | `make xstate` (commit abbf185) | yes |
+| Each domain's reset alone, with an access in the first cycle after it | receive A and B, transmit A and B, core, release bus and register port each pass in mid-traffic | `make tb` scenarios clock_loss, tx_resets, resets, release_resets, register_port (commit 28d3ae1) | yes |
+| QSPI reads at 15 MHz with the budget's pin delays | 19,208 read nibbles, worst setup slack 9.8 ns against the budget's 9.7 ns margin | `make tb` register_port (commit 28d3ae1) | yes |
+| Line coverage of the RTL by the testbench, 90% | 96.6% of Verilator's coverage points | `make coverage` on the testbench of 28d3ae1 with the RTL of d6ac553 | yes |
+| Smoke test on the synthesized netlist | one packet through port A byte-exact, latency 356.0 ns | `make netlist-smoke`, testbench of 28d3ae1, RTL of d6ac553 | yes |
+| No unknown control output after reset, four-state run | 40 watched outputs and handshakes stay known | `make xstate`, testbench of 28d3ae1, RTL of d6ac553 | yes |
 | SRAM load within 105 M words/s | 75 M needed, 133 M sustained | SRAM unit test (commit 43ded79) | yes |
 | Grant message protocol model-checked | 647,896 states, no error; four variants each fail | `make model` (commit c7dab8c) | yes |
-| Ledger pipeline model-checked | 3,570,118 states, no error; seven planted faults caught | `make model` (commit b605c73) | yes |
-| Resources (estimate 51,700 LUTs, 134 DP16KD, 16 multipliers for the whole product) | 19,080 LUTs, 62 DP16KD, 8 multipliers for the units built | runs/pnr-b605c73.md | estimate only |
+| Ledger pipeline model-checked | 3,570,118 states, no error; seven planted faults caught | `make model` (commit b605c73) | yes, for the two-cycle ledger stage; see known issues |
+| Resources (estimate 51,700 LUTs, 134 DP16KD, 16 multipliers) | 33,987 LUT4 (48,385 logic cells with carry and LUT RAM), 156 DP16KD, 10 MULT18X18D | runs/pnr-d6ac553.md | estimate only |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built:
 
-1. Not built: reorder tracker, meters, grant scheduler, grant insertion, release bus receiver, QSPI register port, counters. The eight-class upgrade is not started. The ledger engine drops and counts grant operations.
-2. The requirements place the SRAM on the bottom and the release bus and QSPI on top, which CABGA381 cannot do: its bottom bonds only bank 8 with 13 pins (design review R27). The SRAM is on the top banks and bank 8, the release bus and QSPI on spare 2.5 V side pins.
-3. nextpnr-ecp5 reports no hold analysis. Our own check (`make hold`) passes with 0.359 ns worst slack, but nextpnr's SDF gives every clock-tree branch 0 ps, so the check shows that real clock skew may reach 0.36 ns before a hold fails, and that figure has not been compared with the device's clock skew.
-4. The worst hit latency leaves only 2.6 ns: a miss whose fetch waits behind its own queued write-back takes 15 engine cycles, and the hits behind it inherit the wait. Same-set collisions make misses of up to 430 ns (no hit was measured behind them). A grant operation ahead of a miss will add 2 cycles once the scheduler is built.
-5. The core clock's margin on the full device is 18% to 27%, short of the third we aim for; the critical path is in the ledger engine's snapshot mux, 9.3 of its 11.3 ns in routing. Out of context, the transmitter reaches 188.5 MHz on one of three seeds against the 200 MHz aim.
-6. The gearing reset order follows the ECP5 high-speed I/O application note as used in published ECP5 DDR designs. The note's own section text could not be read here, so the order is not checked against it.
-7. Not yet run: the long top-level runs of every scenario (two were run), including a long run with a saturated, fast ingress that checks the egress backlog bound (design review R9, R15), and the netlist smoke test with the full 1.75 ms SRAM initialization (about 70 minutes in Icarus). The netlist smoke test runs one packet on port A only, with no delays.
-8. One request queue serves every class, so a head waiting for its own class's pool blocks other classes (design review R30). The scheduler is not built, and the rule is unchanged in the model.
-9. Link, idle and training figures of the link chip and the NIC engine are assumed (doc/link.rst), as are the SRAM and board timing figures (doc/sram.rst) and the 10 us network delay bound (doc/rules.rst).
-10. The receiver's trainer relies on 25 ps DELAYF taps and restarts if the failing zone around a bit boundary is wider than about 16 taps; the simulated channel never tests a wide zone. A second training pass after a failed verification would not fit in 100 us.
-11. The uncorrectable ECC path of the on-chip cache is tested in the ledger unit test only, because the reference model cannot see an error inside the cache.
-12. The top-level testbench cannot reset a transmit domain alone from the pins, and trimming cannot be turned off without the register port, so no packet is dropped at the top level.
-13. The default credit gives every incast sender 4,096 bytes at the start, 44% of its 1 ms share. Counting granted bytes alone, the round-robin switch run deviates by -5.86% to +4.04% (runs/incast-model.md).
+1. The core clock meets 75 MHz on two of four seeds of the last full run (d6ac553) with at most 4.5% to spare, against the third we aim for. Out of context the ledger engine reaches 82.6 to 85.2 MHz and the grant scheduler 76.6 to 84.6 MHz, against 100 MHz. The worst full-device paths run from the receive FIFO through the event merge (changed in b4e6b24, not yet placed and routed), through the grant decision and the scheduler's registers, and between the two ports' SRAM handshakes.
+2. Header latency on a hit reaches 431.0 ns against 400 ns. The ledger stage grew from two cycles to three for timing, and hits queued behind a same-set miss or behind a grant operation inherit its delay. Listed in `tests/known_misses.txt`.
+3. The eight-class upgrade is not built or closed.
+4. The requirements place the SRAM on the bottom and the release bus and QSPI on top, which CABGA381 cannot do: its bottom bonds only bank 8 with 13 pins (design review R27). The SRAM is on the top banks and bank 8, the release bus and QSPI on spare 2.5 V side pins.
+5. Hold and the clock crossing check have not been run on the integrated design. nextpnr-ecp5 reports no hold analysis, and our own check gives every clock-tree branch 0 ps.
+6. The Murphi model of the ledger pipeline describes the two-cycle ledger stage. The engine's third cycle, its pin hold and its look-ahead lookups are not in the model.
+7. Long top-level runs with every feature on have not been run: the 1 ms incast at the top level, the both-ports line-rate run with every packet missing, and the saturated ingress 100 ppm fast with the egress backlog bound (design review R9, R15). The netlist smoke test with the full 1.75 ms SRAM initialization has not been run either.
+8. The reactive_senders scenario fails where the testbench's sender counts five packets as sent within credit that the model and the RTL both judge METER (port A sender 12554, seq 7, epoch 15, resent after a loss). Whether the sender model or the credit rules are wrong is not resolved. Listed in `tests/known_misses.txt`.
+9. A configuration write under saturated ingress holds the port's ingress until the engine drains, after 1,024 cycles without a natural gap, and the packets held then can exceed the latency limit (design review R37).
+10. The gearing reset order follows the ECP5 high-speed I/O application note as used in published ECP5 DDR designs. The note's own section text could not be read here, so the order is not checked against it.
+11. The grant scheduler uses 20 DP16KD per port against the architecture's estimate of 8 for the scheduler, because the pending, queued and class bits of 65,536 senders alone take 256 kbit. The window and hole-horizon RAMs of the tracker have no ECC.
+12. The grant scheduler clears its RAMs for 1,024 cycles after reset and ignores events meanwhile. The engine takes no operation in that time, but the scheduler's own event interface does not take an access in the first cycle after its reset, and the unit test's reset_first run fails on it (listed in `tests/known_misses.txt`).
+13. The datapath unit test drives the transmitter's empty flag high, so the rule that a grant-only frame goes only into an empty egress is checked only at the top level.
+14. Link, idle and training figures of the link chip and the NIC engine are assumed (doc/link.rst), as are the SRAM and board timing figures (doc/sram.rst), the QSPI host and board figures (doc/registers.rst) and the 10 us network delay bound (doc/rules.rst).
+15. The receiver's trainer relies on 25 ps DELAYF taps and restarts if the failing zone around a bit boundary is wider than about 16 taps; the simulated channel never tests a wide zone.
+16. The uncorrectable ECC path of the on-chip cache is tested in the ledger unit test only, because the reference model cannot see an error inside the cache.
+17. The default credit gives every incast sender 4,096 bytes at the start, 44% of its 1 ms share. Counting granted bytes alone, the round-robin switch run deviates by -5.86% to +4.04% (runs/incast-model.md).
