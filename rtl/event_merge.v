@@ -22,6 +22,7 @@ module event_merge #(
     output reg         parser_hold,
 
     // SCHEDULER
+    input  wire        frozen,
     input  wire        sched_valid,
     output wire        sched_ready,
     input  wire        sched_sweep,
@@ -58,11 +59,11 @@ module event_merge #(
     localparam [2:0] KIND_SWEEP   = 3'd5;
 
     // HELD REQUEST
-    // A request is stamped in a cycle where the parser holds no operation.
-    // An operation that the parser stamps in the same cycle goes first,
-    // which is the trace's order for events of one stamp, and every later
-    // one has a larger stamp. The parser's push is left out of the test so
-    // that the receive FIFO's read does not reach the stamp registers.
+    // A request is taken in a cycle where the parser holds no operation and
+    // is stamped with the cycle before, which no parser operation can carry
+    // then, so it goes ahead of everything the parser stamps later. Neither
+    // the parser's push nor a stamp compare is in the test, so that the
+    // receive FIFO's read and the engine's accept stay apart.
     reg        held_valid;
     reg [2:0]  held_kind;
     reg [15:0] held_sender;
@@ -72,13 +73,15 @@ module event_merge #(
     reg        release_turn;                    // alternates grants and releases
 
     wire quiet      = !parser_valid && !parser_busy;
-    wire older      = parser_valid && $signed(parser_stamp - held_stamp) <= 0;
-    wire offer      = held_valid && !older;
+    wire offer      = held_valid;
     wire cfg_wait   = cfg_pending && !cfg_apply;
     wire cfg_busy   = cfg_pending || cfg_apply;     // no request in the apply cycle
     wire open_slot  = !reset && !held_valid && quiet && !cfg_busy;
     wire take_rel   = open_slot && release_valid && (release_turn || !sched_valid);
-    wire take_sched = open_slot && sched_valid && !take_rel;
+    // A grant stamped with the cycle before must find the port running in
+    // that cycle too
+    reg  frozen_last;
+    wire take_sched = open_slot && sched_valid && !take_rel && !frozen && !frozen_last;
 
     assign sched_ready  = take_sched;
     assign release_take = take_rel;
@@ -87,7 +90,9 @@ module event_merge #(
         if (reset) begin
             held_valid   <= 1'b0;
             release_turn <= 1'b0;
+            frozen_last  <= 1'b1;
         end else begin
+            frozen_last <= frozen;
             if (offer && op_ready)
                 held_valid <= 1'b0;
             if (take_rel || take_sched) begin
@@ -107,7 +112,7 @@ module event_merge #(
         end
         if (take_rel || take_sched) begin
             held_sender <= sched_sender;
-            held_stamp  <= stamp;
+            held_stamp  <= stamp - 32'd1;
         end
     end
 

@@ -198,6 +198,7 @@ module policer_port #(
         .parser_stamp     (parser_stamp),
         .parser_tag       (parser_tag),
         .parser_hold      (parser_hold),
+        .frozen           (frozen),
         .sched_valid      (sched_valid),
         .sched_ready      (sched_ready),
         .sched_sweep      (sched_sweep),
