@@ -21,7 +21,7 @@ Seed 3 was still routing when this record was written. Utilization is that of d6
 
 ![placement, seed 1](pnr-b4e6b24-seed1.png)
 
-Port A's packet path is red and port B's green, the receivers yellow and blue, the transmitters orange and purple, the SRAM controller cyan and the counters magenta. Block RAMs and I/O are white.
+Port A's packet path is red and port B's green, the receivers yellow (A) and blue (B), the SRAM controller orange, the transmitters purple (B) and cyan (A), and the counters magenta. Block RAMs and I/O are white.
 
 ## Not checked
 
