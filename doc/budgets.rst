@@ -57,42 +57,65 @@ Latency
 -------
 
 The budget is 400 ns (30 core cycles) from the first header byte at the
-receive pins to the first header byte at the transmit pins. Measured unit
-figures, in order along the path:
+receive pins to the first header byte at the transmit pins, and we aim at
+380 ns (28.5 cycles) so that 20 ns are left. The segments below are in core
+cycles. The receive and transmit ends are set by the links, and their
+figures come from the top-level testbench's split of every packet.
 
-===============================  ========  ========  ===========================
-Segment                          Hit       Miss      Source
-===============================  ========  ========  ===========================
-Receive pins to first beat       102 ns    102 ns    link unit test, loopback
-Header beat to fate              8 cyc     12 cyc    ledger engine pipeline
-                                                     (13 with both ports'
-                                                     fetches in one cycle)
-Fate to first beat out           1 cyc     1 cyc     cut-through unit test
-First beat to transmit pins      56 ns     56 ns     link unit test, loopback
-Total                            278 ns    331 ns
-===============================  ========  ========  ===========================
+===================================  ========  ========  =========================
+Segment                              Hit       Miss      Source
+===================================  ========  ========  =========================
+Receive pins to operation taken      9.3 cyc   9.3 cyc   top-level split, 124 ns
+                                                         with no operation ahead
+Operation taken to fate              8 cyc     11 cyc    ledger engine unit test,
+                                                         8-cycle fetch taken at
+                                                         accept (10 to 12 at the
+                                                         top level)
+Fate to transmit pins                5 cyc     5 cyc     top-level split, 66.7 ns
+                                                         with an idle egress
+Total                                22.3 cyc  25.3 cyc  297 ns and 337 ns
+===================================  ========  ========  =========================
 
 A hit is never later than a miss from its own arrival at the ledger stage,
-but packets leave in arrival order and the egress carries words at the
-ingress rate, so a hit that arrives right behind a miss leaves with about
-the miss's latency. Holding every miss under 400 ns is therefore what holds
-every hit under 400 ns. The top-level testbench measures every packet at the
-pins, and its worst figures are below. A grant operation ahead of a miss
-will add 2 more cycles once the scheduler is built.
+but packets leave in arrival order, and the egress carries the packets at
+the ingress rate together with the grants, so it does not catch up. A burst
+of back-to-back packets therefore leaves with the largest own latency
+(receive to fate, plus 5 cycles) seen since the egress last ran dry, and the
+hits of the burst inherit it. Three things add cycles to that own latency:
 
-=========================  ===========  ===========  ==========================
-Scenario                   Worst hit    Worst miss   Note
-=========================  ===========  ===========  ==========================
-short_frames               340.9 ns                  64-byte packets, both ports
-r10_all_miss               362.5 ns                  all misses, ports in phase
-r1_evict_contention        397.4 ns                  miss behind its own dirty
-                                                     write-back, 15 engine cycles
-r2_set_collision           no hits      430 ns       same-set collisions, 16 to
-                                                     17 engine cycles
-=========================  ===========  ===========  ==========================
+- An operation taken just ahead. The event merge puts a grant opportunity
+  stamped before an arrival ahead of it, and a lookup blocks the next
+  cycle, so the arrival is taken 2 cycles late. A good end, a release or a
+  sweep uses no front stage and does not block the next cycle.
+- The SRAM. Both ports' fetches and the write-backs share the controller,
+  so a fetch can take 9 cycles instead of 8, and a miss then takes 12.
+- A miss on the sender that the arrival ahead evicted dirty. Its fetch used
+  to be marked void when the write-back was taken and issued again behind
+  it, which made the miss 16 cycles. The slot now takes the written ledger,
+  and that miss takes 8 cycles like a hit.
 
-The r1 case leaves 2.6 ns, because the fetch of a sender waits behind its
-own queued write-back (the R1 rule) and the hits behind it inherit that wait.
+Worst hit latency at the pins, measured in one tree with the engine before
+and after these changes (``tb/top/run.sh --grants --features
+window,meter,scheduler``, short runs, seed 1):
+
+=========================  ===========  ===========  ========================
+Scenario                   Before       After        Setting packets, after
+=========================  ===========  ===========  ========================
+hit_latency                421.2 ns     392.3 ns     misses taken 2.5 cycles
+                                                     late behind a grant
+                                                     opportunity, 12 cycles
+                                                     in the engine
+r1_evict_contention        410.8 ns     344.1 ns     misses of 10 cycles
+incast_one_set             441.8 ns     375.1 ns     misses of 11 to 12 cycles
+r10_all_miss               375.8 ns     362.5 ns     misses of 10 cycles
+=========================  ===========  ===========  ========================
+
+hit_latency still misses the 380 ns aim by 12 ns, and stays under the
+400 ns limit. Its packets come with a grant opportunity almost every slot,
+so the arrival behind a grant is taken late and its fetch follows the
+grant's. The reactive senders make each run's worst packet different, and
+the same scenario with intermediate versions of the engine gave 392 to
+403 ns.
 
 Relock
 ------

@@ -29,17 +29,20 @@ Cycle  Stage    Work
 0      acc      Operation written into the next slot. The set index addresses
                 the directory, way, window and horizon RAMs. Sender and set
                 are compared with every slot in use, which gives the
-                older-operation masks. Arrivals and grants queue their fetch.
+                older-operation masks. Arrivals and grants queue their fetch,
+                which is offered to the SRAM controller at once when no
+                older fetch waits.
 1      ram      RAM words and the directory syndrome registered, and the two
-                partial products of the age tick. The fetch is offered to the
-                SRAM controller.
+                partial products of the age tick. Stamp less hole timeout,
+                and whether the set's horizon is near the stamp.
 2      tag      Directory word corrected and replaced by a newer directory
                 write of the same set (``dw1``, ``dw2``). Tags compared, the
                 lowest invalid way found, the youngest older operation on the
                 sender and on each way found. Pins of the ways no older
                 operation holds, from the RAM words.
 3      way      Hit way or victim taken, with the pins of the ways older
-                operations hold (see "Victim choice"). New directory word
+                operations hold, scanned from the pseudo-LRU way (see
+                "Victim choice"). New directory word
                 (install, pseudo-LRU) into ``dw1``. The way the operation
                 holds is written into its slot for younger lookups. The hole
                 horizon of the set moved by an arrival miss.
@@ -53,10 +56,10 @@ Cycle  Stage    Work
                 of an arrival, and grant eligibility. A dirty or expired
                 victim is pushed to the write-back queue. Snapshot of an
                 arrival.
-7      upd      Credit, window and grant rules. Result kept in the slot. A
-                ledger with no way is pushed to the write-back queue.
+7      upd      Credit, window and grant rules. Result kept in the slot.
 8      wr       Fate, grant, meter commit or restore, and the event to the
-                scheduler presented. Way and window RAMs written. Slot freed.
+                scheduler presented. Way and window RAMs written. A ledger
+                with no way is pushed to the write-back queue. Slot freed.
 =====  =======  ==============================================================
 
 ``src`` takes an operation when ``tst`` is empty, so operations pass ``src``
@@ -95,8 +98,8 @@ that applies:
    our RAM read, so the RAM copy cannot be trusted.
 3. Cache. The way word of the hit, read in ``acc``.
 4. Write-back queue. The youngest entry for the sender.
-5. Fetch. The fetched ledger, if it is not void. A void fetch is issued again
-   and ``src`` waits for it.
+5. Fetch. The fetched ledger, or the written ledger that replaced it (see
+   "Write-back queue and written copies"). ``src`` waits for it.
 
 The window and ``hole_stamp`` follow the ledger: from the older result when
 the operation hits, from the way word on a hit without a forward, and empty
@@ -157,6 +160,14 @@ reader's age test already covers it. A horizon 2^25 cycles or more behind the
 reader is ignored, which keeps the signed compare valid across the stamp
 wrap, and a horizon that old covers no hole that the age test leaves.
 
+Every age test of an operation (the pins of stages 2 and 3, the expiry of
+its way in ``dir`` and of a forwarded result in ``src``) has the same form.
+A hole stamped ``H`` is live at the operation's stamp ``S`` while ``H`` lies
+in ``(S - hole_timeout, S]`` on the stamp circle and the horizon does not
+cover it. Stage 1 registers ``S - hole_timeout``, whether that subtraction
+wrapped, and whether the set's horizon is valid and near ``S``, so each test
+is three compares side by side with no subtraction in front.
+
 Victim choice
 -------------
 
@@ -169,11 +180,15 @@ in-window packet that is forwarded sets ``next_seq`` to ``q + 1``.
 
 The pin of a way that an older operation still holds is only known once that
 operation has passed ``upd``. Stage 3 therefore holds a full-set miss while
-its scan meets such a way before an unpinned one. The pins and the scan of
-all four rotations are registered a cycle ahead for the operation that enters
-or stays in stage 3, and stage 3 takes the rotation that starts at the
-pseudo-LRU way. A result that changes in the cycle of that register is taken
-a cycle later, so a hold can last one cycle longer than the wait itself.
+its scan meets such a way before an unpinned one. For the operation that
+enters or stays in stage 3, each way's pin and whether it is still unknown
+are registered a cycle ahead. Stage 3 scans those registers from every way
+and the pseudo-LRU way, kept as one bit per way, picks one scan at the end.
+A result that changes in the cycle of that register is taken a cycle later,
+so a hold can last one cycle longer than the wait itself. The word
+multiplexers of stage 3 take the way from their own copy of the scan, which
+differs from the directory's only when every way is pinned and nothing is
+installed, to keep their fanout off the directory word.
 
 While stage 3 holds, the RAM read port rereads the held operation's set, so
 that its way words, which stage 2 overwrites for the operation behind it, are
@@ -236,27 +251,31 @@ class of the cancelled arrival, whose pool gets its bytes back.
 Fate latency
 ------------
 
+Cycles from the accept of the operation to ``fate_valid``, measured by the
+unit testbench with an 8-cycle fetch that the controller takes at once.
+
 ==============================  =========  ================================
 Case                            Cycles     Note
 ==============================  =========  ================================
-Hit                             8          ``fate_valid`` in cycle 8
-Miss                            12         fetch taken in cycle 1, data by 9
+Hit                             8          ``dir`` in 4, ``src`` in 5
+Miss                            11         fetch taken at accept, data in
+                                           8, ``src`` in 8
+Miss 2 cycles behind a miss     12         ``src`` waits for ``tst``
 Hit on the sender just ahead    9          from its own accept, 2 behind
+Miss on the victim of the       8          written ledger taken at accept
+arrival just ahead
 ==============================  =========  ================================
 
-The unit testbench measures these with an 8-cycle fetch. A returned fetch
-goes straight into ``src``. Each row is one cycle more than with the ledger
-stage of two cycles. With one cycle for the parser a miss now costs 13
-cycles (173 ns) of engine time, so a lone miss leaves at about 344 ns against
-the header budget of 400 ns. The miss behind a grant miss was not measured
-again; one more cycle puts it at about 371 ns.
+A returned fetch goes straight into ``src``. The top-level figures, with
+the parser, the event merge and the SRAM arbitration between the ports, are
+in the latency section of the rates and budgets note.
 
 Rates
 -----
 
-A slot is held from ``acc`` to ``wr``, 9 cycles for a hit and 13 for a miss.
-Four slots therefore take hits at four per 9 cycles and misses at four per 13
-cycles, that is 3.5 and 2.5 operations per minimum packet slot of 8 cycles,
+A slot is held from ``acc`` to ``wr``, 9 cycles for a hit and 12 for a miss.
+Four slots therefore take hits at four per 9 cycles and misses at four per 12
+cycles, that is 3.5 and 2.7 operations per minimum packet slot of 8 cycles,
 against the 2 that an arrival and a grant need.
 
 The ledger stage passes one operation every two cycles. Two operations on one
@@ -269,21 +288,29 @@ Stalls
 
 These are all the waits in the engine.
 
-- ``op_ready`` is low in reset, in the cycle after an accept, while no slot
-  is free, while the fetch table is full, while stage 3 holds a full-set
-  miss or stage 2 waits behind stage 3, during the directory sweep after
-  reset (1,024 cycles), and until ``init_done``.
+- ``op_ready`` is low in reset, in the cycle after a lookup (arrival,
+  matching cancel, grant) was taken, while no slot is free, while the fetch
+  table is full, while stage 3 holds a full-set miss or stage 2 waits behind
+  stage 3, during the directory sweep after reset (1,024 cycles), and until
+  ``init_done``. A good end, a release, a sweep and a dropped cancel use no
+  front stage, so the operation after them can be taken in the next cycle.
 - Stage 3 holds a full-set miss while its victim depends on the pin of a way
   that an older operation in flight has not yet settled. Stage 2 waits while
   stage 3 is full.
 - ``src`` waits while ``tst`` is full, and while it needs the result of the
   operation in ``upd`` (sender or victim forward).
 - ``src`` waits while its ledger comes from a fetch that has not returned.
-- ``src`` waits after reissuing a void fetch. A reissue is made only in a
-  cycle without an accept, because the fetch table has one write port.
-- ``src`` waits while the operation must push to the write-back queue and the
-  queue is full.
+- ``src`` waits while the operation may push to the write-back queue (it
+  has a victim, clean or dirty, or no way) and either the queue has no room
+  for it after the push made from ``wr`` in this cycle, or the operation in
+  ``upd`` has no way. The second keeps a victim push from ``tst`` and a push
+  from ``wr`` out of the same cycle. The test ignores whether the victim is
+  dirty, so that it does not wait for the victim's forward.
 - An arrival waits in ``src`` for the meter as described above.
+
+Before the rule on the operation in ``upd``, a straight push still to come
+was not counted, and a victim pushed right behind it could take a fifth
+entry over the oldest one. ``queue_room_straight_push`` replays that case.
 
 Bypasses
 --------
@@ -293,15 +320,23 @@ Bypasses
 - The sender forward and the victim forward of ``src``. Both use masks
   captured in ``acc``. A result stays in its slot until the slot's next
   ``upd``.
+- The fetch made at accept is offered in the same cycle when no older fetch
+  waits, unless the queue offers a write of the same sender in that cycle.
 - The returned fetch goes straight into ``src`` when its operation is waiting
   there. It is selected in the last level of the ``src`` multiplexer, because
   its tag arrives late.
+- When the controller takes a write, every slot on that sender that wants
+  its fetch takes the written ledger in its place, also a slot taken in
+  that cycle (see "Write-back queue and written copies").
 - Each slot's write-back queue lookup, and whether the queue head is its
   sender, are registered a cycle ahead with that cycle's push and pop taken
-  into account.
+  into account. ``src`` keeps its own copy of the lookup, the stamp, the
+  horizon and the hole age values of the slot at ``src_ptr``, read in every
+  cycle. The copy is a cycle behind after ``src`` passes an operation, which
+  does not matter, because ``tst`` is full in that cycle.
 - The pins of stage 3 are registered a cycle ahead (see "Victim choice").
 - A victim is pushed in ``tst``, so that an operation that passes ``src``
-  behind it finds it in the queue. A ledger with no way is pushed in ``upd``;
+  behind it finds it in the queue. A ledger with no way is pushed in ``wr``;
   only an operation on the same sender can need it, and that one takes the
   result.
 
@@ -352,37 +387,51 @@ victim, sender          a valid way is evicted, and whose
 fwd, slot               sender forward
 vfwd, slot              victim forward
 age_tick, horizon       age tick of the stamp, hole horizon of the set
+low, wraps, near        stamp less hole timeout, whether it wrapped, and
+                        whether the horizon is valid and near the stamp
 cache, dirty, error     corrected way word (own on a hit, victim on a miss)
 cache window            window, hole stamp, hole flag, highest bit, run and
                         expiry of that way
-fstate, entry, void     fetch progress and its fetch table entry
-fdata, ferror           returned ledger and ``rd_error``
+fstate, entry           fetch progress and its fetch table entry
+fdata, ferror           returned or written ledger and ``rd_error``
 result, dirty           ledger after ``upd``
 result window           window, hole stamp, hole flag and highest bit after
                         ``upd``, and an SRAM error left by a passed grant
-wbq found, entry, head  write-back queue lookup, a cycle ahead
+wbq head                the queue's oldest entry is the slot's sender, a
+                        cycle ahead
 ======================  ===================================================
 
 Fetch table, 8 entries used in order (``fetch_tag`` is the entry number):
 slot, sender and a live flag that clears once the slot no longer wants the
-data. A return for an entry that is not live is dropped. A hit still sends
-its fetch.
+data. A slot has at most one live entry, its own. A return for an entry that
+is not live is dropped. A hit still sends its fetch.
 
 Write-back queue, 4 entries used in order: sender and ledger. Snapshot
 register: ledger, window, hole stamp, hole flag and highest bit of the newest
 arrival as ``src`` found it, taken in ``tst``, and whether it was metered, its
 unsolicited bytes and class, taken in ``upd``.
 
-Write-back queue and void fetches
----------------------------------
+Write-back queue and written copies
+-----------------------------------
 
-An entry leaves the queue as soon as the controller takes its write. When
-the controller takes a write for sender S, every slot on S whose fetch it has
-already taken (or takes in the same cycle) marks the fetch void. An
-operation that reaches ``src`` with a void fetch and no newer copy issues the
-fetch again and waits. The new fetch is taken after the write, and the
+An entry leaves the queue as soon as the controller takes its write. From
+then on, a fetch of that sender returns the written ledger, because the
 controller never starts a fetch ahead of a write it has already taken for
-the same address, so the data is current.
+the same address, while a fetch it took earlier may return an older one.
+When the controller takes a write for sender S, every valid slot on S that
+wants its fetch (queued, taken or returned) therefore takes the written
+ledger as its fetched data, marked clean, and its fetch entry stops being
+live, so that the fetch is dropped when it returns. An operation accepted in
+that cycle on S takes the written ledger at accept in the same way. A slot
+in ``src`` in that cycle does not take its fetch, because the head entry of
+the queue is its sender and the queue copy comes first.
+
+The written ledger is exactly what a fetch issued after the write returns,
+including its ECC state: the write has just stored clean check bits, and an
+error injected into the SRAM afterwards needs an idle engine. The engine
+first marked such a fetch void and issued it again, which cost the
+operation a second SRAM round trip behind the write (16 engine cycles for a
+miss in the evict-contention scenario instead of 8).
 
 We first kept a written entry until every operation on its sender had passed
 ``src``. The pipeline model shows that this deadlocks
@@ -491,7 +540,15 @@ The model leaves out:
   writes that wait more than 2 cycles;
 - windows, the all-holes path, meters, grant outcomes, ECC, the reset sweep,
   good ends and the age tick;
-- the fetch table limit and the write-back queue size of the RTL (8 and 4).
+- the fetch table limit and the write-back queue size of the RTL (8 and 4);
+- the written copy: the model still marks a fetch void and issues it again,
+  where the RTL takes the written ledger. The RTL's rule gives the data of
+  the model's reissued fetch one round trip earlier, and the two directed
+  tests below that the model's void rules produced now check it. The model
+  has not been run again with the RTL's rule;
+- the fetch offered at accept, the accept of any operation in the cycle
+  after one that used no front stage, and the victim push kept out of the
+  cycle of a push from ``wr``.
 
 Planted bugs in the model, each a directed test in ``tests/cases/ledger``.
 
@@ -517,8 +574,13 @@ scheduler on. It also compares the all-holes, cancel, waiting-grant and
 uncached-grant counts with the model's counters. It exits non-zero on a
 mismatch, a testbench fault (hang, age tick, order, an event or grant that
 does not follow its operation, a case's expected coverage not reached) or a
-missing model. ``run.sh --mutants`` plants bugs in copies of the RTL and fails
-unless each run fails.
+missing model. It also checks in every cycle that the write-back queue holds
+at most four entries, that no victim push and push from ``wr`` meet, that
+``src`` recognizes the returning fetch of its slot exactly when the slot
+owns the live entry, and that the ``src`` copies of the stamp, horizon and
+hole age values equal the slot's when ``src`` passes an operation. ``run.sh
+--mutants`` plants bugs in copies of the RTL and fails unless each run fails.
+``LEDGER_BUILD`` moves its build folder.
 
 The testbench plays the event merge, the class meters and the scheduler:
 
@@ -544,8 +606,8 @@ The testbench plays the event merge, the class meters and the scheduler:
 =========================  =====================================================
 Run                        Result
 =========================  =====================================================
-30 seeds, 6,000 ops each   match, about 3,900 fate, grant and ECC lines each
-15 directed cases          match, each reaches its expected coverage
+30 seeds, 6,000 ops each   match, 3,827 to 4,133 fate, grant and ECC lines each
+18 directed cases          match, each reaches its expected coverage
 12 RTL mutants             each caught (mismatch, hang, counter or coverage)
 =========================  =====================================================
 
@@ -555,7 +617,9 @@ timeout is raised in traffic; the hole horizon above fixes it, and
 sender forwards, 1,450 hits, 900 fetched ledgers, 250 to 420 dirty
 evictions, 550 to 850 all-holes arrivals, 1,100 cycles of pin wait, 60
 cancels that restore a window, 25 victims with an expired hole, 60 to 130
-grants (one to four of them forwarded to or from an arrival), and a few
+grants (one to four of them forwarded to or from an arrival), 25 to 760
+written ledgers that replace a fetch already taken and 2 to 63 taken at
+accept, about 1,300 operations taken in the cycle after another, and a few
 configuration writes and injected errors read by a grant. The stand-in does
 not throttle uncached grants, and a sweep that finds a sender needs more than
 4,096 pending senders, which the random traffic never has, so sweeps are only
@@ -567,33 +631,35 @@ Timing and resources
 ``ledger_engine`` alone, ``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --85k
 --package CABGA381 --speed 8 --out-of-context --freq 100 --placer static``.
 
-===========================  ==============
+===========================  ==============================
 Figure                       Value
-===========================  ==============
-Fmax, seed 1, 100 MHz goal   82.6 MHz
-Fmax, seeds 2 and 3          85.2, 82.9 MHz
-LUT4                         7,053
-CCU2C                        1,144
-LUT RAM (TRELLIS_DPR16X4)    175
-Flip-flops                   4,060
+===========================  ==============================
+Fmax, seeds 1 to 3           92.1, 100.3, 98.8 MHz
+Fmax, seeds 4 and 5          98.9, 98.0 MHz
+LUT4                         8,338
+CCU2C                        1,154
+LUT RAM (TRELLIS_DPR16X4)    174
+Flip-flops                   4,114
 DP16KD                       49
 MULT18X18D                   4
-===========================  ==============
+===========================  ==============================
 
 The RAMs are the directory (3), four ways of 74 bits (5 each), four windows
-of 96 bits (6 each) and the horizon (2). The critical path (12.1 ns, 9.4 ns of
-it routing) is the write-back queue lookup made a cycle ahead, through the
-push and pop terms of that cycle. In the run before the last small change
-the pin look-ahead of stage 3 was worst (11.7 ns): the hole age and horizon
-compares of the results, the multiplexer by the holding slot and the scan of
-the four rotations. The engine clears the 75 MHz of core_clk, and the 100 MHz goal is missed by
-about 17%.
+of 96 bits (6 each) and the horizon (2). The engine clears the 75 MHz of
+core_clk, and the 100 MHz goal is met on one seed of five. The worst paths
+left are 10.1 to 10.9 ns, 75 to 85% of it routing, and none dominates:
+``src_proceed`` and its fanout, the accept through ``take_slot``, the SECDED
+decode of ``dir``, the run scan of a forwarded window and the grant decision.
+The 32-bit compares of the hole age tests are built in LUTs, which is most of
+the 1,341 LUT4 added to reach these figures from 84 to 86 MHz. The run
+record "Ledger engine out of context" lists every run and change.
 
 With the window logic in a ledger stage of two cycles the engine reached
 only 33 MHz. The changes that brought it up were the third ledger stage
 (``tst``), results made for every case and picked last, scans without serial
-chains, the highest window bit kept without a scan, registered copies of the
-``src`` slot's stamp and horizon, the write-back queue lookup and the stage 3
-pins a cycle ahead, and ``src_proceed`` selecting precomputed values in the
-last level instead of enabling registers. Before the hole horizon the best
-run reached 93.9 MHz on seed 1.
+chains, the highest window bit kept without a scan, the write-back queue
+lookup and the stage 3 pins a cycle ahead, ``src_proceed`` selecting
+precomputed values in the last level instead of enabling registers, the hole
+age tests as compares against values of stage 1, the stage 3 scan from
+registered pins, the grant tests made per class, the straight push moved to
+``wr``, and ``src`` copies read from the slot in every cycle.

@@ -185,10 +185,12 @@ module ledger_engine #(
     reg [5:0]  slot_cache_highest [0:3];
     reg [6:0]  slot_cache_run [0:3];
     reg [2:0]  slot_age_tick [0:3];
-    reg [32:0] slot_horizon [0:3];           // hole horizon the lookup saw
+    reg [31:0] slot_horizon [0:3];           // hole horizon the lookup saw
+    reg [31:0] slot_low [0:3];               // stamp less the hole timeout
+    reg [3:0]  slot_wraps;                   // and that subtraction wrapped
+    reg [3:0]  slot_near;                    // horizon valid and near the stamp
 
     reg [1:0]  slot_fstate [0:3];
-    reg [3:0]  slot_fvoid;
     reg [2:0]  slot_fentry [0:3];
     reg [63:0] slot_fdata [0:3];
     reg [1:0]  slot_ferror [0:3];
@@ -210,7 +212,11 @@ module ledger_engine #(
     reg [15:0] p1_sender, p2_sender, p3_sender;
     reg        p1_arrival, p2_arrival, p3_arrival;
     reg [31:0] p1_stamp, p2_stamp, p3_stamp, p4_stamp;
-    reg [32:0] p2_horizon, p3_horizon, p4_horizon;
+    reg [32:0] p2_horizon, p3_horizon;
+    reg [31:0] p4_horizon;
+    reg [31:0] p2_low, p3_low, p4_low;      // stamp less the hole timeout
+    reg        p2_wraps, p3_wraps, p4_wraps; // and that subtraction wrapped
+    reg        p2_near, p3_near, p4_near;   // horizon valid and near the stamp
     reg        p4_miss;                      // arrival that missed, which moves the horizon
     reg [9:0]  p4_set;
     reg        p4_hit;
@@ -251,6 +257,8 @@ module ledger_engine #(
     reg [63:0] wbq_ledger [0:3];
     reg [2:0]  wbq_head, wbq_tail;
     wire [2:0] wbq_count = wbq_tail - wbq_head;
+    wire       push_victim;
+    wire       push_straight;
 
     // LEDGER STAGE REGISTERS
     // tst: tests on the ledger that src selected
@@ -322,6 +330,7 @@ module ledger_engine #(
     reg        upd_trim;
     reg        upd_eligible;
     reg [10:0] upd_power;
+    reg [CLASSES-1:0] upd_ledger_class;      // ledger class, one bit per class
     reg [31:0] upd_tokens;
     reg [5:0]  upd_offset;
     reg        upd_in_order;
@@ -341,6 +350,8 @@ module ledger_engine #(
     reg        wr_has_way;
     reg [1:0]  wr_way;
     reg [9:0]  wr_set;
+    reg [15:0] wr_sender;
+    reg        wr_straight;                  // ledger with no way, pushed to the write-back queue
     reg [63:0] wr_data;
     reg        wr_dirty;
     reg [95:0] wr_window;                    // hole stamp and window
@@ -352,7 +363,7 @@ module ledger_engine #(
 
     // ACCEPT
     wire init_ok = !sweeping && init_done;
-    reg  accepted_last;
+    reg  accepted_last;                      // a lookup was taken in the last cycle
     reg  p3_scan;                            // arrival missing a full set, victim depends on pins
 
     // A full-set miss in stage 3 takes the RAM read port for its reread, and
@@ -555,13 +566,25 @@ module ledger_engine #(
     // flight has the reader's own timeout, so the reader's age test already
     // covers it. A horizon 2^25 cycles or more behind the reader covers no
     // hole that the age test leaves, which keeps the signed compare valid.
-    function horizon_covers;
-        input [32:0] horizon;
+
+    // HOLE AGE
+    // A hole stamped H is live at stamp S while S - H < timeout, that is
+    // while H lies in (S - timeout, S] on the stamp circle, and the horizon
+    // does not cover it. Stage 1 registers S - timeout, whether it wrapped,
+    // and whether the horizon is near S, and every later test of the
+    // operation uses them, which leaves three compares side by side for each
+    // hole instead of subtractions and compares in series.
+    function hole_live;
         input [31:0] reader_stamp;
+        input [31:0] reader_low;
+        input        reader_wraps;
+        input        horizon_near;
+        input [31:0] horizon;
         input [31:0] hole_stamp;
         begin
-            horizon_covers = horizon[32] && reader_stamp - horizon[31:0] < 32'h0200_0000 &&
-                             $signed(horizon[31:0] - hole_stamp) >= 0;
+            hole_live = (reader_wraps ? hole_stamp > reader_low || hole_stamp <= reader_stamp :
+                                        hole_stamp > reader_low && hole_stamp <= reader_stamp) &&
+                        !(horizon_near && $signed(horizon - hole_stamp) >= 0);
         end
     endfunction
 
@@ -623,8 +646,8 @@ module ledger_engine #(
         // Pins as read in acc, current for every way no older operation holds
         for (i = 0; i < 4; i = i + 1)
             tag_ram_pinned[i] = |p2_window_raw[i][63:0] &&
-                                p2_stamp - p2_window_raw[i][95:64] < {8'd0, cfg_hole_timeout} &&
-                                !horizon_covers(p2_horizon, p2_stamp, p2_window_raw[i][95:64]);
+                                hole_live(p2_stamp, p2_low, p2_wraps, p2_near, p2_horizon[31:0],
+                                          p2_window_raw[i][95:64]);
     end
 
     reg        p3_unc;                      // directory word lost, read as four invalid ways
@@ -636,7 +659,7 @@ module ledger_engine #(
     reg [3:0]  p3_wayfwd;
     reg [1:0]  p3_wayfwd_slot [0:3];
     reg        p3_again;                    // held last cycle, way words come from the reread
-    reg [1:0]  p3_named;                    // pseudo-LRU victim
+    reg [3:0]  p3_named;                    // pseudo-LRU victim, one bit per way
     reg [1:0]  p3_fixed_way;                // hit way, or lowest invalid way
 
     always @(posedge clk) begin
@@ -649,7 +672,8 @@ module ledger_engine #(
             p3_age_tick   <= age_tick;
             p3_wayfwd     <= tag_wayfwd;
             p3_scan       <= p2_arrival && !tag_unc && !tag_hit && tag_full;
-            p3_named      <= tag_word[28] ? {1'b1, tag_word[30]} : {1'b0, tag_word[29]};
+            p3_named      <= tag_word[28] ? {tag_word[30], !tag_word[30], 2'b00} :
+                                            {2'b00, tag_word[29], !tag_word[29]};
             p3_fixed_way  <= tag_unc ? 2'd0 : tag_hit ? tag_hit_way : tag_victim_way;
             for (i = 0; i < 4; i = i + 1)
                 p3_wayfwd_slot[i] <= tag_wayfwd_slot[i];
@@ -694,12 +718,12 @@ module ledger_engine #(
         for (i = 0; i < 4; i = i + 1) begin
             slot_passed[i] = !((i[1:0] - src_ptr) < (pin_slot - src_ptr)) &&
                              !(tst_valid && tst_slot == i[1:0]) && !(upd_valid && upd_slot == i[1:0]);
-            // Both stamps are compared, so that the pick does not delay the subtraction
+            // Both readers are tested, so that the pick does not delay the compares
             result_pinned[i] = result_gap[i] &&
-                               (p2_advance ? p2_stamp - slot_result_hole[i] < {8'd0, cfg_hole_timeout} &&
-                                             !horizon_covers(p2_horizon, p2_stamp, slot_result_hole[i]) :
-                                             p3_stamp - slot_result_hole[i] < {8'd0, cfg_hole_timeout} &&
-                                             !horizon_covers(p3_horizon, p3_stamp, slot_result_hole[i]));
+                               (p2_advance ? hole_live(p2_stamp, p2_low, p2_wraps, p2_near, p2_horizon[31:0],
+                                                       slot_result_hole[i]) :
+                                             hole_live(p3_stamp, p3_low, p3_wraps, p3_near, p3_horizon[31:0],
+                                                       slot_result_hole[i]));
         end
         for (i = 0; i < 4; i = i + 1) begin
             held_by = p2_advance ? tag_wayfwd_slot[i] : p3_wayfwd_slot[i];
@@ -713,57 +737,62 @@ module ledger_engine #(
         end
     end
 
+    reg [3:0] way_unknown;
+    reg [3:0] way_stop;                     // unknown or unpinned, where the scan stops
+
     always @(posedge clk) begin
         way_pinned <= next_pinned;
+        way_unknown <= next_unknown;
+        way_stop <= next_unknown | ~next_pinned;
     end
 
-    // Every rotation is scanned a cycle ahead, and stage 3 takes the one
-    // that starts at the pseudo-LRU way.
-    reg [3:0] ahead_wait;
-    reg [3:0] ahead_found;
-    reg [1:0] ahead_way [0:3];
-    reg [1:0] look;
-    reg       rotation_done;
-    reg [3:0] rotation_wait;
-    reg [3:0] rotation_found;
-    reg [1:0] rotation_way [0:3];
+    // Stage 3 scans from the pseudo-LRU way to the first way that is
+    // unknown, and waits there, or unpinned, and takes it. The scan from
+    // every way is made from the registers and the pseudo-LRU way picks one
+    // at the end. The word multiplexers get their own copy of the way,
+    // which differs only when every way is pinned and no way is taken, so
+    // that their large fanout does not delay the directory word.
+    reg  [1:0] start_way [0:3];
+    reg  [1:0] start_word_way [0:3];
+    reg  [3:0] start_wait;
+    reg  [1:0] look;
+    reg        scan_done;
+    reg        scan_wait;
+    reg        scan_found;
+    reg  [1:0] scan_way;
+    reg  [1:0] scan_word_way;
 
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
-            rotation_done = 1'b0;
-            ahead_wait[i] = 1'b0;
-            ahead_found[i] = 1'b0;
-            ahead_way[i] = i[1:0];
+            scan_done = 1'b0;
+            start_way[i] = i[1:0];
+            start_word_way[i] = i[1:0] - 2'd1;
+            start_wait[i] = 1'b0;
             for (k = 0; k < 4; k = k + 1) begin
                 look = i[1:0] + k[1:0];
-                if (!rotation_done && next_unknown[look]) begin
-                    ahead_wait[i] = 1'b1;
-                    rotation_done = 1'b1;
-                end else if (!rotation_done && !next_pinned[look]) begin
-                    ahead_found[i] = 1'b1;
-                    ahead_way[i] = look;
-                    rotation_done = 1'b1;
+                if (!scan_done && way_stop[look]) begin
+                    start_way[i] = look;
+                    start_word_way[i] = look;
+                    start_wait[i] = way_unknown[look];
+                    scan_done = 1'b1;
                 end
             end
         end
-    end
-
-    always @(posedge clk) begin
-        rotation_wait <= ahead_wait;
-        rotation_found <= ahead_found;
+        scan_wait = |(p3_named & start_wait);
+        scan_found = |way_stop && !scan_wait;
+        scan_way = 2'd0;
+        scan_word_way = 2'd0;
         for (i = 0; i < 4; i = i + 1)
-            rotation_way[i] <= ahead_way[i];
+            if (p3_named[i]) begin
+                scan_way = scan_way | start_way[i];
+                scan_word_way = scan_word_way | start_word_way[i];
+            end
     end
-
-    wire [1:0] named      = p3_named;
-    wire       scan_wait  = rotation_wait[named];
-    wire       scan_found = rotation_found[named];
-    wire [1:0] scan_way   = rotation_way[named];
 
     // An arrival miss moves the horizon to its stamp less the timeout, unless
     // a miss under an earlier, smaller timeout left it further on. A horizon
     // too far behind to be read is replaced, as it is then no limit.
-    wire [31:0] horizon_candidate = p3_stamp - {8'd0, cfg_hole_timeout};
+    wire [31:0] horizon_candidate = p3_low;
     wire        horizon_ahead     = p3_horizon[32] && p3_stamp - p3_horizon[31:0] < 32'h0200_0000 &&
                                     $signed(p3_horizon[31:0] - horizon_candidate) >= 0;
     wire [32:0] horizon_moved     = horizon_ahead ? p3_horizon : {1'b1, horizon_candidate};
@@ -777,6 +806,7 @@ module ledger_engine #(
     wire        sel_all_holes = p3_scan && !scan_found;
     wire        sel_install   = p3_arrival && !sel_hit && !sel_all_holes;
     wire [1:0]  sel_way       = p3_scan ? scan_way : p3_fixed_way;
+    wire [1:0]  word_way      = p3_scan ? scan_word_way : p3_fixed_way;
     reg  [6:0]  sel_entry;
     reg  [31:0] new_word;
 
@@ -800,14 +830,21 @@ module ledger_engine #(
         end
     end
 
-    always @(posedge clk) begin
-        if (p3_again) begin
-            p4_raw    <= way_read[sel_way];
-            p4_window <= window_read[sel_way];
-        end else begin
-            p4_raw    <= p2_way_raw[sel_way];
-            p4_window <= p2_window_raw[sel_way];
+    // Way and window words of stage 3, from the reread after a hold. The
+    // way is picked by two levels of two-way multiplexers at the end,
+    // because the scan decides it late. The kept nets hold that order.
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : stage3
+            (* keep *) wire [169:0] word = p3_again ? {window_read[g], way_read[g]} :
+                                                      {p2_window_raw[g], p2_way_raw[g]};
         end
+    endgenerate
+
+    (* keep *) wire [169:0] word_low  = word_way[0] ? stage3[1].word : stage3[0].word;
+    (* keep *) wire [169:0] word_high = word_way[0] ? stage3[3].word : stage3[2].word;
+
+    always @(posedge clk) begin
+        {p4_window, p4_raw} <= word_way[1] ? word_high : word_low;
         if (rst) begin
             dw1_valid <= 1'b0;
             dw2_valid <= 1'b0;
@@ -853,6 +890,9 @@ module ledger_engine #(
         p1_older_sender <= acc_older_sender;
         p1_older_set <= acc_older_set;
         if (p1_valid) begin
+            p2_low <= p1_stamp - {8'd0, cfg_hole_timeout};
+            p2_wraps <= p1_stamp < {8'd0, cfg_hole_timeout};
+            p2_near <= horizon_read[32] && p1_stamp - horizon_read[31:0] < 32'h0200_0000;
             p2_slot <= p1_slot;
             p2_sender <= p1_sender;
             p2_arrival <= p1_arrival;
@@ -866,10 +906,16 @@ module ledger_engine #(
             p3_arrival <= p2_arrival;
             p3_stamp <= p2_stamp;
             p3_horizon <= p2_horizon;
+            p3_low <= p2_low;
+            p3_wraps <= p2_wraps;
+            p3_near <= p2_near;
         end
         p4_slot <= p3_slot;
         p4_stamp <= p3_stamp;
-        p4_horizon <= p3_horizon;
+        p4_horizon <= p3_horizon[31:0];
+        p4_low <= p3_low;
+        p4_wraps <= p3_wraps;
+        p4_near <= p3_near;
         p4_miss <= p3_arrival && !sel_hit;
         p4_horizon_next <= horizon_moved;
         p4_set <= p3_sender[9:0];
@@ -886,9 +932,14 @@ module ledger_engine #(
 
     // SRC: SOURCE SELECTION
     wire [1:0]  s = src_ptr;
-    reg  [15:0] src_sender;                  // slot_sender[src_ptr], kept in a register
-    reg  [31:0] src_stamp;                   // and slot_stamp[src_ptr]
-    reg  [32:0] src_horizon;                 // and slot_horizon[src_ptr]
+    // The src copies below are read from the slot at src_ptr every cycle,
+    // so they lag one cycle behind src_ptr after src passes an operation.
+    // That cycle never needs them, because tst is full then.
+    reg  [31:0] src_stamp;                   // slot_stamp[src_ptr], kept in a register
+    reg  [31:0] src_horizon;                 // and slot_horizon[src_ptr]
+    reg  [31:0] src_low;                     // and slot_low[src_ptr]
+    reg         src_wraps;
+    reg         src_near;
     // src follows tst, and overlaps upd unless it takes that operation's result
     wire        src_needs_upd = upd_valid &&
                                 ((slot_fwd[s] && slot_fwd_slot[s] == upd_slot) ||
@@ -898,21 +949,32 @@ module ledger_engine #(
     wire        wb_fire    = wb_valid && wb_ready;
     wire        rd_live    = rd_valid && fetch_live[rd_tag[2:0]];
 
-    reg  [3:0]  slot_wbq_found;              // src would find the sender in the write-back queue
+    reg         src_wbq_found;               // src finds its sender in the write-back queue
+    reg  [1:0]  src_wbq_entry;               // and the youngest such entry
     reg  [3:0]  slot_wbq_head;               // the queue's oldest entry is the slot's sender
-    reg  [1:0]  slot_wbq_entry [0:3];
-    wire        wbq_found = slot_wbq_found[s];
-    wire [63:0] wbq_copy  = wbq_ledger[slot_wbq_entry[s]];
+    wire        wbq_found = src_wbq_found;
+    wire [63:0] wbq_copy  = wbq_ledger[src_wbq_entry];
 
-    wire taken_now = fetch_fire && fetch_live[fetch_send[2:0]] &&
-                     fetch_entry_slot[fetch_send[2:0]] == s;
-    wire void_now  = slot_fvoid[s] ||
-                     (wb_fire && slot_wbq_head[s] &&
-                      (slot_fstate[s] == F_TAKEN || slot_fstate[s] == F_RETURNED || taken_now));
-    wire rd_for_src = rd_live && fetch_entry_slot[rd_tag[2:0]] == s;
+    // A slot has one live fetch, its own entry, from accept until the fetch
+    // returns, the slot passes src or the written ledger replaces it, and
+    // only a taken fetch returns.
+    wire rd_for_src = rd_valid && rd_tag[2:0] == slot_fentry[s] && slot_fstate[s] == F_TAKEN;
+
+    // WRITTEN COPY
+    // Once the controller takes the write of a sender, a fetch of that
+    // sender returns the written ledger, and a fetch it has already taken
+    // may return an older one. Every slot on the sender that wants its
+    // fetch therefore takes the written ledger as its fetched data, and a
+    // return still to come is dropped. A slot in src in that cycle finds
+    // the entry in the queue, because the head entry is its sender.
+    reg [3:0] written;
+
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1)
+            written[i] = wb_fire && slot_valid[i] && slot_wbq_head[i] && slot_fstate[i] != F_NONE;
+    end
 
     reg        src_found;
-    reg        src_reissue;
     reg [63:0] early_ledger;
     reg        early_dirty;
     reg [63:0] src_window;
@@ -931,8 +993,16 @@ module ledger_engine #(
     reg        src_victim_gap;
     reg [5:0]  src_victim_highest;
     reg [1:0]  src_victim_error;
-    reg        src_push;
-    wire       src_room = wbq_count < 3'd4;
+
+    // src waits for room whenever the operation may push, a clean victim
+    // too, so that the test does not wait for the victim's forward. A
+    // ledger with no way is pushed from wr, and a victim from tst. An
+    // operation that may push therefore never passes src while the one in
+    // upd has no way, which keeps the two pushes in separate cycles, and
+    // counts the push made from wr in this cycle.
+    wire       src_push   = slot_lookup[s] && (slot_victim[s] || !slot_has_way[s]);
+    wire       upd_pushes = upd_valid && (upd_arrival || upd_cancel || upd_grant) && !upd_has_way;
+    wire       src_room   = !upd_pushes && wbq_count < (push_straight ? 3'd3 : 3'd4);
 
     // Expiry of each result at the stamp of the operation in src
     reg [3:0]  result_expired;
@@ -940,8 +1010,8 @@ module ledger_engine #(
     always @(*) begin
         for (i = 0; i < 4; i = i + 1)
             result_expired[i] = result_gap[i] &&
-                                (src_stamp - slot_result_hole[i] >= {8'd0, cfg_hole_timeout} ||
-                                 horizon_covers(src_horizon, src_stamp, slot_result_hole[i]));
+                                !hole_live(src_stamp, src_low, src_wraps, src_near, src_horizon,
+                                           slot_result_hole[i]);
     end
 
     // METER LOOKAHEAD
@@ -961,7 +1031,6 @@ module ledger_engine #(
 
     always @(*) begin
         src_found = 1'b1;
-        src_reissue = 1'b0;
         early_ledger = slot_cache[s];
         early_dirty = 1'b0;
         src_window = 64'd0;
@@ -1011,14 +1080,12 @@ module ledger_engine #(
             early_ledger = wbq_copy;
             early_dirty = 1'b1;
         end else begin
-            // A void fetch is issued again, and its data is not taken. A
-            // fetch returning now is taken below, last, because its tag
+            // A fetch returning now is taken below, last, because its tag
             // arrives late in the cycle.
             early_error = src_fetched_error;
             early_ledger = src_fetched_error == ECC_UNC ? DEFAULT_LEDGER : src_fetched;
             early_dirty = src_fetched_error != ECC_CLEAN;
-            src_found = !void_now && (slot_fstate[s] == F_RETURNED || rd_for_src);
-            src_reissue = void_now && !fetch_full && !accept;
+            src_found = slot_fstate[s] == F_RETURNED || rd_for_src;
             src_fetch_case = 1'b1;
         end
 
@@ -1038,11 +1105,6 @@ module ledger_engine #(
         end
         if (!slot_victim[s])
             src_victim_error = ECC_CLEAN;
-
-        // A victim with a hole was chosen because its hole has expired, so
-        // its write-back carries the expiry.
-        src_push = slot_lookup[s] &&
-                   ((slot_victim[s] && (src_victim_dirty || src_victim_gap)) || !slot_has_way[s]);
     end
 
     // A fetch returning now is taken last, because its tag arrives late in the cycle
@@ -1051,7 +1113,6 @@ module ledger_engine #(
     wire        src_dirty      = take_returning ? rd_error != ECC_CLEAN : early_dirty;
     wire [1:0]  src_error      = take_returning ? rd_error : early_error;
 
-    wire reissue = src_candidate && src_reissue;
 
     // TST: ARRIVAL TESTS AND VICTIM WRITE-BACK
     wire [5:0]  test_offset;
@@ -1185,7 +1246,6 @@ module ledger_engine #(
             own_ledger[27:12] = upd_ledger[27:12] + {10'd0, upd_highest} + 16'd1;
     end
 
-    wire [CLASS_BITS-1:0] grant_class = upd_ledger[CLASS_BITS-1:0];
     wire [63:0] grant_ledger;
     wire        grant_new;
     wire        grant_waiting;
@@ -1193,12 +1253,13 @@ module ledger_engine #(
     wire [10:0] grant_units;
     wire [15:0] grant_discarded;
 
-    grant_rules grant (
+    grant_rules #(.CLASSES(CLASSES)) grant (
         .ledger(own_ledger),
         .eligible(upd_eligible),
         .power(upd_power),
-        .share(class_share[11 * grant_class +: 11]),
-        .pool(class_pool[11 * grant_class +: 11]),
+        .class_hot(upd_ledger_class),
+        .shares(class_share),
+        .pools(class_pool),
         .ledger_next(grant_ledger),
         .fresh(grant_new),
         .waiting(grant_waiting),
@@ -1360,6 +1421,8 @@ module ledger_engine #(
         upd_trim <= tst_trim;
         upd_eligible <= check_eligible;
         upd_power <= check_power;
+        for (i = 0; i < CLASSES; i = i + 1)
+            upd_ledger_class[i] <= tst_ledger[CLASS_BITS-1:0] == i[CLASS_BITS-1:0];
         upd_tokens <= tst_tokens;
         upd_offset <= test_offset;
         upd_in_order <= test_in_order;
@@ -1387,6 +1450,8 @@ module ledger_engine #(
             wr_has_way <= upd_has_way;
             wr_way <= upd_way;
             wr_set <= upd_sender[9:0];
+            wr_sender <= upd_sender;
+            wr_straight <= (upd_arrival || upd_cancel || upd_grant) && !upd_has_way && !upd_pass;
             wr_data <= upd_next;
             wr_dirty <= upd_dirty_next;
             wr_window <= {upd_next_hole, upd_next_window};
@@ -1456,9 +1521,10 @@ module ledger_engine #(
     assign wb_sender = wbq_sender[wbq_head[1:0]];
     assign wb_data   = wbq_ledger[wbq_head[1:0]];
 
-    // A passed grant of an uncached sender writes nothing back.
-    wire push_victim   = tst_valid && tst_victim && (tst_victim_dirty || victim_expired);
-    wire push_straight = upd_valid && (upd_arrival || upd_cancel || upd_grant) && !upd_has_way && !upd_pass;
+    // A passed grant of an uncached sender writes nothing back. src keeps
+    // the two pushes out of the same cycle.
+    assign push_victim   = tst_valid && tst_victim && (tst_victim_dirty || victim_expired);
+    assign push_straight = wr_valid && wr_straight;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1474,68 +1540,93 @@ module ledger_engine #(
             wbq_sender[wbq_tail[1:0]] <= tst_victim_sender;
             wbq_ledger[wbq_tail[1:0]] <= victim_ledger;
         end else if (push_straight) begin
-            wbq_sender[wbq_tail[1:0]] <= upd_sender;
-            wbq_ledger[wbq_tail[1:0]] <= upd_next;
+            wbq_sender[wbq_tail[1:0]] <= wr_sender;
+            wbq_ledger[wbq_tail[1:0]] <= wr_data;
         end
     end
 
     // WRITE-BACK QUEUE LOOKUP
-    // Each slot's youngest queue entry of its sender is found a cycle ahead,
-    // with the cycle's pop and push taken into account, so that src only
-    // reads the entry it names.
+    // Each slot's youngest queue entry of its sender is registered for the
+    // next cycle, so that src only reads the entry it names. The compares
+    // run on the queue as it stands. This cycle's push then names the tail
+    // entry when it matches, and this cycle's pop can only remove a match on
+    // the head entry, which is then the slot's only match.
+    reg  [3:0]  queue_live;
+    reg  [3:0]  queue_match;
+    reg  [1:0]  queue_look;
+    reg         old_found;
+    reg  [1:0]  old_entry;
+    reg  [3:0]  push_match;
     reg  [3:0]  next_found;
     reg  [1:0]  next_entry [0:3];
-    reg  [1:0]  next_age [0:3];
-    reg  [15:0] next_sender [0:3];
-    reg  [3:0]  next_live;
-    wire        wbq_push        = push_victim || push_straight;
-    wire [15:0] wbq_push_sender = push_victim ? tst_victim_sender : upd_sender;
-    wire [2:0]  next_head       = wbq_head + {2'd0, wb_fire};
-    wire [2:0]  next_count      = wbq_tail + {2'd0, wbq_push} - next_head;
+    wire        wbq_push = push_victim || push_straight;
     integer     j;
 
     always @(*) begin
-        for (j = 0; j < 4; j = j + 1) begin
-            next_age[j] = j[1:0] - next_head[1:0];
-            next_live[j] = {1'b0, next_age[j]} < next_count;
-            next_sender[j] = wbq_push && wbq_tail[1:0] == j[1:0] ? wbq_push_sender : wbq_sender[j];
-        end
+        for (j = 0; j < 4; j = j + 1)
+            queue_live[j] = {1'b0, j[1:0] - wbq_head[1:0]} < wbq_count;
         for (i = 0; i < 4; i = i + 1) begin
-            next_found[i] = 1'b0;
-            next_entry[i] = 2'd0;
             for (j = 0; j < 4; j = j + 1)
-                if (next_live[j] && next_sender[j] == slot_sender[i] &&
-                    (!next_found[i] || next_age[j] > next_age[next_entry[i]])) begin
-                    next_found[i] = 1'b1;
-                    next_entry[i] = j[1:0];
-                end
+                queue_match[j] = queue_live[j] && wbq_sender[j] == slot_sender[i];
+            old_found = |queue_match;
+            old_entry = 2'd0;
+            for (j = 4; j >= 1; j = j - 1) begin
+                queue_look = wbq_tail[1:0] - j[1:0];
+                if (queue_match[queue_look])
+                    old_entry = queue_look;
+            end
+            push_match[i] = push_victim ? tst_victim_sender == slot_sender[i] :
+                                          push_straight && wr_sender == slot_sender[i];
+            next_found[i] = push_match[i] || (old_found && !(wb_fire && old_entry == wbq_head[1:0]));
+            next_entry[i] = push_match[i] ? wbq_tail[1:0] : old_entry;
         end
+    end
+
+    wire [1:0]  next_head = wbq_head[1:0] + {1'b0, wb_fire};
+    reg  [15:0] next_head_sender;
+
+    always @(*) begin
+        next_head_sender = wbq_sender[next_head];
+        if (wbq_push && wbq_tail[1:0] == next_head)
+            next_head_sender = push_victim ? tst_victim_sender : wr_sender;
     end
 
     reg [3:0] next_head_match;
 
+    // A slot taken now can have its fetch taken in the next cycle, so a free
+    // tail slot compares the offered sender. Whether the offer is taken
+    // does not matter, because a free slot's match is never used.
+    wire head_offered = next_head_sender == op_sender;
+
     always @(*) begin
-        // A slot taken now can have its fetch taken in the next cycle
         for (i = 0; i < 4; i = i + 1)
-            next_head_match[i] = next_sender[next_head[1:0]] ==
-                                 (take_slot && tail == i[1:0] ? op_sender : slot_sender[i]);
+            next_head_match[i] = op_valid && tail == i[1:0] && !slot_valid[i] ? head_offered :
+                                 next_head_sender == slot_sender[i];
     end
 
     always @(posedge clk) begin
         slot_wbq_head <= next_head_match;
-        slot_wbq_found <= next_found;
-        for (i = 0; i < 4; i = i + 1)
-            slot_wbq_entry[i] <= next_entry[i];
+        src_wbq_found <= next_found[s];
+        src_wbq_entry <= next_entry[s];
     end
 
     // FETCH TABLE
-    assign fetch_valid  = !rst && fetch_send != fetch_tail;
-    assign fetch_sender = fetch_entry_sender[fetch_send[2:0]];
-    assign fetch_tag    = {1'b0, fetch_send[2:0]};
+    // With no fetch waiting, the one made at accept is offered in the same
+    // cycle, which saves a cycle on every miss. The entry is written as
+    // usual, and a fetch taken now is marked taken in its slot at accept.
+    // It waits for the next cycle while the queue offers a write of the
+    // same sender. If that write is taken now, the slot takes the written
+    // ledger at accept and its fetch is dropped when it returns.
+    wire alloc_fetch = take_lookup && (op_arrival || op_grant);
+    wire fetch_empty = fetch_send == fetch_tail;
+    wire same_write  = wb_valid && wb_sender == op_sender;
+    wire written_now = alloc_fetch && same_write && wb_ready;
+    wire fetch_early = alloc_fetch && !same_write;
+    wire fetch_now   = fetch_empty && fetch_early && fetch_ready;
 
-    wire        alloc_fetch  = (take_lookup && (op_arrival || op_grant)) || reissue;
-    wire [1:0]  alloc_slot   = reissue ? s : tail;
-    wire [15:0] alloc_sender = reissue ? src_sender : op_sender;
+    assign fetch_valid  = !rst && (!fetch_empty || fetch_early);
+    assign fetch_sender = fetch_empty ? op_sender : fetch_entry_sender[fetch_send[2:0]];
+    assign fetch_tag    = {1'b0, fetch_send[2:0]};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1553,15 +1644,17 @@ module ledger_engine #(
 
             if (rd_valid)
                 fetch_live[rd_tag[2:0]] <= 1'b0;
-            if ((src_proceed || reissue) &&
-                (slot_fstate[s] == F_QUEUED || slot_fstate[s] == F_TAKEN))
+            if (src_proceed && (slot_fstate[s] == F_QUEUED || slot_fstate[s] == F_TAKEN))
                 fetch_live[slot_fentry[s]] <= 1'b0;
+            for (i = 0; i < 4; i = i + 1)
+                if (written[i] && (slot_fstate[i] == F_QUEUED || slot_fstate[i] == F_TAKEN))
+                    fetch_live[slot_fentry[i]] <= 1'b0;
             if (alloc_fetch)
-                fetch_live[fetch_tail[2:0]] <= 1'b1;
+                fetch_live[fetch_tail[2:0]] <= !written_now;
         end
         if (alloc_fetch) begin
-            fetch_entry_slot[fetch_tail[2:0]] <= alloc_slot;
-            fetch_entry_sender[fetch_tail[2:0]] <= alloc_sender;
+            fetch_entry_slot[fetch_tail[2:0]] <= tail;
+            fetch_entry_sender[fetch_tail[2:0]] <= op_sender;
         end
     end
 
@@ -1601,19 +1694,10 @@ module ledger_engine #(
     end
 
     // SLOT STATE
-    // The src copies are made for both outcomes of src and picked last
-    wire        take_next       = take_slot && tail == src_ptr + 2'd1;
-    wire        take_here       = take_slot && tail == src_ptr;
-    wire [15:0] next_src_sender = take_next ? op_sender : slot_sender[src_ptr + 2'd1];
-    wire [31:0] next_src_stamp  = take_next ? op_stamp : slot_stamp[src_ptr + 2'd1];
-    wire [15:0] stay_src_sender = take_here ? op_sender : src_sender;
-    wire [31:0] stay_src_stamp  = take_here ? op_stamp : src_stamp;
-
-    // The horizon of a slot is written in stage 4, which the src copy follows
-    wire        horizon_next     = p4_valid && p4_slot == src_ptr + 2'd1;
-    wire        horizon_here     = p4_valid && p4_slot == src_ptr;
-    wire [32:0] next_src_horizon = horizon_next ? p4_horizon : slot_horizon[src_ptr + 2'd1];
-    wire [32:0] stay_src_horizon = horizon_here ? p4_horizon : src_horizon;
+    // The src copies of the stamp and horizon follow the write of the slot
+    // in this cycle.
+    wire fill_here    = tail == src_ptr && !slot_valid[tail];
+    wire horizon_here = p4_valid && p4_slot == src_ptr;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1624,7 +1708,7 @@ module ledger_engine #(
             accepted_last <= 1'b0;
             newest_valid <= 1'b0;
         end else begin
-            accepted_last <= accept;
+            accepted_last <= take_lookup;
 
             if (p4_valid)
                 slot_ready[p4_slot] <= 1'b1;
@@ -1651,9 +1735,11 @@ module ledger_engine #(
             newest_tag <= op_tag;
         end
 
-        src_sender <= src_proceed ? next_src_sender : stay_src_sender;
-        src_stamp <= src_proceed ? next_src_stamp : stay_src_stamp;
-        src_horizon <= src_proceed ? next_src_horizon : stay_src_horizon;
+        src_stamp <= fill_here ? op_stamp : slot_stamp[src_ptr];
+        src_horizon <= horizon_here ? p4_horizon : slot_horizon[src_ptr];
+        src_low <= horizon_here ? p4_low : slot_low[src_ptr];
+        src_wraps <= horizon_here ? p4_wraps : slot_wraps[src_ptr];
+        src_near <= horizon_here ? p4_near : slot_near[src_ptr];
 
         // Fetch progress, latest assignment wins
         for (i = 0; i < 4; i = i + 1) begin
@@ -1664,25 +1750,23 @@ module ledger_engine #(
                 slot_fdata[i] <= rd_data;
                 slot_ferror[i] <= rd_error;
             end
-            if (wb_fire && slot_valid[i] && slot_wbq_head[i] &&
-                (slot_fstate[i] == F_TAKEN || slot_fstate[i] == F_RETURNED ||
-                 (fetch_fire && fetch_live[fetch_send[2:0]] &&
-                  fetch_entry_slot[fetch_send[2:0]] == i[1:0])))
-                slot_fvoid[i] <= 1'b1;
+            if (written[i]) begin
+                slot_fstate[i] <= F_RETURNED;
+                slot_fdata[i] <= wb_data;
+                slot_ferror[i] <= ECC_CLEAN;
+            end
         end
         if (src_proceed)
             slot_fstate[s] <= F_NONE;
-        if (reissue) begin
-            slot_fstate[s] <= F_QUEUED;
-            slot_fvoid[s] <= 1'b0;
-            slot_fentry[s] <= fetch_tail[2:0];
-        end
 
-        if (take_slot) begin
+        // The operation's own fields go into the free tail slot in every
+        // cycle, so that their writes do not wait for the accept. Fields
+        // that younger lookups still read after the slot is freed are
+        // written only when it is taken.
+        if (!slot_valid[tail]) begin
             slot_kind[tail] <= op_kind;
             slot_arrival[tail] <= op_arrival;
             slot_cancel[tail] <= cancel_match;
-            slot_grant[tail] <= op_grant;
             slot_lookup[tail] <= op_lookup;
             slot_open[tail] <= newest_valid && newest_sender == op_sender;
             slot_sender[tail] <= op_sender;
@@ -1693,9 +1777,14 @@ module ledger_engine #(
             slot_count[tail] <= op_remaining;
             slot_stamp[tail] <= op_stamp;
             slot_tag[tail] <= op_tag;
-            slot_fstate[tail] <= (op_arrival || op_grant) ? F_QUEUED : F_NONE;
-            slot_fvoid[tail] <= 1'b0;
             slot_fentry[tail] <= fetch_tail[2:0];
+            slot_fdata[tail] <= wb_data;
+            slot_ferror[tail] <= ECC_CLEAN;
+        end
+        if (take_slot) begin
+            slot_grant[tail] <= op_grant;
+            slot_fstate[tail] <= !(op_arrival || op_grant) ? F_NONE : written_now ? F_RETURNED :
+                                 fetch_now ? F_TAKEN : F_QUEUED;
             slot_has_way[tail] <= 1'b0;
             slot_hit[tail] <= 1'b0;
             slot_fwd[tail] <= 1'b0;
@@ -1724,9 +1813,12 @@ module ledger_engine #(
 
         if (p4_valid) begin
             slot_cache_expired[p4_slot] <= cache_gap &&
-                                           (p4_stamp - p4_window[95:64] >= {8'd0, cfg_hole_timeout} ||
-                                            horizon_covers(p4_horizon, p4_stamp, p4_window[95:64]));
+                                           !hole_live(p4_stamp, p4_low, p4_wraps, p4_near, p4_horizon,
+                                                      p4_window[95:64]);
             slot_horizon[p4_slot] <= p4_horizon;
+            slot_low[p4_slot] <= p4_low;
+            slot_wraps[p4_slot] <= p4_wraps;
+            slot_near[p4_slot] <= p4_near;
             slot_cache_highest[p4_slot] <= cache_highest;
             slot_cache_run[p4_slot] <= cache_run;
             slot_cache[p4_slot] <= p4_fixed;

@@ -8,15 +8,16 @@ failure fails the check, and so does a known-miss pattern that no scenario
 shows any more. Other arguments go to the testbench's run script, for
 example --no-grants, --features none, -j 4 or scenario names.
 """
+import os
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-OUT = ROOT / "build" / "tb_top"
+OUT = Path(os.environ.get("TB_OUT", ROOT / "build" / "tb_top"))
 SUMMARY = re.compile(r"^(PASS|FAIL) (\S+?):?(\s|$)")
-IGNORED = re.compile(r": FAILED$|in all of .* exceeds")
+IGNORED = re.compile(r": FAILED$|in all of .* (exceeds|leaves less than)")
 
 
 def known_patterns():

@@ -696,6 +696,9 @@ void Bench::check_pins()
                     if (ns > limit_ns)
                         report(text_of("port %c tag %llu: hit header latency %.1f ns exceeds %.0f ns", p,
                                        (unsigned long long)a->tag, ns, limit_ns));
+                    else if (ns > limit_ns - 20.0)
+                        report(text_of("port %c tag %llu: hit header latency %.1f ns leaves less than 20 ns of %.0f ns",
+                                       p, (unsigned long long)a->tag, ns, limit_ns));
 
                     // Hits right behind a miss on the same set, or behind a grant operation
                     size_t i = position[a];

@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/tb_top
+out=${TB_OUT:-$root/build/tb_top}
 mode=--short
 plants=0
 seed=1
@@ -123,6 +123,10 @@ fi
 # JOB POOL
 # Every run writes its own log and status file. Results are printed in the
 # order of the list once all have ended.
+# A scenario that runs past its limit fails
+limit=3600
+[ "$mode" = --long ] && limit=21600
+
 run_one() {
     local name=$1 log=$2 dir=$3
     shift 3
@@ -131,7 +135,7 @@ run_one() {
         return 1
     fi
     mkdir -p "$dir"
-    timeout 3600 "$obj/tb_top" $mode --seed "$seed" --model "$model" --out "$dir" --features "${features:-none}" \
+    timeout $limit "$obj/tb_top" $mode --seed "$seed" --model "$model" --out "$dir" --features "${features:-none}" \
         "$@" "$name" > "$log" 2>&1
 }
 

@@ -100,14 +100,14 @@ declare -A mutant
 mutant[no_victim_forward]='s/^        if (slot_vfwd\[s\]) begin$/        if (1'"'"'b0) begin/'
 mutant[no_sender_forward]='s/^        end else if (slot_fwd\[s\]) begin$/        end else if (1'"'"'b0) begin/'
 mutant[fetch_passes_write_back]='s/^        end else if (wbq_found) begin$/        end else if (1'"'"'b0) begin/'
-mutant[void_not_reissued]='s/^            src_reissue = void_now \&\& !fetch_full \&\& !accept;$/            src_reissue = 1'"'"'b0;/'
+mutant[written_copy_dropped]='s/^                slot_fdata\[i\] <= wb_data;$/                slot_fdata[i] <= slot_fdata[i];/'
 mutant[no_pin_wait]='s/^    assign p3_hold  = p3_valid \&\& p3_scan \&\& scan_wait;$/    assign p3_hold  = 1'"'"'b0;/'
 mutant[window_not_forwarded]='s/^                src_window = slot_result_window\[slot_fwd_slot\[s\]\];$/                src_window = slot_cache_window[s];/'
 mutant[victim_not_expired]='s/^            wbq_ledger\[wbq_tail\[1:0\]\] <= victim_ledger;$/            wbq_ledger[wbq_tail[1:0]] <= tst_victim_ledger;/'
 mutant[cancel_keeps_window]='s/^            src_window = snap_window;$/            src_window = upd_window;/'
 mutant[no_meter_guard]='s/^                           !meter_commit \&\& !meter_restore \&\& !meter_touched;$/                           1'"'"'b1;/'
 mutant[open_packet_ignored]='s/^            slot_open\[tail\] <= newest_valid \&\& newest_sender == op_sender;$/            slot_open[tail] <= 1'"'"'b0;/'
-mutant[no_hole_horizon]='s/^            horizon_covers = horizon\[32\] \&\& reader_stamp - horizon\[31:0\] < 32'"'"'h0200_0000 \&\&$/            horizon_covers = 1'"'"'b0 \&\&/'
+mutant[no_hole_horizon]='s/^                        !(horizon_near \&\& \$signed(horizon - hole_stamp) >= 0);$/                        1'"'"'b1;/'
 mutant[all_holes_uncounted]='s/^            count_all_holes <= upd_valid \&\& upd_arrival \&\& upd_all_holes;$/            count_all_holes <= 1'"'"'b0;/'
 missed=0
 for name in "${!mutant[@]}"; do

@@ -931,6 +931,12 @@ int main(int argc, char **argv)
             }
             if (victim)
                 cover[vfwd ? "victim_forward" : "victim_from_cache"]++;
+            if (root->ledger_engine__DOT__src_stamp != root->ledger_engine__DOT__slot_stamp[s] ||
+                root->ledger_engine__DOT__src_horizon != root->ledger_engine__DOT__slot_horizon[s] ||
+                root->ledger_engine__DOT__src_low != root->ledger_engine__DOT__slot_low[s] ||
+                root->ledger_engine__DOT__src_wraps != ((root->ledger_engine__DOT__slot_wraps >> s) & 1) ||
+                root->ledger_engine__DOT__src_near != ((root->ledger_engine__DOT__slot_near >> s) & 1))
+                fault("src copy of the stamp, horizon or hole age behind its slot");
         }
         for (const Flip &f : config.flips) {
             if (!started || f.cycle != now)
@@ -972,10 +978,10 @@ int main(int argc, char **argv)
         if (debug_sender >= 0 && root->ledger_engine__DOT__p3_valid &&
             root->ledger_engine__DOT__p3_sender == (unsigned)debug_sender) {
             unsigned set = debug_sender & 1023;
-            fprintf(stderr, "cycle %" PRIu64 " p3 hold %d scan %d named %d pinned %x wait %x found %x way %d again %d\n", now,
+            fprintf(stderr, "cycle %" PRIu64 " p3 hold %d scan %d named %x pinned %x unknown %x found %d way %d again %d\n", now,
                     (int)root->ledger_engine__DOT__p3_hold, (int)root->ledger_engine__DOT__p3_scan,
-                    (int)root->ledger_engine__DOT__named, (int)root->ledger_engine__DOT__way_pinned,
-                    (int)root->ledger_engine__DOT__rotation_wait, (int)root->ledger_engine__DOT__rotation_found,
+                    (int)root->ledger_engine__DOT__p3_named, (int)root->ledger_engine__DOT__way_pinned,
+                    (int)root->ledger_engine__DOT__way_unknown, (int)root->ledger_engine__DOT__scan_found,
                     (int)root->ledger_engine__DOT__sel_way, (int)root->ledger_engine__DOT__p3_again);
             fprintf(stderr, "  wayfwd %x slots %d %d %d %d dir %08x\n", (int)root->ledger_engine__DOT__p3_wayfwd,
                     (int)root->ledger_engine__DOT__p3_wayfwd_slot[0], (int)root->ledger_engine__DOT__p3_wayfwd_slot[1],
@@ -990,7 +996,7 @@ int main(int argc, char **argv)
             show(3, root->ledger_engine__DOT__way__BRA__3__KET____DOT__window_ram__DOT__memory[set]);
         }
         if (root->ledger_engine__DOT__p3_leave && root->ledger_engine__DOT__p3_scan &&
-            root->ledger_engine__DOT__sel_install && root->ledger_engine__DOT__sel_way != root->ledger_engine__DOT__named)
+            root->ledger_engine__DOT__sel_install && !((root->ledger_engine__DOT__p3_named >> root->ledger_engine__DOT__sel_way) & 1))
             cover["pinned_skip"]++;
         if (root->ledger_engine__DOT__upd_valid && root->ledger_engine__DOT__upd_expired)
             cover["hole_expiry"]++;
@@ -1003,13 +1009,36 @@ int main(int argc, char **argv)
         if (root->ledger_engine__DOT__src_candidate && ((root->ledger_engine__DOT__slot_arrival >> root->ledger_engine__DOT__src_ptr) & 1) &&
             root->ledger_engine__DOT__src_found && !root->ledger_engine__DOT__meter_ok)
             cover["meter_wait"]++;
-        if (root->ledger_engine__DOT__reissue)
-            cover["void_reissue"]++;
+        if (root->ledger_engine__DOT__written_now && op_fire)
+            cover["written_at_accept"]++;
+        for (int i = 0; i < 4; i++) {
+            // A written ledger that replaces a fetch already taken
+            int fstate = root->ledger_engine__DOT__slot_fstate[i];
+            if (((root->ledger_engine__DOT__written >> i) & 1) && (fstate == 2 || fstate == 3))
+                cover["written_copy"]++;
+        }
         if (root->ledger_engine__DOT__src_candidate && root->ledger_engine__DOT__src_found &&
             root->ledger_engine__DOT__src_push && !root->ledger_engine__DOT__src_room)
             cover["queue_full_wait"]++;
         if (root->ledger_engine__DOT__push_victim)
             cover["dirty_eviction"]++;
+        if (top->rd_valid) {
+            // The engine finds the returning fetch of src from the slot's own entry
+            unsigned entry = top->rd_tag & 7, src = root->ledger_engine__DOT__src_ptr;
+            bool owner = ((root->ledger_engine__DOT__fetch_live >> entry) & 1) &&
+                         root->ledger_engine__DOT__fetch_entry_slot[entry] == src;
+            if (owner != (bool)root->ledger_engine__DOT__rd_for_src)
+                fault("returning fetch of slot " + std::to_string(src) + " not recognized");
+        }
+        {
+            unsigned queued = (root->ledger_engine__DOT__wbq_tail - root->ledger_engine__DOT__wbq_head) & 7;
+            if (queued > 4)
+                fault("write-back queue holds " + std::to_string(queued) + " entries");
+            if (queued == 4)
+                cover["queue_full"]++;
+            if (root->ledger_engine__DOT__push_victim && root->ledger_engine__DOT__push_straight)
+                fault("victim and straight push in one cycle");
+        }
         if (top->op_valid && !top->op_ready)
             cover["accept_wait"]++;
 
@@ -1040,6 +1069,10 @@ int main(int argc, char **argv)
             sram.errors[top->wb_sender] = 0;
         }
         if (op_fire) {
+            static uint64_t last_fire = 0;
+            if (last_fire + 1 == cycle)
+                cover["accept_back_to_back"]++;
+            last_fire = cycle;
             Op &op = offered;
             switch (op.kind) {
             case ARRIVAL:
