@@ -154,15 +154,22 @@ event_count[31:0]          out  release: cumulative freed bytes
 early_valid                out  an event comes in the next cycle
 early_kind[2:0]            out  its kind
 early_sender[15:0]         out  its sender
+early_ready                in   the scheduler takes an event whose early
+                                cycle this is
 =========================  ===  ==============================================
 
 In the cycle before each ``event_valid`` (the operation's ledger stage) the
 engine drives ``early_valid`` with the coming event's kind and sender. The
 scheduler starts its block RAM reads of the sender's bits there, so that
 its outputs follow each event in the cycle after ``event_valid``, the next
-ledger stage at the earliest. The scheduler clears its RAMs for 1,024
-cycles after reset and takes no event meanwhile; the engine takes no
-operation in that time.
+ledger stage at the earliest.
+
+The scheduler holds ``early_ready`` low while reset is high and for the
+1,024 cycles after, in which it clears its RAMs. An event whose early
+cycle has ``early_ready`` low is ignored. The engine never offers one,
+because its own reset sweep on the same reset lasts as long and it takes no
+operation before the sweep ends, so the port leaves ``early_ready``
+unconnected.
 
 Scheduler to engine
 -------------------

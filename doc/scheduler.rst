@@ -99,8 +99,8 @@ The engine must keep to these rules:
   The kind is taken from ``early_kind``, and ``event_kind`` is not used.
 - Events come at most every 2 cycles, so an early cycle never holds an
   event.
-- An event is applied only if ``early_valid`` was high in the cycle before
-  and that cycle was outside the clear after reset.
+- ``early_valid`` is high only while ``early_ready`` is high. An event is
+  applied only if both were high in its early cycle (see "Reset").
 
 The RAM outputs cannot be registered before use. Their address is taken at
 the end of the early cycle, so the data is present in E and could only be
@@ -228,7 +228,7 @@ Issue
 
 ``sched_valid`` is high when all of these hold:
 
-- The clear after reset is over.
+- ``early_ready`` is high, so reset and the clear after it are over.
 - No grant or sweep is in flight. One is in flight from ``sched_ready``
   until its event.
 - ``frozen`` is low and ``grant_room`` is high.
@@ -248,16 +248,39 @@ pop the queue and one is in flight at a time.
 Reset
 -----
 
-``reset`` is synchronous. For 1,024 cycles after it the scheduler clears the
-pending and queued bitmaps through port B, requests nothing and accepts no
-event. An event whose early cycle falls in the clear is ignored as well.
-The engine takes no operation for its first 1,024 cycles after reset or
-more, for its own directory sweep and the SRAM initialization. In the
-clear's first cycles the class table is set up, and every class is then
-refreshed in turn, which loads its pool with its pool_size and its release
-count with zero. ``class_share`` and ``class_pool`` are zero until their
-class is refreshed, and all of them are right from cycle 5C after reset (C
-the number of classes).
+``reset`` is synchronous. For 1,024 cycles after it falls the scheduler
+clears the pending and queued bitmaps through port B and requests nothing.
+``early_ready`` is low while ``reset`` is high and during the clear, and it
+rises in the 1,025th cycle after the last reset cycle. The first event can
+have its early cycle there and its ``event_valid`` in the cycle after.
+
+An event whose early cycle has ``early_ready`` low is ignored. That holds
+for an event offered in reset, in the clear, and in the clear's last cycle
+with its ``event_valid`` in the first cycle with ``early_ready`` high. It
+changes no bit, queue entry, count, pool or output. Its ``event_valid``
+only holds off the share refresh for a cycle, which still ends well inside
+the clear. ``sched_valid`` is low while ``early_ready`` is low, so the merge
+cannot take a grant or sweep then.
+
+In the port the engine never offers such an event, so ``early_ready`` is
+left unconnected there. Both units take the same ``reset``. The engine's
+directory sweep also runs for 1,024 cycles after reset, and its
+``op_ready`` stays low until the sweep is over and ``init_done`` is high::
+
+    wire init_ok = !sweeping && init_done;
+    assign op_ready = !rst && init_ok && !accepted_last && !slot_valid[tail] && !fetch_full && !front_busy;
+
+Its ``early_valid`` is a pipeline register behind the accept, so the first
+early cycle after reset comes after ``early_ready`` has risen. In
+simulation the scheduler stops with ``$fatal`` at an event offered while
+``early_ready`` is low outside reset. Defining ``SCHEDULER_CLEAR_EVENTS``
+removes this check, for the unit test that offers such events on purpose.
+
+In the clear's first cycles the class table is set up, and every class is
+then refreshed in turn, which loads its pool with its pool_size and its
+release count with zero. ``class_share`` and ``class_pool`` are zero until
+their class is refreshed, and all of them are right from cycle 5C after
+reset (C the number of classes).
 
 Interface
 ---------
@@ -270,6 +293,8 @@ reset                      in   synchronous reset
 early_valid                in   an event comes in the next cycle
 early_kind[2:0]            in   its kind, as ``op_kind``
 early_sender[15:0]         in   its sender
+early_ready                out  events are taken, low in reset and the
+                                clear after it
 event_*                    in   as "Ledger stage to scheduler", at most one
                                 every 2 cycles
 grant_pending              out  pending bit of the head
@@ -331,6 +356,13 @@ The figures move with small changes of the source. Versions with the same
 logic and another order of statements gave between 8.3% and 11.6% more
 LUT4s for eight classes, and Fmax between 96 and 108 MHz for one seed.
 
+With ``early_ready`` added, four classes gave 98.8, 101.6 and 108.8 MHz
+on seeds 1 to 3, with 3,603 LUT4 and 826 flip-flops. The source just
+before, run with the same commands, gave 104.9, 107.0 and 98.9 MHz and
+3,604 LUT4, so the change is within the spread between seeds. The worst
+path of seed 1 is again the refresh's pick through the cap's carry chain
+into the pool. Eight classes were not run again.
+
 The architecture estimate was 4,500 LUTs, 8 block RAMs and 12 multipliers
 per scheduler. The pending, queued and counted-class bits of 65,536 senders
 are 256 Kbit, which alone fill 16 DP16KD, so the scheduler needs 20 of them.
@@ -340,13 +372,61 @@ Verification
 ------------
 
 The unit testbench drives ``early_*`` a cycle before each event and checks
-the outputs at the contract timing (``SCHEDULER_DELAY=1``). With
-``SCHEDULER_SETTLE=1024``, which covers the clear, 11 of its 12 runs pass.
-``reset_first`` fails, because it sends events in the first cycles after a
-reset, which fall in the clear. With ``SCHEDULER_SETTLE=24``, so that
-outputs are also checked 24 cycles after every reset and register write, the
-same 11 pass. Planted faults (reads at ``event_sender`` instead of
-``early_sender``, ``class_pool`` a cycle late, the own class's share chosen
-the wrong way) fail all 12 runs. The fault with ``class_pool`` a cycle late
-passes 11 runs when outputs are checked a cycle later, so the check at E+1
-is what catches it.
+the outputs at the contract timing (``SCHEDULER_DELAY=1``). ``class_share``,
+``class_pool``, ``queue_depth`` and ``unqueued_count`` are compared with the
+reference model, ``grant_pending`` at each grant's ledger stage, and
+``early_ready`` in every cycle with the 1,024-cycle clear. The bench also
+checks the request rules, and it fails if it would itself offer an event
+while ``early_ready`` is low, other than the strays of ``reset_clear``.
+
+The three reset runs differ in what they do around each reset:
+
+=============  ==========================================  ===================================
+Run            Stimulus                                    Checked
+=============  ==========================================  ===================================
+reset          three resets in mid-traffic, first event    outputs against the model
+               2,048 cycles after each
+reset_first    as ``reset``, but the first event after     the event is taken: in its E+1
+               each reset, the one at the start too, has   ``queue_depth`` and
+               its early cycle in the first cycle with     ``unqueued_count`` match the model,
+               ``early_ready`` high                        whose queue it must have changed
+reset_clear    as ``reset_first`` with the first event a   no stray is applied: the queue,
+               cycle later, and strays: events whose       ``unqueued_count`` and
+               fields would change the state, offered in   ``grant_pending`` stay zero in the
+               the cycle where a reset is asserted, in     clear, and later outputs match a
+               its last cycle, in the clear's last cycle   model that never saw them
+               and at random in the clear, built without
+               the RTL check
+=============  ==========================================  ===================================
+
+A reset that falls in the clear of the one before is counted, and no first
+event is required for the earlier one. ``reset_first`` and ``reset_clear``
+fail unless every other reset had its first event checked, and
+``reset_clear`` unless every clear had its stray in the last cycle. A
+further run of ``reset_clear`` with the RTL check on must stop with the
+scheduler's message.
+
+With ``SCHEDULER_SETTLE=1024`` all 15 runs and the check run pass, and with
+``SCHEDULER_SETTLE=24``, so that outputs are also checked 24 cycles after
+every reset and register write, they pass as well. The planted faults of
+``run.sh --faults`` are caught as follows:
+
+=========================  ====================================================
+Fault                      Runs that fail
+=========================  ====================================================
+withdrawals_lost           all 15
+frozen_ignored             all 15
+release_wrong_class        all 15
+uncached_not_reported      all 15
+reference_divides          all 15
+clear_events_taken         ``reset_clear`` (in the clear ``queue_depth`` is 1)
+first_event_dropped        ``reset_first`` (first event after the reset not
+                           taken)
+=========================  ====================================================
+
+An ``early_ready`` that rises a cycle early, planted by hand, fails all 15
+runs at the ``early_ready`` check. With the earlier 12 runs, planted faults
+(reads at ``event_sender`` instead of ``early_sender``, ``class_pool`` a
+cycle late, the own class's share chosen the wrong way) failed all 12. The
+fault with ``class_pool`` a cycle late passed 11 runs when outputs were
+checked a cycle later, so the check at E+1 is what catches it.

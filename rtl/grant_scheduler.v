@@ -9,6 +9,7 @@ module grant_scheduler #(
     input  wire                  early_valid,
     input  wire [2:0]            early_kind,
     input  wire [15:0]           early_sender,
+    output wire                  early_ready,
 
     // LEDGER STAGE EVENTS
     input  wire                  event_valid,
@@ -109,11 +110,26 @@ module grant_scheduler #(
         end
     end
 
+    assign early_ready = !reset && !clearing;
+
+`ifndef SYNTHESIS
+`ifndef SCHEDULER_CLEAR_EVENTS
+    // CLEAR CHECK
+    // In the port the engine's own reset sweep keeps it from offering an
+    // event here, so one that comes is lost and stops the simulation. The
+    // unit testbench defines SCHEDULER_CLEAR_EVENTS for the run that offers
+    // such events to see them ignored.
+    always @(posedge clk)
+        if (early_valid && !reset && clearing)
+            $fatal(1, "%m: event offered while early_ready is low, in the clear after reset");
+`endif
+`endif
+
     // EARLY STAGE
     // The engine shows the coming event's kind and sender a cycle ahead,
-    // which starts the reads of the sender's bits. An event whose early
-    // cycle fell in the clear is ignored.
-    wire early_live = early_valid && !clearing;
+    // which starts the reads of the sender's bits. An event offered while
+    // early_ready is low is ignored.
+    wire early_live = early_valid && early_ready;
 
     reg seen_valid;
     reg seen_arrival;

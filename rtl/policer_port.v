@@ -390,6 +390,7 @@ module policer_port #(
         .early_valid       (early_valid),
         .early_kind        (early_kind),
         .early_sender      (early_sender),
+        .early_ready       (),
         .grant_pending     (grant_pending),
         .class_share       (class_share),
         .class_pool        (class_pool),

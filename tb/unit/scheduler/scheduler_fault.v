@@ -21,6 +21,7 @@ module scheduler_fault #(
     input  wire        early_valid,
     input  wire [2:0]  early_kind,
     input  wire [15:0] early_sender,
+    output wire        early_ready,
     output wire        grant_pending,
     output wire [43:0] class_share,
     output wire [43:0] class_pool,
@@ -31,7 +32,9 @@ module scheduler_fault #(
     input  wire        frozen,
     input  wire        grant_room,
     input  wire        engine_idle,
-    input  wire [95:0] cfg_pool_size
+    input  wire [95:0] cfg_pool_size,
+    output wire [12:0] queue_depth,
+    output wire [16:0] unqueued_count
 );
 
     // FAULTS
@@ -64,6 +67,7 @@ module scheduler_fault #(
         .early_valid      (early_valid),
         .early_kind       (early_kind),
         .early_sender     (early_sender),
+        .early_ready      (early_ready),
         .grant_pending    (grant_pending),
         .class_share      (class_share),
         .class_pool       (class_pool),
@@ -74,7 +78,9 @@ module scheduler_fault #(
         .frozen           (port_frozen),
         .grant_room       (grant_room),
         .engine_idle      (engine_idle),
-        .cfg_pool_size    (cfg_pool_size)
+        .cfg_pool_size    (cfg_pool_size),
+        .queue_depth      (queue_depth),
+        .unqueued_count   (unqueued_count)
     );
 
 endmodule

@@ -26,6 +26,7 @@ namespace {
 constexpr int kRtlClasses = 4;
 constexpr int kPort = 0;
 constexpr uint64_t kThrottleCycles = 20;
+constexpr uint64_t kClearCycles = 1024;      // early_ready low after reset
 constexpr uint64_t kIdleLimit = 32;          // cycles a ready scheduler may leave a non-empty queue alone
 constexpr int kMaxFailures = 20;
 
@@ -50,6 +51,7 @@ struct View {
     unsigned share[kRtlClasses] = {};
     unsigned pool[kRtlClasses] = {};
     size_t queue = 0;
+    unsigned unqueued = 0;
 };
 
 // One operation between its take by the merge and its event
@@ -60,6 +62,8 @@ struct Operation {
     bool scheduler = false;
     bool expect_pending = false;
     bool uncached_grant = false;
+    bool stray = false;                      // offered while early_ready is low, never applied to the model
+    bool first = false;                      // the first event after a reset
     unsigned kind = 0;
     uint32_t sender = 0;
     bool judged = false;
@@ -87,6 +91,7 @@ struct Tally {
     uint64_t cancels = 0, releases = 0, fresh = 0, resends = 0, waits = 0, passes = 0;
     uint64_t sweeps = 0, swept = 0, uncached = 0, writes = 0, frozen_cycles = 0, room_low_cycles = 0;
     uint64_t checks = 0, resets = 0, max_queue = 0, max_unqueued = 0, stale_class = 0;
+    uint64_t strays = 0, clear_strays = 0, straddles = 0, firsts = 0, cut_short = 0;
 };
 
 // SCENARIO SETTINGS
@@ -94,6 +99,8 @@ struct Scenario {
     uint64_t cycles = 60000;
     int64_t reset_gap = 2048;                // first event after a reset, the engine waits far longer for the SRAM
     int resets = 0;
+    bool first_event = false;                // an arrival in the first cycle that takes one after each reset
+    bool strays = false;                     // events offered in reset and in the clear
     double op_rate = 0.5;                    // chance per cycle that the parser offers an operation
     double arrival_share = 0.8;              // of parser operations that are not an END
     double request_share = 0.6;
@@ -133,11 +140,12 @@ private:
 
     // Stimulus
     bool take_parser_operation();
-    void arrival();
+    void arrival(bool first = false);
     void end_packet();
     void release();
     void write_register();
     void inject();
+    void offer_stray();
     void take_scheduler(bool sweep, uint32_t sender);
 
     // Checks
@@ -158,6 +166,12 @@ private:
     uint64_t cycle_ = 0;
     bool in_reset_ = true;
     uint64_t reset_end_ = 10;
+    uint64_t reset_start_ = 0;
+    uint64_t ready_from_ = 0;                // first cycle with early_ready high
+    uint64_t first_early_ = 0;               // early cycle of the first event after a reset
+    uint64_t first_check_at_ = UINT64_MAX;
+    bool first_due_ = false;                 // the first event after the last reset is not checked yet
+    View first_before_;
     uint64_t events_from_ = 0;
     uint64_t settled_from_ = 0;
     std::deque<Operation> pipe_;
@@ -251,7 +265,13 @@ Scenario make_scenario(const Options &options, std::mt19937_64 &random)
     } else if (name == "reset_first") {
         crowded(2, 6, 20);
         s.resets = 3;
-        s.reset_gap = 0;
+        s.first_event = true;
+        s.cycles = 30000;
+    } else if (name == "reset_clear") {
+        crowded(2, 6, 20);
+        s.resets = 3;
+        s.first_event = true;
+        s.strays = true;
         s.cycles = 30000;
     } else {
         std::fprintf(stderr, "unknown scenario '%s'\n", name.c_str());
@@ -307,7 +327,7 @@ Bench::Bench(const Options &options)
                    << "\nCFG pool_size." << c << ' ' << config_.pool_size[c] << '\n';
     }
     restart_model();
-    events_from_ = reset_end_ + static_cast<uint64_t>(std::max<int64_t>(scenario_.reset_gap, 1));
+    ready_from_ = reset_end_ + kClearCycles;
     settled_from_ = reset_end_ + options_.settle;
 }
 
@@ -380,6 +400,7 @@ View Bench::snapshot() const
         view.pool[c] = pool <= 0 ? 0 : static_cast<unsigned>(std::min<int64_t>(pool / 64, 1024));
     }
     view.queue = model_->queue_size(kPort);
+    view.unqueued = model_->unqueued(kPort);
     return view;
 }
 
@@ -445,7 +466,7 @@ bool Bench::take_parser_operation()
     return true;
 }
 
-void Bench::arrival()
+void Bench::arrival(bool first)
 {
     uint32_t sender;
     bool fill = false;
@@ -466,7 +487,7 @@ void Bench::arrival()
     event.traffic_class = state.header_class;
     event.epoch = state.epoch;
     event.seq = state.next_seq;
-    if (!fill) {
+    if (!fill && !first) {
         const unsigned roll = static_cast<unsigned>(pick(random_, 0, 99));
         if (roll < 6)
             event.epoch = (state.epoch + 15) & 15;
@@ -478,7 +499,7 @@ void Bench::arrival()
             event.seq = (state.next_seq + static_cast<uint32_t>(pick(random_, 1, 80))) & 0xFFFF;
     }
     event.length = static_cast<uint32_t>(pick(random_, 1, 32) * 64);
-    const bool asks = fill || chance(random_, scenario_.request_share);
+    const bool asks = fill || first || chance(random_, scenario_.request_share);
     event.remaining = asks ? static_cast<uint32_t>(pick(random_, 1, 100000)) : 0;
 
     open_ = true;
@@ -618,6 +639,28 @@ void Bench::inject()
     event.sender = scenario_.senders[pick(random_, 0, scenario_.senders.size() - 1)];
     event.bits = static_cast<unsigned>(pick(random_, 1, 2));
     apply(event);
+}
+
+// An event offered while early_ready is low. Its fields would change the
+// scheduler's state if it were taken, and the model never sees it.
+void Bench::offer_stray()
+{
+    static const unsigned kinds[] = {kArrival, kArrival, kCancel, kGrant, kRelease, kSweep};
+    Operation operation = from_report(cycle_);
+    operation.visible = true;
+    operation.stray = true;
+    operation.kind = kinds[pick(random_, 0, 5)];
+    operation.sender = scenario_.senders[pick(random_, 0, scenario_.senders.size() - 1)];
+    operation.judged = true;
+    operation.request = true;
+    operation.withdraw = false;
+    operation.unsolicited |= 1;
+    operation.units |= 1;
+    operation.deliver = cycle_ + 1;
+    pipe_.push_back(operation);
+    tally_.strays++;
+    tally_.clear_strays += !in_reset_;
+    tally_.straddles += !in_reset_ && operation.deliver == ready_from_;
 }
 
 void Bench::take_scheduler(bool sweep, uint32_t sender)
@@ -771,10 +814,35 @@ void Bench::fatal(const char *format, ...)
 
 void Bench::check_outputs()
 {
+    const bool ready = !in_reset_ && cycle_ >= ready_from_;
+    if (top_->early_ready != ready)
+        fail("early_ready is %d, expected %d", top_->early_ready, ready);
+
     if (in_reset_) {
         if (top_->sched_valid)
             fail("sched_valid during reset");
         return;
+    }
+
+    // Nothing is taken in the clear, so the queue stays empty.
+    if (!ready) {
+        if (top_->sched_valid)
+            fail("sched_valid while early_ready is low");
+        if (top_->queue_depth || top_->unqueued_count || top_->grant_pending)
+            fail("in the clear queue_depth is %u, unqueued_count %u, grant_pending %d", top_->queue_depth,
+                 top_->unqueued_count, top_->grant_pending);
+    }
+
+    // The first event after a reset is taken and shows in the outputs.
+    if (cycle_ == first_check_at_) {
+        first_due_ = false;
+        tally_.checks++;
+        tally_.firsts++;
+        if (view_.queue == first_before_.queue)
+            fail("the first event after the reset does not change the model's queue, so it shows nothing");
+        else if (top_->queue_depth != view_.queue || top_->unqueued_count != view_.unqueued)
+            fail("first event after the reset not taken: queue_depth %u and unqueued_count %u, the model has %zu "
+                 "and %u", top_->queue_depth, top_->unqueued_count, view_.queue, view_.unqueued);
     }
 
     // Shares and pools, once the last event has settled. A mismatch is shown
@@ -793,6 +861,11 @@ void Bench::check_outputs()
                 fail("class_pool[%d] is %u, the model has %u", c, pool, view_.pool[c]);
                 mismatch_shown_ = true;
             }
+        }
+        if (top_->queue_depth != view_.queue || top_->unqueued_count != view_.unqueued) {
+            fail("queue_depth is %u and unqueued_count %u, the model has %zu and %u", top_->queue_depth,
+                 top_->unqueued_count, view_.queue, view_.unqueued);
+            mismatch_shown_ = true;
         }
     }
 
@@ -846,7 +919,13 @@ int Bench::run()
         // Reset in mid-traffic drops the engine's operations and the model's state
         if (next_reset < reset_at_.size() && cycle_ == reset_at_[next_reset]) {
             next_reset++;
+            // A reset before the last one's first event was checked restarts the clear.
+            if (first_due_)
+                tally_.cut_short++;
+            first_due_ = false;
+            first_check_at_ = UINT64_MAX;
             in_reset_ = true;
+            reset_start_ = cycle_;
             reset_end_ = cycle_ + pick(random_, 3, 20);
             pipe_.clear();
             scheduler_busy_ = false;
@@ -859,7 +938,11 @@ int Bench::run()
             if (tally_.resets > 0)
                 restart_model();
             settled_from_ = cycle_ + options_.settle;
-            events_from_ = cycle_ + static_cast<uint64_t>(scenario_.reset_gap);
+            ready_from_ = cycle_ + kClearCycles;
+            first_early_ = ready_from_ + (scenario_.strays ? 1 : 0);
+            first_due_ = scenario_.first_event;
+            const uint64_t gap = static_cast<uint64_t>(std::max<int64_t>(scenario_.reset_gap, 0));
+            events_from_ = scenario_.first_event ? first_early_ : std::max(ready_from_, cycle_ + gap);
             write_due_ = false;
             last_deliver_ = 0;
         }
@@ -898,13 +981,33 @@ int Bench::run()
         bool took = false;
         bool wrote = false;
 
-        // An arrival's event in the first cycle after a reset ends. Its
-        // operation counts as taken before the reset, so the merge's slot
-        // of this cycle stays free.
-        if (!in_reset_ && scenario_.reset_gap == 0 && cycle_ == events_from_ && tally_.resets > 0 && pipe_.empty()) {
-            arrival();
-            pipe_.back().deliver = cycle_;
-            engine_busy = true;
+        // Strays in reset and in the clear. One comes in the cycle where a
+        // reset is asserted, one in its last cycle and one in the last cycle
+        // of the clear, so that its event falls in the first cycle with
+        // early_ready high.
+        const bool slot_free = pipe_.empty() || pipe_.back().deliver < cycle_;
+        if (scenario_.strays && !stopped_ && (in_reset_ || cycle_ < ready_from_)) {
+            const uint64_t last = in_reset_ ? reset_end_ - 1 : ready_from_ - 1;
+            const bool forced = cycle_ == last || (in_reset_ && cycle_ == reset_start_ && tally_.resets > 0);
+            if (forced && !slot_free)
+                fatal("bench: no slot for the event offered in cycle %" PRIu64, cycle_);
+            else if (forced || (slot_free && cycle_ + 1 != last && chance(random_, 0.2)))
+                offer_stray();
+        }
+
+        // An arrival whose early cycle is the first one that takes an event
+        // after the reset. Its operation counts as taken before, so the
+        // merge's slot of this cycle stays free.
+        if (scenario_.first_event && !in_reset_ && cycle_ == first_early_ && !stopped_) {
+            if (!slot_free) {
+                fatal("bench: no slot for the first event after the reset");
+            } else {
+                first_before_ = snapshot();
+                arrival(true);
+                pipe_.back().deliver = cycle_ + 1;
+                pipe_.back().first = true;
+                engine_busy = true;
+            }
         }
 
         // A register write waits until the engine has drained, and the merge
@@ -927,6 +1030,8 @@ int Bench::run()
         for (const Operation &operation : pipe_)
             if (operation.deliver == cycle_ + 1)
                 coming = &operation;
+        if (coming && !coming->stray && (in_reset_ || cycle_ < ready_from_))
+            fatal("bench: event offered while early_ready is low");
         drive_early(coming);
         drive_pool_size();
         top_->frozen = frozen_;
@@ -949,8 +1054,11 @@ int Bench::run()
             const Operation operation = pipe_.front();
             pipe_.pop_front();
             last_deliver_ = cycle_;
-            view_ = operation.view;
-            if (operation.visible) {
+            if (!operation.stray)
+                view_ = operation.view;
+            if (operation.first)
+                first_check_at_ = cycle_ + options_.delay;
+            if (operation.visible && !operation.stray) {
                 tally_.events++;
                 settled_from_ = std::max(settled_from_, cycle_ + options_.delay);
                 mismatch_shown_ = false;
@@ -963,6 +1071,16 @@ int Bench::run()
     const std::string why = model_->check_all();
     if (!why.empty())
         fail("model check at the end: %s", why.c_str());
+
+    // Every reset, the one at the start too, must have had its boundary
+    // cases, unless the next reset came first.
+    const uint64_t clears = tally_.resets + 1 - tally_.cut_short;
+    if (!stopped_ && scenario_.first_event && (tally_.firsts != clears || tally_.firsts < 2))
+        fail("first event checked after %" PRIu64 " of %" PRIu64 " resets that ran to the end of the clear", tally_.firsts,
+             clears);
+    if (!stopped_ && scenario_.strays && (tally_.straddles < clears || tally_.clear_strays <= clears))
+        fail("%" PRIu64 " events offered in %" PRIu64 " clears, %" PRIu64 " of them in the last cycle", tally_.clear_strays,
+             clears, tally_.straddles);
 
     std::printf("scenario %s seed %" PRIu64 ": %" PRIu64 " cycles, %" PRIu64 " events, %" PRIu64
                 " output checks, %" PRIu64 " resets\n",
@@ -978,6 +1096,10 @@ int Bench::run()
     std::printf("  frozen %" PRIu64 " cycles, grant_room low %" PRIu64 " cycles, arrivals of a pending sender "
                 "counted in a class other than its ledger's %" PRIu64 "\n",
                 tally_.frozen_cycles, tally_.room_low_cycles, tally_.stale_class);
+    if (scenario_.first_event || scenario_.strays)
+        std::printf("  first events checked %" PRIu64 ", resets ahead of one %" PRIu64 ", ignored events offered %" PRIu64
+                    " (in the clear %" PRIu64 ", in its last cycle %" PRIu64 ")\n",
+                    tally_.firsts, tally_.cut_short, tally_.strays, tally_.clear_strays, tally_.straddles);
     std::printf("%s: %d failures\n", failures_ ? "FAIL" : "PASS", failures_);
     top_->final();
     return failures_ ? 1 : 0;
