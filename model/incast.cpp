@@ -3,6 +3,7 @@
 #include "trace.h"
 
 #include <algorithm>
+#include <cctype>
 #include <cmath>
 #include <cstdio>
 #include <cstring>
@@ -35,6 +36,12 @@ struct Options {
     uint64_t seed = 1;
     bool round_robin = false;
     unsigned traffic_class = 0;
+    bool spaced = false;                     // opportunities follow the last grant, not a fixed period
+    unsigned cached_spacing = 0;
+    unsigned uncached_spacing = 0;
+    unsigned framing = 0;                    // port cycles per packet beyond its bytes
+    unsigned start_spread = 0;
+    unsigned grant_delay = 0;                // 0 for the network delay
     std::string trace_path;
     std::string output_path;
 };
@@ -68,15 +75,24 @@ struct Sender {
     uint64_t packets = 0;
     uint64_t resent = 0;
     uint64_t grants = 0;
+    uint64_t admitted_late = 0;              // in the second half of the run
 };
 
 struct Notice {
     uint64_t time = 0;
+    uint64_t order = 0;
     int index = 0;
     bool grant = false;
     unsigned epoch = 0;
     unsigned units = 0;
     uint32_t seq = 0;
+};
+
+struct Sooner {
+    bool operator()(const Notice &a, const Notice &b) const
+    {
+        return a.time != b.time ? a.time > b.time : a.order > b.order;
+    }
 };
 
 struct Served {
@@ -90,7 +106,23 @@ void incast_usage()
 {
     std::cerr << "usage: policer_model incast [--placement spread|one] [--set N] [--reorder CYCLES]\n"
                  "         [--delay CYCLES] [--packet BYTES] [--cycles N] [--seed N] [--switch fifo|rr]\n"
-                 "         [--trace FILE] [--output FILE]\n";
+                 "         [--grant-spacing CACHED,UNCACHED] [--framing CYCLES] [--start-spread CYCLES]\n"
+                 "         [--grant-delay CYCLES] [--trace FILE] [--output FILE]\n";
+}
+
+bool parse_spacing(const std::string &value, Options &options)
+{
+    char *rest = nullptr;
+    const unsigned long cached = std::strtoul(value.c_str(), &rest, 10);
+    if (rest == value.c_str() || *rest != ',' || !std::isdigit(static_cast<unsigned char>(rest[1])))
+        return false;
+    const char *second = rest + 1;
+    const unsigned long uncached = std::strtoul(second, &rest, 10);
+    if (*rest != '\0' || cached < 1 || uncached < 1 || cached > 10000 || uncached > 10000)
+        return false;
+    options.cached_spacing = static_cast<unsigned>(cached);
+    options.uncached_spacing = static_cast<unsigned>(uncached);
+    return true;
 }
 
 bool parse_options(int argc, char **argv, Options &options)
@@ -120,6 +152,14 @@ bool parse_options(int argc, char **argv, Options &options)
             options.cycles = number;
         else if (flag == "--seed" && numeric)
             options.seed = number;
+        else if (flag == "--grant-spacing" && parse_spacing(value, options))
+            options.spaced = true;
+        else if (flag == "--framing" && numeric && number <= 64)
+            options.framing = static_cast<unsigned>(number);
+        else if (flag == "--start-spread" && numeric && number <= 100000)
+            options.start_spread = static_cast<unsigned>(number);
+        else if (flag == "--grant-delay" && numeric && number >= 1 && number <= 100000)
+            options.grant_delay = static_cast<unsigned>(number);
         else if (flag == "--trace")
             options.trace_path = value;
         else if (flag == "--output")
@@ -181,8 +221,11 @@ int run_incast(int argc, char **argv)
     const uint64_t cycles = options.cycles;
     const unsigned packet_cycles = options.packet / kLineBytes;
     const unsigned traffic_class = options.traffic_class;
+    const unsigned port_cycles = packet_cycles + options.framing;
+    const uint64_t grant_delay = options.grant_delay ? options.grant_delay : options.delay;
 
-    std::deque<Notice> notices;
+    std::priority_queue<Notice, std::vector<Notice>, Sooner> notices;
+    uint64_t notice_order = 0;
     std::priority_queue<Packet, std::vector<Packet>, Later> network;
     std::deque<Packet> fifo;
     std::vector<std::deque<Packet>> inputs(kIncastSenders);
@@ -191,6 +234,10 @@ int run_incast(int argc, char **argv)
     uint64_t backlog_peak = 0;
 
     std::mt19937_64 random(options.seed);
+    if (options.start_spread)
+        for (Sender &sender : senders)
+            sender.link_free = random() % (options.start_spread + 1);
+    uint64_t next_opportunity = 0;
     uint32_t next_tag = 0;
     bool busy = false;
     Served served;
@@ -222,6 +269,8 @@ int run_incast(int argc, char **argv)
                 Sender &sender = senders[served.packet.index];
                 if (output.fate == Fate::Forward) {
                     sender.admitted += served.packet.length;
+                    if (event.stamp >= cycles / 2)
+                        sender.admitted_late += served.packet.length;
                     served.forwarded = true;
                 } else if (output.reason != Reason::Dup) {
                     Notice notice;
@@ -230,7 +279,8 @@ int run_incast(int argc, char **argv)
                     notice.seq = served.packet.seq;
                     notice.epoch = served.packet.epoch;
                     notice.units = served.packet.length;
-                    notices.push_back(notice);
+                    notice.order = notice_order++;
+                    notices.push(notice);
                 }
             } else if (output.kind == OutputKind::Grant) {
                 (output.fresh ? grants_new : grants_resend)++;
@@ -241,12 +291,13 @@ int run_incast(int argc, char **argv)
                 if (index < 0)
                     throw std::logic_error("grant to a sender outside the incast");
                 Notice notice;
-                notice.time = event.stamp + options.delay;
+                notice.time = event.stamp + grant_delay;
+                notice.order = notice_order++;
                 notice.index = index;
                 notice.grant = true;
                 notice.epoch = output.epoch;
                 notice.units = output.units;
-                notices.push_back(notice);
+                notices.push(notice);
             }
         }
         outputs.clear();
@@ -255,9 +306,9 @@ int run_incast(int argc, char **argv)
     try {
         for (uint64_t t = 0; t < cycles; t++) {
             // Grants and resend requests reach the senders
-            while (!notices.empty() && notices.front().time <= t) {
-                const Notice notice = notices.front();
-                notices.pop_front();
+            while (!notices.empty() && notices.top().time <= t) {
+                const Notice notice = notices.top();
+                notices.pop();
                 Sender &sender = senders[notice.index];
                 // A packet that was not forwarded was never charged, so the
                 // sender gets its bytes back if the packet's epoch is still current.
@@ -362,7 +413,7 @@ int run_incast(int argc, char **argv)
                     served.packet = packet;
                     served.tag = next_tag++;
                     served.end = t + packet_cycles - 1;
-                    port_free = t + packet_cycles;
+                    port_free = t + port_cycles;
 
                     Event event;
                     event.stamp = t;
@@ -387,11 +438,20 @@ int run_incast(int argc, char **argv)
                 apply(event);
             }
 
-            if (t % kOpportunityPeriod == 0) {
+            // The RTL asks for an operation only when it would do something, and
+            // the next one follows the last by its measured spacing.
+            if (!options.spaced && t % kOpportunityPeriod == 0) {
                 Event event;
                 event.stamp = t;
                 event.kind = EventKind::Opportunity;
                 apply(event);
+            } else if (options.spaced && t >= next_opportunity &&
+                       (model.queue_size(0) > 0 || model.unqueued(0) > 0)) {
+                Event event;
+                event.stamp = t;
+                event.kind = EventKind::Opportunity;
+                apply(event);
+                next_opportunity = t + (model.report().uncached ? options.uncached_spacing : options.cached_spacing);
             }
 
             // NIC engine drains its buffer at line rate
@@ -420,6 +480,13 @@ int run_incast(int argc, char **argv)
                 options.one_set ? "one" : "spread", options.round_robin ? "rr" : "fifo", options.reorder,
                 options.delay, options.packet, static_cast<unsigned long long>(cycles),
                 static_cast<unsigned long long>(options.seed));
+    if (options.spaced)
+        std::printf("opportunities: %u cycles after a cached grant, %u after an uncached one\n",
+                    options.cached_spacing, options.uncached_spacing);
+    else
+        std::printf("opportunities: every %u cycles\n", kOpportunityPeriod);
+    std::printf("framing %u cycles per packet, start spread %u cycles, grant delay %llu cycles\n", options.framing,
+                options.start_spread, static_cast<unsigned long long>(grant_delay));
     std::printf("%8s %10s %10s %8s %8s %8s\n", "sender", "admitted", "deviation", "packets", "resent", "grants");
 
     double lowest = 0;
@@ -469,6 +536,24 @@ int run_incast(int argc, char **argv)
                 static_cast<unsigned long long>(counters.unwindowed));
     std::printf("deviation: min %+.2f%% (sender %u), max %+.2f%% (sender %u)\n", lowest, lowest_sender, highest,
                 highest_sender);
+
+    // Second half alone, to tell a start-up transient from a steady bias
+    uint64_t total_late = 0;
+    for (const Sender &sender : senders)
+        total_late += sender.admitted_late;
+    const double fair_late = static_cast<double>(total_late) / kIncastSenders;
+    double lowest_late = 0;
+    double highest_late = 0;
+    for (size_t k = 0; k < senders.size(); k++) {
+        const double deviation =
+            fair_late > 0 ? 100.0 * (senders[k].admitted_late - fair_late) / fair_late : -100.0;
+        if (k == 0 || deviation < lowest_late)
+            lowest_late = deviation;
+        if (k == 0 || deviation > highest_late)
+            highest_late = deviation;
+    }
+    std::printf("second half: admitted %.1f%% of line rate, deviation min %+.2f%%, max %+.2f%%\n",
+                100.0 * total_late / ((cycles - cycles / 2) * kLineBytes), lowest_late, highest_late);
 
     // Bytes sent within a grant must never count as unsolicited.
     const bool within = total > 0 && std::fabs(lowest) <= kFairnessLimit && std::fabs(highest) <= kFairnessLimit;
