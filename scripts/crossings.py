@@ -374,7 +374,7 @@ class Classifier:
             return False
         if len(self.by_capture[cell]) != 1:
             return False
-        if self.design.kind(item["launch"]) != "TRELLIS_FF":
+        if self.design.kind(item["launch"]) not in ("TRELLIS_FF", "TRELLIS_IO"):
             return False
         users = self.ff_users(cell)
         if not users:
@@ -442,7 +442,13 @@ class Classifier:
 
         # Two-flop and reset synchronizers
         for item in self.crossings:
-            if self.first_stage(item):
+            if self.first_stage(item) and self.design.kind(item["launch"]) == "TRELLIS_IO":
+                # An asynchronous input pin, each bit on its own. Sampling
+                # several pins as one word is the interface's own timing
+                # budget, not a property of the routing.
+                item["structure"] = "pin synchronizer"
+                item["group"] = base_name(self.register(item["capture"]))
+            elif self.first_stage(item):
                 item["structure"] = "two-flop synchronizer"
                 item["bus"] = base_name(self.register(item["launch"], item["launch_pin"]))
                 item["group"] = base_name(self.register(item["capture"]))

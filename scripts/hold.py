@@ -238,10 +238,12 @@ class Hold:
         self.unmodelled = set()
         self.memo = {}
         self.active = set()
-        # Every register must take the rising edge, the only case the search handles
+        # Every register must take the rising edge, the only case the search
+        # handles. The mux of an unconnected clock pin (the unused port of a
+        # block RAM) is left at INV by the packer and clocks nothing.
         for cell, body in design.cells.items():
-            for key in ("CLKMUX", "CLKAMUX", "CLKBMUX", "WCKMUX"):
-                if body["parameters"].get(key) == "INV":
+            for key, pin in (("CLKMUX", "CLK"), ("CLKAMUX", "CLKA"), ("CLKBMUX", "CLKB"), ("WCKMUX", "WCK")):
+                if body["parameters"].get(key) == "INV" and body["connections"].get(pin):
                     raise CheckError(f"{cell}: {key} INV, a falling-edge register")
 
         for cell, body in design.cells.items():
