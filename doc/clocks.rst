@@ -216,7 +216,7 @@ Resets
 Domain             Reset net           Asserted asynchronously by                 Released
 =================  ==================  =========================================  ===============================
 core_clk           ``core_reset``      ``reset_n`` low or left PLL unlocked       3rd core_clk edge after
-release bus        ``rel_reset``       the core's request, or control bit 2       3rd rel_clk edge after
+release bus        ``rel_reset``       ``core_reset``, or control bit 2           3rd rel_clk edge after
 tx_clk A           ``porta_tx_reset``  port A transmit sequence not in RUN        3rd tx_clk edge after RUN
 tx_clk B           ``portb_tx_reset``  port B transmit sequence not in RUN        3rd tx_clk edge after RUN
 rx_clk A and B     (link receiver)     ``rx_domain_reset`` of the receive         3rd rx_clk edge after

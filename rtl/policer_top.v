@@ -550,13 +550,16 @@ module policer_top #(
 
     // RELEASE BUS
     // The release bus domain resets with the core, or alone from the
-    // control register.
+    // control register. It takes the core's synchronized reset rather than
+    // the PLL lock, whose route from the left PLL to this corner is longer
+    // than a rel_clk cycle. A dip of the OR, where one input rises as the
+    // other falls, ends in assertion, which sets the whole chain again.
     wire rel_reset;
     wire release_error;
 
     reset_sync rel_reset_sync (
         .clk         (rel_clk),
-        .async_reset (core_reset_request || control[2]),
+        .async_reset (core_reset || control[2]),
         .sync_reset  (rel_reset)
     );
 
