@@ -62,60 +62,90 @@ receive pins to the first header byte at the transmit pins, and we aim at
 cycles. The receive and transmit ends are set by the links, and their
 figures come from the top-level testbench's split of every packet.
 
-===================================  ========  ========  =========================
-Segment                              Hit       Miss      Source
-===================================  ========  ========  =========================
-Receive pins to operation taken      9.3 cyc   9.3 cyc   top-level split, 124 ns
-                                                         with no operation ahead
-Operation taken to fate              8 cyc     11 cyc    ledger engine unit test,
-                                                         8-cycle fetch taken at
-                                                         accept (10 to 12 at the
-                                                         top level)
-Fate to transmit pins                5 cyc     5 cyc     top-level split, 66.7 ns
-                                                         with an idle egress
-Total                                22.3 cyc  25.3 cyc  297 ns and 337 ns
-===================================  ========  ========  =========================
+===================================  ==========  ==========  ========================
+Segment                              Hit         Miss        Source
+===================================  ==========  ==========  ========================
+Receive pins to operation taken      9.3 to      9.3 to      top-level split, 123.3
+                                     10.3 cyc    10.3 cyc    to 136.7 ns, by the
+                                                             frame's phase
+Operation taken to fate              8 cyc       10 to 13    ledger engine unit test
+                                                 cyc         (8 and 11), top-level
+                                                             split (10 to 13)
+Fate to transmit pins                5 cyc       5 cyc       top-level split, 66.7 ns
+                                                             with an idle egress
+Total                                23.3 cyc    28.3 cyc    311 ns and 377 ns
+                                                             at most
+===================================  ==========  ==========  ========================
 
 A hit is never later than a miss from its own arrival at the ledger stage,
 but packets leave in arrival order, and the egress carries the packets at
 the ingress rate together with the grants, so it does not catch up. A burst
 of back-to-back packets therefore leaves with the largest own latency
 (receive to fate, plus 5 cycles) seen since the egress last ran dry, and the
-hits of the burst inherit it. Three things add cycles to that own latency:
+hits of the burst inherit it. The worst miss of the table, 28.3 cycles,
+leaves 0.2 cycles of the aim. These add cycles to the own latency:
 
-- An operation taken just ahead. The event merge puts a grant opportunity
-  stamped before an arrival ahead of it, and a lookup blocks the next
-  cycle, so the arrival is taken 2 cycles late. A good end, a release or a
-  sweep uses no front stage and does not block the next cycle.
 - The SRAM. Both ports' fetches and the write-backs share the controller,
-  so a fetch can take 9 cycles instead of 8, and a miss then takes 12.
-- A miss on the sender that the arrival ahead evicted dirty. Its fetch used
-  to be marked void when the write-back was taken and issued again behind
-  it, which made the miss 16 cycles. The slot now takes the written ledger,
-  and that miss takes 8 cycles like a hit.
+  so a fetch can take 9 or 10 cycles instead of 8. The one 13-cycle miss we
+  saw was an arrival of a sender that a grant had read from SRAM 13 cycles
+  before.
+- An uncached grant ahead. The ledger stage is in order, so a hit right
+  behind a grant that misses waits for the grant's fetch like a miss.
+- A miss on the sender that the arrival ahead evicted dirty takes the
+  written ledger at accept and 8 cycles like a hit. It used to wait for a
+  void fetch issued again, 16 cycles, and the engine change that removed
+  this took hit_latency from 421.2 to 392.3 ns.
+- Operations of the parser ahead, a good end or a cancel in the same cycle,
+  and the engine's four slots. Releases take a slot, so a release and a
+  grant taken just before a header can leave the next good end, and the
+  arrival behind it, one cycle late.
 
-Worst hit latency at the pins, measured in one tree with the engine before
-and after these changes (``tb/top/run.sh --grants --features
-window,meter,scheduler``, short runs, seed 1):
+Grant, release and sweep requests no longer take a cycle that an arrival
+needs. The event merge used to take a request when the parser was quiet
+and offer it in the next cycle ahead of the parser. When a header was taken
+in the same cycle, the arrival reached the engine just behind the grant's
+lookup and was taken 2 cycles late, which set the worst hits. The merge now
+offers a grant or release only in a cycle where the parser shows no
+operation and takes no item between packets, and stamps it there, so a
+header taken in the offer cycle reaches the engine after the blocked cycle.
+A sweep keeps the old scheme, because it must not be passed by an arrival,
+and it is taken only in such a cycle. It blocks no cycle of the engine.
 
-=========================  ===========  ===========  ========================
-Scenario                   Before       After        Setting packets, after
-=========================  ===========  ===========  ========================
-hit_latency                421.2 ns     392.3 ns     misses taken 2.5 cycles
-                                                     late behind a grant
-                                                     opportunity, 12 cycles
-                                                     in the engine
-r1_evict_contention        410.8 ns     344.1 ns     misses of 10 cycles
-incast_one_set             441.8 ns     375.1 ns     misses of 11 to 12 cycles
-r10_all_miss               375.8 ns     362.5 ns     misses of 10 cycles
-=========================  ===========  ===========  ========================
+Worst latency of a hit at the pins before and after this change, in the
+working tree of the change (``TB_OUT=build/latency_tb TB_JOBS=4 python3
+scripts/tb_check.py``, every scenario short, seed 1). Every scenario matches
+the model on both sides. ``resets`` fails on both sides with a release count
+that was never applied, the same message with and without the change.
 
-hit_latency still misses the 380 ns aim by 12 ns, and stays under the
-400 ns limit. Its packets come with a grant opportunity almost every slot,
-so the arrival behind a grant is taken late and its fetch follows the
-grant's. The reactive senders make each run's worst packet different, and
-the same scenario with intermediate versions of the engine gave 392 to
-403 ns.
+=====================  =========  =========  ====================================
+Scenario               Before     After      Setting packet, after
+=====================  =========  =========  ====================================
+hit_latency            392.3 ns   365.2 ns   miss, fetch of 9 cycles against
+                                             the other port, 12 in the engine
+sender_bursts          386.5 ns   374.1 ns   miss of a sender just granted from
+                                             SRAM, 13 cycles in the engine
+ecc_grants             375.9 ns   350.7 ns
+incast_spread          375.6 ns   344.4 ns
+incast_one_set         375.1 ns   361.8 ns   worst miss 395.1 to 376.3 ns
+saturated_backlog      372.9 ns   350.3 ns
+mixed_lengths          357.7 ns   344.4 ns
+release_stalls         354.4 ns   351.0 ns
+sweep_requeue          334.9 ns   309.9 ns   worst miss 378.8 to 351.6 ns
+=====================  =========  =========  ====================================
+
+Before the change, 486 arrivals per port in hit_latency were taken 2 cycles
+late behind a grant, and after it none were, in runs with a probe outside
+the testbench that logged every operation the engines took. In the 27
+scenarios of those runs no operation left the merge out of stamp order, and
+of 11,729 arrivals taken late before the change, 8,726 had a request taken
+in their way. After it 379 were late, none of them behind a request. Most of
+these follow a good end that waited for a free slot. Grants at the pins fell
+by up to 5.4% (hit_latency 7,109 to 6,722), because a grant now waits for
+its cycle. The new epochs taken changed by at most 4 per scenario, and the
+incast fairness figures did not change. The worst hit of every other
+scenario is at or below 364.4 ns (crc_retry, unchanged), and
+reactive_senders rose from 337.3 to 344.4 ns because its senders react to
+different grants.
 
 Relock
 ------

@@ -116,12 +116,67 @@ modulo 4, and every class table has four entries (``CLASSES = 4``).
 Event merge
 -----------
 
-The merge gives the parser's operations priority. It stamps a scheduler or
-release request in a cycle where the parser holds no operation and takes
-none from its FIFO, registers it, and offers it in the next cycle ahead of
-anything the parser offers then. Every operation that the parser stamps
-later has a larger stamp, so the stream stays in stamp order, and an arrival
-with the same stamp as a grant is never behind it.
+The parser's operations go first. A grant or release request is registered
+as soon as the merge's holding register is free, and it waits there for a
+cycle in which the parser shows no operation and takes no item between
+packets. It is offered in that cycle and stamped with the cycle before. A
+header taken in the offer cycle reaches the engine one cycle later, after
+the cycle that a grant's lookup blocks, so no arrival is taken late behind a
+request. A request that the engine does not take in its offer cycle waits
+for the next such cycle and carries that cycle's stamp.
+
+A sweep is chosen because the queue is empty, and an arrival passing it
+could fill the queue. It is therefore taken only in a cycle of the same
+kind, keeps the stamp of the cycle before its take, and is offered from the
+next cycle ahead of anything the parser offers. A sweep uses no front stage
+and does not block the engine's next cycle.
+
+The stream into the engine keeps these rules, which the reference model and
+the engine assume:
+
+- Stamps never decrease. At one stamp a good end or a cancel comes before an
+  arrival, and an arrival before a release, grant or sweep, as in the trace
+  format.
+- A grant carries the stamp of a cycle in which its port was running. It is
+  offered only while ``port_stopped`` is low, so ``port_frozen`` was low in
+  the cycle of its stamp and in the next.
+- No grant is taken in a cycle in which the parser takes a header beat.
+
+The parser shows each operation in the cycle after its stamp or queues it,
+and its queue is never non-empty while its output is empty. A parser that
+shows nothing in cycle t has therefore passed on every operation stamped
+before t, which is what makes the stamp of the cycle before safe.
+
+The merge reads these parser signals besides the operation itself:
+
+==================  ===  =====================================================
+Signal              Dir  Meaning
+==================  ===  =====================================================
+busy                out  the operation queue holds an entry
+ahead               out  an item is taken between packets in this cycle
+                         (``rx_valid`` with no packet open and ``rx_ready``),
+                         so a header may reach the engine in the next
+port_stopped        out  ``port_frozen`` is high in this cycle or the one
+                         before
+hold                in   take no receive items (configuration apply)
+==================  ===  =====================================================
+
+``ahead`` and ``port_stopped`` are formed from registers only, never from
+the receive FIFO's data, because they reach the engine's accept and the
+SRAM controller's fetch request through ``op_valid``. A marker between
+packets also raises ``ahead``, which costs a request one cycle.
+
+Under a receive backlog a request still finds a cycle in every packet of
+four beats or more, the one in which the packet's last beat is taken. Back
+to back packets of three beats or fewer hold requests off while the backlog
+lasts. The scheduler keeps one grant or sweep in flight, so a waiting grant
+also delays the next request.
+
+A configuration write is applied in a cycle with the engine idle, the parser
+quiet and no request held, and no request is taken while a write is pending
+or in its apply cycle. A grant held when its port freezes waits until the
+port runs again, and a configuration write pending for that port waits with
+it.
 
 Ledger stage to scheduler
 -------------------------

@@ -10,6 +10,7 @@ module event_merge #(
     input  wire        parser_valid,
     output wire        parser_ready,
     input  wire        parser_busy,             // holds an operation not yet offered
+    input  wire        parser_ahead,            // takes an item between packets now
     input  wire [1:0]  parser_kind,
     input  wire [15:0] parser_sender,
     input  wire [2:0]  parser_class,
@@ -22,7 +23,7 @@ module event_merge #(
     output reg         parser_hold,
 
     // SCHEDULER
-    input  wire        frozen,
+    input  wire        stopped,                 // port frozen now or in the cycle before
     input  wire        sched_valid,
     output wire        sched_ready,
     input  wire        sched_sweep,
@@ -59,12 +60,19 @@ module event_merge #(
     localparam [2:0] KIND_SWEEP   = 3'd5;
 
     // HELD REQUEST
-    // A request is taken in a cycle where the parser holds no operation and
-    // is stamped with the cycle before, which no parser operation can carry
-    // then, so it goes ahead of everything the parser stamps later. Neither
-    // the parser's push nor a stamp compare is in the test, so that the
-    // receive FIFO's read and the engine's accept stay apart.
-    reg        held_valid;
+    // A grant or release waits in the merge until a cycle where the parser
+    // shows no operation and takes no item between packets. It is offered
+    // there, stamped with the cycle before, so every operation the parser
+    // stamped earlier has gone ahead of it and the lookup never blocks the
+    // cycle in which a header just taken reaches the engine.
+    //
+    // A sweep cannot wait behind the parser, because an arrival passing it
+    // could fill the empty queue it was chosen for. It is taken only in such
+    // a cycle, keeps the stamp of the cycle before its take, and goes ahead
+    // of the parser in the next. It does not block the engine's next cycle.
+    reg        held_late;                       // grant or release
+    reg        held_first;                      // sweep
+    reg        held_grant;
     reg [2:0]  held_kind;
     reg [15:0] held_sender;
     reg [2:0]  held_class;
@@ -72,48 +80,64 @@ module event_merge #(
     reg [31:0] held_stamp;
     reg        release_turn;                    // alternates grants and releases
 
+    wire held_valid = held_late || held_first;
     wire quiet      = !parser_valid && !parser_busy;
-    wire offer      = held_valid;
     wire cfg_wait   = cfg_pending && !cfg_apply;
     wire cfg_busy   = cfg_pending || cfg_apply;     // no request in the apply cycle
-    wire open_slot  = !reset && !held_valid && quiet && !cfg_busy;
+
+    wire open_slot  = !reset && !held_valid && !cfg_busy;
     wire take_rel   = open_slot && release_valid && (release_turn || !sched_valid);
+    wire take_sched = open_slot && sched_valid && !take_rel && !stopped &&
+                      (!sched_sweep || (quiet && !parser_ahead));
+    wire take_first = take_sched && sched_sweep;
+
     // A grant stamped with the cycle before must find the port running in
-    // that cycle too
-    reg  frozen_last;
-    wire take_sched = open_slot && sched_valid && !take_rel && !frozen && !frozen_last;
+    // that cycle too. The parser never holds a queued operation without
+    // showing one, so the offer reads parser_valid alone and op_valid comes
+    // from registers through two levels of logic.
+    wire late_ready = held_late && !(held_grant && stopped);
+    wire offer      = held_first || (late_ready && !parser_valid && !parser_ahead);
+    wire held_out   = held_first || !parser_valid;     // selects the fields
 
     assign sched_ready  = take_sched;
     assign release_take = take_rel;
 
     always @(posedge clk) begin
         if (reset) begin
-            held_valid   <= 1'b0;
+            held_late    <= 1'b0;
+            held_first   <= 1'b0;
             release_turn <= 1'b0;
-            frozen_last  <= 1'b1;
         end else begin
-            frozen_last <= frozen;
-            if (offer && op_ready)
-                held_valid <= 1'b0;
+            if (offer && op_ready) begin
+                held_late  <= 1'b0;
+                held_first <= 1'b0;
+            end
             if (take_rel || take_sched) begin
-                held_valid   <= 1'b1;
+                held_late    <= !take_first;
+                held_first   <= take_first;
                 release_turn <= take_sched;
             end
         end
 
         if (take_rel) begin
             held_kind  <= KIND_RELEASE;
+            held_grant <= 1'b0;
             held_class <= release_class;
             held_count <= release_count;
         end else if (take_sched) begin
             held_kind  <= sched_sweep ? KIND_SWEEP : KIND_GRANT;
+            held_grant <= !sched_sweep;
             held_class <= 3'd0;
             held_count <= 32'd0;
         end
-        if (take_rel || take_sched) begin
+        if (take_rel || take_sched)
             held_sender <= sched_sender;
-            held_stamp  <= stamp - 32'd1;
-        end
+
+        // Cycle before the offer, or before a sweep's take
+        if (take_first)
+            held_stamp <= stamp - 32'd1;
+        else if (!held_first)
+            held_stamp <= stamp;
     end
 
     // CONFIGURATION APPLY
@@ -145,16 +169,16 @@ module event_merge #(
     end
 
     // ENGINE
-    assign parser_ready = !offer && op_ready && !reset;
-    assign op_valid     = offer || parser_valid;
-    assign op_kind      = offer ? held_kind : {1'b0, parser_kind};
-    assign op_sender    = offer ? held_sender : parser_sender;
-    assign op_class     = offer ? held_class : parser_class;
+    assign parser_ready = !held_first && op_ready && !reset;
+    assign op_valid     = parser_valid || offer;
+    assign op_kind      = held_out ? held_kind : {1'b0, parser_kind};
+    assign op_sender    = held_out ? held_sender : parser_sender;
+    assign op_class     = held_out ? held_class : parser_class;
     assign op_epoch     = parser_epoch;
     assign op_seq       = parser_seq;
     assign op_length    = parser_length;
-    assign op_remaining = offer ? held_count : parser_remaining;
-    assign op_stamp     = offer ? held_stamp : parser_stamp;
+    assign op_remaining = held_out ? held_count : parser_remaining;
+    assign op_stamp     = held_out ? held_stamp : parser_stamp;
     assign op_tag       = parser_tag;
 
 endmodule

@@ -18,6 +18,7 @@ module header_parser #(
     input  wire         rx_bad,
     input  wire         rx_up,
     output reg          port_frozen,
+    output reg          port_stopped,           // frozen now or in the cycle before
 
     // LEDGER ENGINE
     output reg          op_valid,
@@ -33,6 +34,7 @@ module header_parser #(
     output reg  [5:0]   op_tag,
     output reg          backlog,
     output wire         busy,                   // the operation queue holds an entry
+    output wire         ahead,                  // an item is taken between packets
     input  wire         hold,                   // take no receive items
 
     // CUT-THROUGH BUFFER
@@ -71,6 +73,7 @@ module header_parser #(
 
     reg  [1:0]  state;
     reg  [1:0]  state_next;
+    reg         between_ready;              // rx_ready with no packet open
     reg  [5:0]  next_tag;
     reg  [15:0] open_sender;
     reg  [5:0]  open_tag;
@@ -204,16 +207,20 @@ module header_parser #(
     // PACKET STATE
     always @(posedge clk or posedge reset) begin
         if (reset) begin
-            state       <= IDLE;
-            next_tag    <= 6'd0;
-            open_sender <= 16'd0;
-            open_tag    <= 6'd0;
-            rx_ready    <= 1'b0;
-            port_frozen <= 1'b1;
+            state         <= IDLE;
+            between_ready <= 1'b0;
+            next_tag      <= 6'd0;
+            open_sender   <= 16'd0;
+            open_tag      <= 6'd0;
+            rx_ready      <= 1'b0;
+            port_frozen   <= 1'b1;
+            port_stopped  <= 1'b1;
         end else begin
-            state       <= state_next;
-            rx_ready    <= !hold;
-            port_frozen <= !rx_up;
+            state         <= state_next;
+            between_ready <= !hold && state_next == IDLE;
+            rx_ready      <= !hold;
+            port_frozen   <= !rx_up;
+            port_stopped  <= !rx_up || port_frozen;
             if (arrival_pushed) begin
                 next_tag    <= next_tag + 6'd1;
                 open_sender <= rx_data[127:112];
@@ -232,6 +239,11 @@ module header_parser #(
     wire queue_pop  = out_free && !cancel_next && queue_count != 0;
 
     assign busy = queue_count != 0;
+
+    // Between packets the next item taken is a header or a marker. Only
+    // registers feed this, never the receive FIFO's data, because the event
+    // merge puts it in front of the engine's accept.
+    assign ahead = rx_valid && between_ready;
 
     wire [ENTRY_BITS-1:0] load_entry = (queue_count != 0) ? queue_head : push_entry;
 

@@ -89,6 +89,8 @@ module policer_port #(
     wire         parser_valid;
     wire         parser_ready;
     wire         parser_busy;
+    wire         parser_ahead;
+    wire         stopped;
     wire         parser_hold;
     wire [1:0]   parser_kind;
     wire [15:0]  parser_sender;
@@ -128,6 +130,7 @@ module policer_port #(
         .rx_bad          (rx_bad),
         .rx_up           (rx_up),
         .port_frozen     (frozen),
+        .port_stopped    (stopped),
         .op_valid        (parser_valid),
         .op_ready        (parser_ready),
         .op_kind         (parser_kind),
@@ -141,6 +144,7 @@ module policer_port #(
         .op_tag          (parser_tag),
         .backlog         (backlog),
         .busy            (parser_busy),
+        .ahead           (parser_ahead),
         .hold            (parser_hold),
         .beat_valid      (beat_valid),
         .beat_marker     (beat_marker),
@@ -188,6 +192,7 @@ module policer_port #(
         .parser_valid     (parser_valid),
         .parser_ready     (parser_ready),
         .parser_busy      (parser_busy),
+        .parser_ahead     (parser_ahead),
         .parser_kind      (parser_kind),
         .parser_sender    (parser_sender),
         .parser_class     (parser_class),
@@ -198,7 +203,7 @@ module policer_port #(
         .parser_stamp     (parser_stamp),
         .parser_tag       (parser_tag),
         .parser_hold      (parser_hold),
-        .frozen           (frozen),
+        .stopped          (stopped),
         .sched_valid      (sched_valid),
         .sched_ready      (sched_ready),
         .sched_sweep      (sched_sweep),
