@@ -507,62 +507,138 @@ uses: ``cfg_default_credit``, ``cfg_hole_timeout``, ``cfg_trim_enable``,
 Pipeline model
 --------------
 
-``formal/ledger_pipeline.m`` models the engine cycle by cycle with its tables,
-as it was before the reorder tracker: the operation table with every stage,
-the directory with ``dw1``, the way RAM read in ``acc`` and written in ``wr``,
-the fetch table, the write-back queue, the snapshot, and an SRAM controller.
-It has one set of two ways, three senders, four slots, a fetch table of four
-entries and a queue of two. Arrivals, grants and cancels of the newest
-arrival come in any order, at most one every two cycles. It checks
-ownership, data, order and deadlock.
+``formal/ledger_pipeline.m`` models the engine cycle by cycle with its
+tables: the operation table with every stage from ``acc`` to ``wr``, the
+directory with pseudo-LRU, the way RAM read in ``acc`` and written in
+``wr``, the fetch table with its live flags, the write-back queue, the
+snapshot and an SRAM controller. It has one set of two ways, three senders
+of that set, a fourth sender of another set, four slots, a fetch table of
+four entries and a write-back queue of two. A run has five operations, each
+an arrival that changes its ledger or leaves it, a grant, a cancel of the
+newest arrival or a release, in every order and timing that the engine
+accepts.
 
-``make -C formal ledger`` builds and runs it in ``build/formal``, and ``make -C
-formal ledger-mutants`` runs each planted bug below.
+The model follows the engine as it is now:
 
-=======================  ==============  ==========  ======================
-Run                      States          Time        Result
-=======================  ==============  ==========  ======================
-5 operations             3,570,118       150-190 s   no error
-6 operations (once)      19,344,222      1,081 s     no error, too slow for
-                                                     the 300 s limit
-=======================  ==============  ==========  ======================
+- The ledger stage is three cycles. ``src`` takes an operation while
+  ``tst`` is empty, and waits while its sender or victim forward comes from
+  the operation in ``upd``. A victim is pushed in ``tst`` and a ledger with
+  no way in ``wr``.
+- ``src`` holds an operation that may push while the queue has no room
+  after the push from ``wr`` in that cycle, or while the operation in
+  ``upd`` has no way. A push into a full queue and a victim push in the
+  cycle of a push from ``wr`` are errors.
+- The fetch goes to the controller at accept when no older fetch waits and
+  the queue offers no write of the same sender.
+- When the controller takes a write, every slot on that sender that wants
+  its fetch takes the written ledger and its fetch stops being live, also
+  an operation accepted in that cycle. A return for an entry that is not
+  live is dropped.
+- A lookup blocks the accept of the next cycle and a release does not, so
+  a lookup can follow a release directly.
+
+The controller takes a queued fetch while it holds fewer than two. Fetches
+return in order, at any cycle once their operation has reached ``dir``,
+with the SRAM value of their take or, if it has changed since, of their
+return. A fetch that no slot wants returns at once. A write is taken at any
+cycle up to four cycles after it is offered.
+
+The model checks:
+
+- ownership: one way per sender, a live fetch belongs to a slot that waits
+  for it, and every waiting slot owns exactly one;
+- data: the ledger of sender 0 in ``upd`` against a ghost copy, each cancel
+  against the snapshot, and the cached or uncached copy of sender 0 while
+  no operation holds it;
+- order: operations pass the stages in order;
+- deadlock: any state but the end of the run that cannot change.
+
+Senders 1 and 2 are interchangeable, so each state is kept in the form in
+which sender 1 comes first. The operation table is rotated to start at slot
+0, and fields that no stage reads again are undefined.
+
+``make -C formal ledger`` builds and runs it in ``build/formal``, with
+``--threads 4``, and ``make -C formal ledger-mutants`` runs each planted
+bug below.
+
+==========================================  ==========  =====  ===============
+Run                                         States      Time   Result
+==========================================  ==========  =====  ===============
+5 operations (twice)                        3,641,729   193 s  no error
+5 operations, first version (once)          13,823,451  749 s  no error, over
+                                                               300 s
+==========================================  ==========  =====  ===============
+
+The time is the checker's own and leaves out about 25 s to generate and
+compile it. The first version let fetches return in any cycle after their
+take, sent grants to every sender of the set and had no sender symmetry.
+With only the three senders of one set the two room rules were never
+reached, because a grant that misses and an arrival that evicts right
+behind it need two uncached senders. The sender of another set was added
+for that, and writes may wait 4 cycles, because the rule that counts the
+push from ``wr`` needs an older entry still in the queue when the victim
+arrives.
 
 The model leaves out:
 
-- the ledger stage of three cycles: ``src`` overlapping the ``upd`` of the
-  operation ahead, the wait for a result still in ``upd``, and the victim
-  pushed in ``tst``;
-- the pin hold of stage 3, the wait of stage 2 behind it and the reread, and
-  the per-slot write-back queue lookup made a cycle ahead;
-- a second set, so ``dw2`` and the directory RAM read are not checked, which
-  the unit testbench covers with its hot sets;
-- sequences longer than 5 operations, fetches slower than 3 cycles and
-  writes that wait more than 2 cycles;
-- windows, the all-holes path, meters, grant outcomes, ECC, the reset sweep,
-  good ends and the age tick;
-- the fetch table limit and the write-back queue size of the RTL (8 and 4);
-- the written copy: the model still marks a fetch void and issues it again,
-  where the RTL takes the written ledger. The RTL's rule gives the data of
-  the model's reissued fetch one round trip earlier, and the two directed
-  tests below that the model's void rules produced now check it. The model
-  has not been run again with the RTL's rule;
-- the fetch offered at accept, the accept of any operation in the cycle
-  after one that used no front stage, and the victim push kept out of the
-  cycle of a push from ``wr``.
+- windows, the all-holes path, the pin hold of stage 3 with the wait of
+  stage 2 and the reread, meters with their guard on ``src``, grant
+  outcomes (a passed grant writes nothing back), ECC, the reset sweep and
+  the age tick. A good end is an idle cycle to the pipeline;
+- a second set of the engine, so ``dw2`` and the directory RAM read are not
+  checked, which the unit testbench covers with its hot sets. The sender of
+  another set only takes grants, which never install, and stands for any
+  uncached sender outside the modelled set;
+- grants to senders 1 and 2, which would take the run over 300 s;
+- the write-back queue lookup made a cycle ahead, which the model takes
+  from the queue as it stands, so only the unit testbench covers it;
+- sequences longer than 5 operations, writes that wait more than 4 cycles,
+  fetches that return before their operation reaches ``dir`` (the
+  controller takes about 8 cycles, and the unit testbench draws 1 to 8) and
+  the sizes of the RTL (fetch table 8, queue 4).
 
-Planted bugs in the model, each a directed test in ``tests/cases/ledger``.
+The controller of the model is looser than the SRAM controller, which
+always returns the SRAM value of the take, because it orders fetches and
+writes of one sender as it takes them (a write first within one cycle).
 
-==========================  ==================================  ============
-Rule removed                Caught as                           Test
-==========================  ==================================  ============
-write-back queue lookup     stale ledger in ``upd``             fetch_passes_write_back
-void marking                stale ledger in ``upd``             void_not_marked
-reissue of a void fetch     deadlock                            void_not_reissued
-victim forward              uncached copy not current           no_victim_forward
-sender forward              stale ledger in ``upd``             no_sender_forward
-dirty victim write-back     uncached copy not current           dirty_victim_dropped
-entry leaves at write       deadlock (kept until passed)        retention_until_passed
-==========================  ==================================  ============
+Planted bugs in the model, each caught, and the directed test in
+``tests/cases/ledger`` that replays the case.
+
+==================================  ======================================  ==========================
+Rule removed                        Caught as                               Test
+==================================  ======================================  ==========================
+write-back queue lookup             stale ledger in ``upd``                 fetch_passes_write_back
+victim forward                      uncached copy not current               no_victim_forward
+sender forward                      stale ledger in ``upd``                 no_sender_forward
+dirty victim write-back             uncached copy not current               dirty_victim_dropped
+entry leaves at write               deadlock (kept until passed)            retention_until_passed
+written copy for waiting slots      stale ledger in ``upd``                 void_not_marked
+drop of a later return              live fetch of a slot that moved on      return_after_written_copy
+straight push counted for room      push into a full queue                  queue_room_straight_push
+no pass while ``upd`` has no way    victim push meets a push from ``wr``    queue_room_straight_push
+wait for a result in ``upd``        result read before ``upd`` made it      grant_paths
+==================================  ======================================  ==========================
+
+Each mutant is caught within 86 s. We planted the last five faults in
+a copy of the RTL as well and ran every directed case:
+
+- Without the written copy, ``void_not_marked`` and
+  ``return_after_written_copy`` mismatch the reference model, and
+  ``void_not_reissued`` and ``retention_until_passed`` fail only on their
+  expected coverage.
+- With the return left live, ``return_after_written_copy`` mismatches and
+  ``void_not_reissued`` fails the testbench's check of the returning fetch.
+  The model's trace takes the written ledger of a grant's sender while the
+  grant's fetch is in flight, and ``return_after_written_copy`` replays it
+  with an eviction and the return between the write and ``src``.
+- Without either room rule, ``queue_room_straight_push`` fails, with five
+  entries in the queue or with both pushes in one cycle.
+- Without the wait for ``upd``, ``grant_paths`` mismatches.
+  ``no_sender_forward`` still passes, because the meter already keeps an
+  arrival out of ``src`` while an arrival is in ``upd``, so only a grant
+  next to an arrival shows the fault in the RTL.
+
+The model found no fault in the RTL's rules.
 
 Unit testbench
 --------------

@@ -6,13 +6,13 @@ const
   NWBQ: 2;               -- write-back queue entries
   NVAL: 3;               -- ledger values, counted modulo
   OBS: 0;
+  AWAY: 3;               -- sender of another set, granted only
   MAXOPS: 5;             -- operations in one run
-  LAT: 3;                -- fetch latency bound, take to return
   CQ: 2;                 -- fetches held by the controller
-  WMAX: 2;               -- cycles an offered write may wait
+  WMAX: 4;               -- cycles an offered write may wait
 
 type
-  Sender: 0..2;          -- sender 0 is observed
+  Sender: 0..3;          -- sender 0 is observed
   SlotId: 0..NSLOT-1;
   SlotOrNone: 0..NSLOT;
   WayId: 0..NWAY-1;
@@ -21,14 +21,13 @@ type
   WbqCount: 0..NWBQ;
   WbqIndex: 0..NWBQ-1;
   Val: 0..NVAL-1;
-  Age: 0..LAT;
   Wait: 0..WMAX;
   OpCount: 0..MAXOPS;
 
-  Kind: enum { ARR, CAN, GNT };
-  Phase: enum { RAM, TAG, WAY, DIR, READY, UPD, WR };
+  Kind: enum { ARR, CAN, GNT, REL };
+  Phase: enum { RAM, TAG, WAY, DIR, READY, TST, UPD, WR };
   FetchState: enum { F_NONE, F_QUEUED, F_TAKEN, F_RETURNED };
-  OpChoice: enum { OP_ARR, OP_SAME, OP_GNT, OP_CAN };
+  OpChoice: enum { OP_ARR, OP_SAME, OP_GNT, OP_CAN, OP_REL };
   RetChoice: enum { NORET, RET_EARLY, RET_LATE };
 
   Word: record
@@ -47,7 +46,7 @@ type
     change: boolean;                     -- the operation changes the ledger
     sender: Sender;
     phase: Phase;
-    older: array[SlotId] of boolean;     -- in use at acc
+    older: array[SlotId] of boolean;     -- lookups in flight at acc
     read: array[WayId] of Word;          -- way RAM read at acc
     hit: boolean;
     way: WayId;
@@ -60,8 +59,7 @@ type
     vfwd_slot: SlotId;
     cache: Word;                         -- own word on a hit, victim word on a miss
     fstate: FetchState;
-    fvoid: boolean;
-    fval: Val;
+    fval: Val;                           -- returned or written ledger
     ledger: Word;                        -- taken in src
     vword: Word;                         -- victim ledger taken in src
     result: Word;
@@ -72,7 +70,6 @@ type
     sender: Sender;
     live: boolean;
     early: Val;                          -- SRAM value when taken
-    age: Age;
   end;
 
   WbqEntry: record
@@ -91,7 +88,7 @@ var
   slot: array[SlotId] of Slot;
   head: SlotId;
   tail: SlotId;
-  accepted: boolean;                     -- accept in the last cycle
+  accepted: boolean;                     -- lookup taken in the last cycle
   issued: OpCount;
   rested: boolean;                       -- toggled once every operation is done
 
@@ -111,7 +108,6 @@ var
   snap: Val;
   newest_valid: boolean;                 -- newest arrival may still be cancelled
   newest: Sender;
-  newest_change: boolean;
 
   -- GHOST OF THE OBSERVED SENDER
   ghost: Val;
@@ -137,7 +133,7 @@ begin
   return v;
 end;
 
-function rank(p: Phase): 0..6;
+function rank(p: Phase): 0..7;
 begin
   switch p
     case RAM: return 0;
@@ -145,10 +141,16 @@ begin
     case WAY: return 2;
     case DIR: return 3;
     case READY: return 4;
-    case UPD: return 5;
+    case TST: return 5;
+    case UPD: return 6;
   else
-    return 6;
+    return 7;
   end;
+end;
+
+function lookup(i: SlotId): boolean;
+begin
+  return slot[i].valid & slot[i].kind != REL;
 end;
 
 function ready_to_accept(): boolean;
@@ -156,7 +158,7 @@ begin
   return !accepted & !slot[tail].valid & fcount < NFETCH & issued < MAXOPS;
 end;
 
--- The oldest slot that has not passed src, if it may run src now.
+-- The oldest slot that has not passed src, if src is free for it
 function src_slot(): SlotOrNone;
 var i: SlotId;
 begin
@@ -165,13 +167,13 @@ begin
     if !slot[i].valid then
       return NSLOT;
     end;
-    if slot[i].phase = UPD then
+    if slot[i].phase = TST then
       return NSLOT;
     end;
     if slot[i].phase = READY then
       return i;
     end;
-    if slot[i].phase != WR then
+    if slot[i].phase != UPD & slot[i].phase != WR then
       return NSLOT;
     end;
     i := (i + 1) % NSLOT;
@@ -195,7 +197,7 @@ end;
 
 function busy(s: Sender): boolean;
 begin
-  return exists i: SlotId do slot[i].valid & slot[i].sender = s end;
+  return exists i: SlotId do lookup(i) & slot[i].sender = s end;
 end;
 
 function cached(s: Sender): boolean;
@@ -203,11 +205,12 @@ begin
   return exists w: WayId do dir[w].valid & dir[w].tag = s end;
 end;
 
+-- Taken out of the directory and not yet pushed
 function evicting(s: Sender): boolean;
 begin
   for i: SlotId do
-    if slot[i].valid then
-      if slot[i].phase != RAM & slot[i].phase != TAG & slot[i].phase != WR then
+    if lookup(i) then
+      if rank(slot[i].phase) >= rank(WAY) & rank(slot[i].phase) <= rank(TST) then
         if slot[i].victim then
           if slot[i].victim_sender = s then
             return true;
@@ -258,20 +261,7 @@ begin
   ftaken := ftaken - 1;
 end;
 
-procedure fetch_queue(i: SlotId; s: Sender);
-begin
-  ftab[fcount].slot := i;
-  ftab[fcount].sender := s;
-  ftab[fcount].live := true;
-  undefine ftab[fcount].early;
-  undefine ftab[fcount].age;
-  fcount := fcount + 1;
-  slot[i].fstate := F_QUEUED;
-  slot[i].fvoid := false;
-  undefine slot[i].fval;
-end;
-
-procedure fetch_drop(i: SlotId);
+procedure fetch_unlive(i: SlotId);
 begin
   for k: FetchIndex do
     if k < fcount then
@@ -280,9 +270,6 @@ begin
       end;
     end;
   end;
-  slot[i].fstate := F_NONE;
-  slot[i].fvoid := false;
-  undefine slot[i].fval;
 end;
 
 -- Rotate the operation table so that the oldest slot is slot 0, which
@@ -332,31 +319,59 @@ var
   keep: boolean;
   keep_fields: boolean;
   kept: Word;
+  p: 0..7;
 begin
   for i: SlotId do
     if slot[i].valid then
-      if slot[i].phase != RAM & slot[i].phase != TAG then
+      p := rank(slot[i].phase);
+      if slot[i].kind = REL then
+        undefine slot[i].change;
+        undefine slot[i].sender;
+        undefine slot[i].older;
+        undefine slot[i].read;
+        undefine slot[i].hit;
+        undefine slot[i].way;
+        undefine slot[i].has_way;
+        undefine slot[i].victim;
+        undefine slot[i].victim_sender;
+        undefine slot[i].fwd;
+        undefine slot[i].fwd_slot;
+        undefine slot[i].vfwd;
+        undefine slot[i].vfwd_slot;
+        undefine slot[i].cache;
+        undefine slot[i].fval;
+        undefine slot[i].ledger;
+        undefine slot[i].vword;
+      end;
+      if p >= rank(WAY) then
         undefine slot[i].older;
         undefine slot[i].read;
       end;
-      if slot[i].phase = UPD | slot[i].phase = WR then
+      if p >= rank(TST) then
         undefine slot[i].fwd;
         undefine slot[i].fwd_slot;
         undefine slot[i].vfwd;
         undefine slot[i].vfwd_slot;
         undefine slot[i].cache;
         undefine slot[i].fstate;
-        undefine slot[i].fvoid;
         undefine slot[i].fval;
+        undefine slot[i].hit;
       end;
-      if slot[i].phase = WR then
-        undefine slot[i].ledger;
+      if p >= rank(UPD) then
         undefine slot[i].vword;
         undefine slot[i].victim;
         undefine slot[i].victim_sender;
-        undefine slot[i].hit;
       end;
-      if slot[i].phase != RAM & slot[i].phase != TAG & slot[i].phase != UPD & slot[i].phase != WR then
+      if p >= rank(WR) | slot[i].kind = CAN then
+        undefine slot[i].change;
+      end;
+      if p >= rank(WR) then
+        undefine slot[i].ledger;
+      end;
+      if p >= rank(WAY) & p <= rank(READY) & slot[i].kind != REL then
+        if !(slot[i].hit | slot[i].victim) then
+          undefine slot[i].cache;
+        end;
         if !slot[i].fwd then
           undefine slot[i].fwd_slot;
         end;
@@ -367,7 +382,7 @@ begin
           undefine slot[i].victim_sender;
         end;
       end;
-      if slot[i].phase != UPD & slot[i].phase != WR then
+      if p <= rank(READY) then
         if slot[i].fstate != F_RETURNED then
           undefine slot[i].fval;
         end;
@@ -380,13 +395,13 @@ begin
     keep := false;
     keep_fields := false;
     for j: SlotId do
-      if slot[j].valid then
+      if lookup(j) then
         if slot[j].phase = RAM | slot[j].phase = TAG then
           if slot[j].older[i] then
             keep := true;
             keep_fields := true;
           end;
-        elsif slot[j].phase != UPD & slot[j].phase != WR then
+        elsif rank(slot[j].phase) <= rank(READY) then
           if slot[j].fwd then
             if slot[j].fwd_slot = i then
               keep := true;
@@ -401,7 +416,7 @@ begin
       end;
     end;
     if slot[i].valid then
-      if !keep & slot[i].phase != UPD & slot[i].phase != WR then
+      if !keep & rank(slot[i].phase) < rank(WR) then
         undefine slot[i].result;
       end;
     elsif !keep then
@@ -432,16 +447,125 @@ begin
       end;
     end;
   end;
-  if !(exists i: SlotId do slot[i].valid & slot[i].kind = CAN end) & !newest_valid then
+
+  -- What no later cycle reads once the operations are all in
+  if issued = MAXOPS then
+    newest_valid := false;
+    if !(exists i: SlotId do lookup(i) & rank(slot[i].phase) <= rank(WAY) end) then
+      plru := 0;
+    end;
+    for w: WayId do
+      if !(dir[w].valid & dir[w].tag = OBS) then
+        ram[w].val := 0;
+        ram[w].dirty := false;
+      end;
+    end;
+  end;
+  if issued = MAXOPS | slot[tail].valid | fcount = NFETCH then
+    accepted := false;
+  end;
+
+  if !(exists i: SlotId do slot[i].valid & slot[i].kind = CAN & rank(slot[i].phase) <= rank(READY) end)
+     & !newest_valid then
     undefine snap;
   end;
-  if !(exists i: SlotId do slot[i].valid & slot[i].kind = CAN & slot[i].sender = OBS end)
+  if !(exists i: SlotId do slot[i].valid & slot[i].kind = CAN & slot[i].sender = OBS
+                           & rank(slot[i].phase) <= rank(UPD) end)
      & !(newest_valid & newest = OBS) then
     undefine ghost_snap;
   end;
+
   if !newest_valid then
     undefine newest;
-    undefine newest_change;
+  end;
+end;
+
+-- Senders 1 and 2 are interchangeable. The state is kept in the form in
+-- which sender 1 is met first, which halves the states to visit.
+function first_other(): Sender;
+begin
+  for w: WayId do
+    if dir[w].valid then
+      if dir[w].tag = 1 | dir[w].tag = 2 then
+        return dir[w].tag;
+      end;
+    end;
+  end;
+  for i: SlotId do
+    if !isundefined(slot[i].sender) then
+      if slot[i].sender = 1 | slot[i].sender = 2 then
+        return slot[i].sender;
+      end;
+    end;
+    if !isundefined(slot[i].victim_sender) then
+      if slot[i].victim_sender = 1 | slot[i].victim_sender = 2 then
+        return slot[i].victim_sender;
+      end;
+    end;
+  end;
+  for k: FetchIndex do
+    if k < fcount then
+      if !isundefined(ftab[k].sender) then
+        if ftab[k].sender = 1 | ftab[k].sender = 2 then
+          return ftab[k].sender;
+        end;
+      end;
+    end;
+  end;
+  for k: WbqIndex do
+    if k < wcount then
+      if wbq[k].sender = 1 | wbq[k].sender = 2 then
+        return wbq[k].sender;
+      end;
+    end;
+  end;
+  if !isundefined(newest) then
+    if newest = 1 | newest = 2 then
+      return newest;
+    end;
+  end;
+  return OBS;
+end;
+
+function swapped(x: Sender): Sender;
+begin
+  if x = 1 | x = 2 then
+    return 3 - x;
+  end;
+  return x;
+end;
+
+procedure swap_senders();
+var other: Val;
+begin
+  other := sram[1];
+  sram[1] := sram[2];
+  sram[2] := other;
+  for w: WayId do
+    if !isundefined(dir[w].tag) then
+      dir[w].tag := swapped(dir[w].tag);
+    end;
+  end;
+  for i: SlotId do
+    if !isundefined(slot[i].sender) then
+      slot[i].sender := swapped(slot[i].sender);
+    end;
+    if !isundefined(slot[i].victim_sender) then
+      slot[i].victim_sender := swapped(slot[i].victim_sender);
+    end;
+  end;
+  for k: FetchIndex do
+    if !isundefined(ftab[k].sender) then
+      ftab[k].sender := swapped(ftab[k].sender);
+    end;
+  end;
+  for k: WbqIndex do
+    if !isundefined(wbq[k].sender) then
+      wbq[k].sender := swapped(wbq[k].sender);
+    end;
+  end;
+  if !isundefined(newest) then
+    newest := swapped(newest);
   end;
 end;
 
@@ -457,18 +581,25 @@ var
   o_plru: WayId;
   ret_entry: FetchEntry;
   ret_value: Val;
+  held: FetchCount;
   ftake: boolean;
   ftake_entry: FetchEntry;
   wentry: WbqEntry;
+  same_write: boolean;
+  written_now: boolean;
+  fetch_now: boolean;
   src: SlotOrNone;
   o: Slot;
   ledger: Word;
   vword: Word;
   found: boolean;
+  needs_upd: boolean;
   proceed: boolean;
-  reissue: boolean;
-  push: boolean;
-  void_now: boolean;
+  may_push: boolean;
+  room: boolean;
+  upd_pushes: boolean;
+  wr_pushes: boolean;
+  victim_push: boolean;
   k: 0..NWBQ;
   j: SlotId;
   v: WayId;
@@ -492,7 +623,8 @@ begin
       ret_value := o_sram[ftab[0].sender];
     end;
   end;
-  ftake := ftaken < fcount & ftaken - (ret != NORET ? 1 : 0) < CQ;
+  held := ftaken - (ret != NORET ? 1 : 0);
+  ftake := ftaken < fcount & held < CQ;
   if ftake then
     ftake_entry := ftab[ftaken];
   end;
@@ -500,13 +632,32 @@ begin
     wentry := wbq[wwritten];
   end;
 
+  -- The fetch of an operation taken now goes to the controller in the same
+  -- cycle when no older fetch waits and the queue offers no write of the
+  -- same sender. If that write is taken now, the written ledger is used.
+  same_write := false;
+  written_now := false;
+  fetch_now := false;
+  if accept & (op = OP_ARR | op = OP_SAME | op = OP_GNT) then
+    if wwritten < wcount then
+      same_write := wbq[wwritten].sender = s;
+    end;
+    written_now := same_write & wtake;
+    fetch_now := ftaken = fcount & !same_write & held < CQ;
+  end;
+
   -- WR
+  wr_pushes := false;
   for i: SlotId do
     o := o_slot[i];
     if o.valid then
       if o.phase = WR then
-        if o.has_way then
-          ram[o.way] := o.result;
+        if o.kind != REL then
+          if o.has_way then
+            ram[o.way] := o.result;
+          else
+            wr_pushes := true;
+          end;
         end;
         slot[i].valid := false;
         head := (head + 1) % NSLOT;
@@ -515,42 +666,96 @@ begin
   end;
 
   -- UPD
+  upd_pushes := false;
   for i: SlotId do
     o := o_slot[i];
     if o.valid then
       if o.phase = UPD then
-        if o.kind = CAN then
-          nv := snap;
-        else
-          nv := next_val(o.sender, o.ledger.val, o.change);
-        end;
-        if o.sender = OBS then
+        if o.kind != REL then
+          if !o.has_way then
+            upd_pushes := true;
+          end;
           if o.kind = CAN then
-            assert snap = ghost_snap "cancel restores a wrong ledger";
-            ghost := ghost_snap;
+            nv := o.ledger.val;
           else
-            assert o.ledger.val = ghost "stage used a stale ledger";
-            if o.kind = ARR then
-              ghost_snap := ghost;
+            nv := next_val(o.sender, o.ledger.val, o.change);
+          end;
+          if o.sender = OBS then
+            if o.kind = CAN then
+              assert o.ledger.val = ghost_snap "cancel restores a wrong ledger";
+              ghost := ghost_snap;
+            else
+              assert o.ledger.val = ghost "stage used a stale ledger";
+              if o.kind = ARR then
+                ghost_snap := ghost;
+              end;
+              ghost := nv;
             end;
-            ghost := nv;
+          end;
+          slot[i].result.val := nv;
+          if o.kind = CAN then
+            slot[i].result.dirty := true;
+          else
+            slot[i].result.dirty := o.ledger.dirty | o.change;
           end;
         end;
-        slot[i].result.val := nv;
-        slot[i].result.dirty := o.ledger.dirty | o.change;
         slot[i].phase := WR;
+      end;
+    end;
+  end;
+
+  -- TST
+  victim_push := false;
+  for i: SlotId do
+    o := o_slot[i];
+    if o.valid then
+      if o.phase = TST then
+        if o.kind = ARR then
+          snap := o.ledger.val;
+        end;
+        if o.kind != REL then
+          if o.victim then
+            victim_push := o.vword.dirty;
+          end;
+        end;
+        slot[i].phase := UPD;
       end;
     end;
   end;
 
   -- SRC
   proceed := false;
-  reissue := false;
-  push := false;
   if src < NSLOT then
     o := o_slot[src];
     found := true;
-    if o.fwd then
+    needs_upd := false;
+    may_push := false;
+
+    -- src overlaps upd unless it takes the result of the operation there
+    if o.kind != REL then
+      if o.fwd then
+        if o_slot[o.fwd_slot].valid then
+          if o_slot[o.fwd_slot].phase = UPD then
+            needs_upd := true;
+          end;
+        end;
+      end;
+      if o.victim & o.vfwd then
+        if o_slot[o.vfwd_slot].valid then
+          if o_slot[o.vfwd_slot].phase = UPD then
+            needs_upd := true;
+          end;
+        end;
+      end;
+      may_push := o.victim | !o.has_way;
+    end;
+
+    if o.kind = CAN then
+      ledger.val := snap;
+      ledger.dirty := true;
+    elsif o.kind = REL then
+      found := true;
+    elsif o.fwd then
       ledger := o_slot[o.fwd_slot].result;
     elsif o.hit then
       ledger := o.cache;
@@ -566,58 +771,41 @@ begin
       if k < NWBQ then
         ledger.val := o_wbq[k].val;
         ledger.dirty := true;
+      elsif o.fstate = F_RETURNED then
+        ledger.val := o.fval;
+        ledger.dirty := false;
       else
-        assert o.kind != CAN "cancel found no copy";
-        void_now := o.fvoid;
-        if wtake then
-          if wentry.sender = o.sender then
-            if o.fstate = F_TAKEN | o.fstate = F_RETURNED then
-              void_now := true;
-            end;
-            if ftake then
-              if ftake_entry.live & ftake_entry.slot = src then
-                void_now := true;
-              end;
-            end;
-          end;
-        end;
-        if void_now then
-          found := false;
-          reissue := !accept & fcount - (ret != NORET ? 1 : 0) < NFETCH;
-        elsif o.fstate = F_RETURNED then
-          ledger.val := o.fval;
-          ledger.dirty := false;
-        else
-          found := false;
-          if ret != NORET then
-            if ret_entry.live & ret_entry.slot = src then
-              ledger.val := ret_value;
-              ledger.dirty := false;
-              found := true;
-            end;
+        found := false;
+        if ret != NORET & o.fstate = F_TAKEN then
+          if ret_entry.live & ret_entry.slot = src then
+            ledger.val := ret_value;
+            ledger.dirty := false;
+            found := true;
           end;
         end;
       end;
     end;
 
-    if found & o.victim then
-      if o.vfwd then
-        vword := o_slot[o.vfwd_slot].result;
-      else
-        vword := o.cache;
+    if o.kind != REL then
+      if o.victim then
+        if o.vfwd then
+          vword := o_slot[o.vfwd_slot].result;
+        else
+          vword := o.cache;
+        end;
       end;
-      push := vword.dirty;
     end;
-    if found & !o.has_way then
-      push := true;
-    end;
-    proceed := found & (!push | o_wcount < NWBQ);
+
+    -- Room counts the push from wr in this cycle, and an operation in upd
+    -- with no way pushes in the next cycle, when our victim would.
+    room := !upd_pushes & o_wcount < (wr_pushes ? NWBQ - 1 : NWBQ);
+    proceed := !needs_upd & found & (!may_push | room);
   end;
 
   -- FRONT
   for i: SlotId do
     o := o_slot[i];
-    if o.valid then
+    if o.valid & o.kind != REL then
       switch o.phase
       case RAM:
         slot[i].phase := TAG;
@@ -681,12 +869,9 @@ begin
   if ftake then
     if ftake_entry.live then
       ftab[ftaken].early := o_sram[ftake_entry.sender];
+      slot[ftake_entry.slot].fstate := F_TAKEN;
     else
       ftab[ftaken].early := 0;
-    end;
-    ftab[ftaken].age := 0;
-    if ftake_entry.live then
-      slot[ftake_entry.slot].fstate := F_TAKEN;
     end;
     ftaken := ftaken + 1;
   end;
@@ -697,29 +882,21 @@ begin
     end;
     ftab_pop();
   end;
-  for m: FetchIndex do
-    if m < ftaken then
-      if ftab[m].age < LAT then
-        ftab[m].age := ftab[m].age + 1;
-      end;
-    end;
-  end;
 
-  -- WRITE TAKE AND VOID FETCHES
+  -- WRITE TAKE AND WRITTEN COPIES
   if wtake then
     sram[wentry.sender] := wentry.val;
     wbq[wwritten].written := true;
     for i: SlotId do
       o := o_slot[i];
-      if o.valid then
+      if o.valid & o.kind != REL then
         if o.sender = wentry.sender & rank(o.phase) <= rank(READY) then
-          if o.fstate = F_TAKEN | o.fstate = F_RETURNED then
-            slot[i].fvoid := true;
-          end;
-          if ftake then
-            if ftake_entry.live & ftake_entry.slot = i then
-              slot[i].fvoid := true;
+          if o.fstate != F_NONE then
+            if o.fstate = F_QUEUED | o.fstate = F_TAKEN then
+              fetch_unlive(i);
             end;
+            slot[i].fstate := F_RETURNED;
+            slot[i].fval := wentry.val;
           end;
         end;
       end;
@@ -731,23 +908,18 @@ begin
   end;
 
   -- SRC RESULT
-  if src < NSLOT then
-    if proceed then
-      slot[src].ledger := ledger;
+  if proceed then
+    slot[src].ledger := ledger;
+    if o_slot[src].kind != REL then
       if o_slot[src].victim then
         slot[src].vword := vword;
       end;
-      if o_slot[src].kind = ARR then
-        snap := ledger.val;
+      if o_slot[src].fstate = F_QUEUED | o_slot[src].fstate = F_TAKEN then
+        fetch_unlive(src);
       end;
-      if o_slot[src].fstate != F_NONE then
-        fetch_drop(src);
-      end;
-      slot[src].phase := UPD;
-    elsif reissue then
-      fetch_drop(src);
-      fetch_queue(src, o_slot[src].sender);
     end;
+    slot[src].fstate := F_NONE;
+    slot[src].phase := TST;
   end;
 
   -- WRITE-BACK QUEUE
@@ -756,17 +928,25 @@ begin
       wbq_pop();
     end;
   end;
+  assert !(victim_push & wr_pushes) "victim push meets a push from wr";
   for i: SlotId do
     o := o_slot[i];
     if o.valid then
-      if o.phase = UPD then
+      if o.phase = TST & o.kind != REL then
         if o.victim then
           if o.vword.dirty then
             wbq_push(o.victim_sender, o.vword.val);
           end;
         end;
+      end;
+    end;
+  end;
+  for i: SlotId do
+    o := o_slot[i];
+    if o.valid then
+      if o.phase = WR & o.kind != REL then
         if !o.has_way then
-          wbq_push(o.sender, slot[i].result.val);
+          wbq_push(o.sender, o.result.val);
         end;
       end;
     end;
@@ -775,55 +955,82 @@ begin
   -- ACC
   if accept then
     slot[tail].valid := true;
-    slot[tail].sender := s;
-    slot[tail].phase := RAM;
-    for i: SlotId do
-      slot[tail].older[i] := o_slot[i].valid;
-    end;
-    slot[tail].read := o_ram;
     slot[tail].fstate := F_NONE;
-    slot[tail].fvoid := false;
+    if op = OP_REL then
+      slot[tail].kind := REL;
+      slot[tail].phase := READY;
+    else
+      slot[tail].sender := s;
+      slot[tail].phase := RAM;
+      for i: SlotId do
+        slot[tail].older[i] := o_slot[i].valid & o_slot[i].kind != REL;
+      end;
+      slot[tail].read := o_ram;
+    end;
     switch op
     case OP_ARR, OP_SAME:
       slot[tail].kind := ARR;
       slot[tail].change := op = OP_ARR;
       newest_valid := true;
       newest := s;
-      newest_change := op = OP_ARR;
     case OP_GNT:
       slot[tail].kind := GNT;
       slot[tail].change := true;
     case OP_CAN:
       slot[tail].kind := CAN;
-      slot[tail].change := newest_change;
       newest_valid := false;
+    else
     end;
-    if op != OP_CAN then
-      fetch_queue(tail, s);
+    if op = OP_ARR | op = OP_SAME | op = OP_GNT then
+      ftab[fcount].slot := tail;
+      ftab[fcount].sender := s;
+      ftab[fcount].live := !written_now;
+      undefine ftab[fcount].early;
+      if written_now then
+        slot[tail].fstate := F_RETURNED;
+        slot[tail].fval := wentry.val;
+      elsif fetch_now then
+        slot[tail].fstate := F_TAKEN;
+      else
+        slot[tail].fstate := F_QUEUED;
+      end;
+      if fetch_now then
+        ftab[fcount].early := o_sram[s];
+        ftaken := ftaken + 1;
+      end;
+      fcount := fcount + 1;
     end;
     tail := (tail + 1) % NSLOT;
     issued := issued + 1;
   end;
-  accepted := accept;
+  accepted := accept & op != OP_REL;
 
   rotate();
   tidy();
+  if first_other() = 2 then
+    swap_senders();
+  end;
 end;
 
 -- CONTROLLER CHOICES
+-- A fetch returns in order, any number of cycles after its take, but never
+-- before its operation reaches dir, four cycles after accept, where the SRAM
+-- controller takes about eight. A fetch that no slot wants returns at once.
 function ret_ok(ret: RetChoice): boolean;
 begin
   if ret = NORET then
     if ftaken > 0 then
-      return ftab[0].age < LAT;
+      return ftab[0].live;
     end;
     return true;
   end;
   if ftaken = 0 then
     return false;
   end;
-  if ftab[0].age < 1 then
-    return false;
+  if ftab[0].live then
+    if rank(slot[ftab[0].slot].phase) < rank(DIR) then
+      return false;
+    end;
   end;
   if ret = RET_LATE then
     if !ftab[0].live then
@@ -842,18 +1049,20 @@ begin
   return wwritten = wcount | wwait < WMAX;
 end;
 
-function can_ok(op: OpChoice; s: Sender): boolean;
+function op_ok(op: OpChoice; s: Sender): boolean;
 begin
-  if op = OP_SAME then
+  switch op
+  case OP_ARR:
+    return s != AWAY;
+  case OP_GNT:
+    return s = OBS | s = AWAY;
+  case OP_SAME, OP_REL:
     return s = OBS;
-  end;
-  if op != OP_CAN then
+  case OP_CAN:
+    return newest_valid & newest = s;
+  else
     return true;
   end;
-  if !newest_valid then
-    return false;
-  end;
-  return newest = s;
 end;
 
 function quiescent(): boolean;
@@ -875,8 +1084,7 @@ end;
 
 ruleset op: OpChoice; s: Sender; ret: RetChoice; wtake: boolean do
   rule "operation"
-    ready_to_accept() & ret_ok(ret) & wtake_ok(wtake)
-    & can_ok(op, s)
+    ready_to_accept() & ret_ok(ret) & wtake_ok(wtake) & op_ok(op, s)
   ==>
   begin
     cycle(true, op, s, ret, wtake);
@@ -926,7 +1134,6 @@ begin
   undefine ghost_snap;
   newest_valid := false;
   undefine newest;
-  undefine newest_change;
 end;
 
 -- PROPERTIES
@@ -938,7 +1145,31 @@ invariant "one way per sender"
 invariant "operations stay in order"
   forall i: SlotId do
     (slot[i].valid & slot[(i + 1) % NSLOT].valid & (i + 1) % NSLOT != head)
-      -> rank(slot[i].phase) >= rank(slot[(i + 1) % NSLOT].phase)
+      -> ((slot[i].kind != REL & slot[(i + 1) % NSLOT].kind != REL
+             -> rank(slot[i].phase) >= rank(slot[(i + 1) % NSLOT].phase))
+          & (rank(slot[(i + 1) % NSLOT].phase) >= rank(TST)
+             -> rank(slot[i].phase) > rank(slot[(i + 1) % NSLOT].phase)))
+  end;
+
+invariant "one live fetch per slot"
+  forall a: FetchIndex do forall b: FetchIndex do
+    (a < b & b < fcount & ftab[a].live & ftab[b].live) -> ftab[a].slot != ftab[b].slot
+  end end;
+
+invariant "live fetches belong to waiting slots"
+  forall k: FetchIndex do
+    (k < fcount & ftab[k].live)
+      -> (slot[ftab[k].slot].valid & slot[ftab[k].slot].kind != REL
+          & rank(slot[ftab[k].slot].phase) <= rank(READY)
+          & slot[ftab[k].slot].sender = ftab[k].sender
+          & (k < ftaken ? slot[ftab[k].slot].fstate = F_TAKEN : slot[ftab[k].slot].fstate = F_QUEUED))
+  end;
+
+invariant "waiting slots own a live fetch"
+  forall i: SlotId do
+    (slot[i].valid & slot[i].kind != REL & rank(slot[i].phase) <= rank(READY)
+     & (slot[i].fstate = F_QUEUED | slot[i].fstate = F_TAKEN))
+      -> exists k: FetchIndex do k < fcount & ftab[k].live & ftab[k].slot = i end
   end;
 
 invariant "cached copy is current"
