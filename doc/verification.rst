@@ -196,6 +196,14 @@ more than the ledger's, so a packet within it must be judged forward for
 credit. A packet within credit that is judged METER or OVER, or is a
 protocol error, is counted as charged and fails the run.
 
+The ledger charges credit in arrival order, not in the order the sender
+sent. An overrun sent after a packet within credit can pass it in the
+network and take the credit that packet counted on, which is what both the
+model and the RTL then do. A packet judged METER or OVER after a forwarded
+overrun of its own epoch, sent later, is therefore counted apart and does
+not fail the run. An overrun that was trimmed or dropped took no credit and
+excuses nothing, and a cancelled one no longer counts.
+
 NIC engine and release bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -632,6 +640,89 @@ release_resets         8 reactive senders per port, classes    Counts sent in th
                        and a class 4 message
 =====================  ======================================  ======================================
 
+Scenarios for the sweep and for configuration applies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Planted faults 11 and 12 of ``tests/mutants.tsv`` passed every scenario
+above, for these reasons:
+
+- Fault 11 leaves the first word of the sweep window stale in every cycle
+  where the window does not slide. The sweep only runs while a pending
+  sender is out of the queue, and a sender is left out only when it asks
+  while the queue holds 4,096 senders. No other scenario has more than 64
+  senders on a port, so no sweep ever ran.
+- Fault 12 applies a configuration write while operations are still in the
+  engine. ``cfg_writes`` writes at two moments in light traffic, and the few
+  operations that an early apply meets there are not judged by the fields
+  written.
+
+The two scenarios below drive these cases with scripted traffic and run in
+the default list. Both also run the common checks, and the model comparison
+is what sees a wrong sweep or an early apply.
+
+=================  ======================================  ======================================
+Scenario           Drives                                  Checks beyond the common ones
+=================  ======================================  ======================================
+sweep_requeue      Per port, 4,096 senders of class 0      Every left-out sender served again (a
+                   (the fillers) ask for credit once at    grant operation after its request),
+                   line rate, which fills the request      the model swept on both ports. A wrong
+                   queue. Class 0 has pool_size 0, so      sweep shows in the GRANT lines once
+                   none of them gets a new epoch. Senders  its sender reaches the head, one turn
+                   of class 1 then ask and are left out.   of the queue (about 4,100 grant
+                   The testbench follows the queue's       operations, 545 us) later
+                   order from the grant operations and
+                   withdraws a filler about 40 turns
+                   ahead, which gives the sweep room
+                   once. Port A: fillers from sender 0,
+                   so the first window word holds senders
+                   queued by their arrivals, and seven
+                   senders left out in window words 70 to
+                   72, found in the low word, in the high
+                   word and at bit 63. Port B: fillers
+                   from sender 256, sender 70 left out
+                   and swept, room with nobody left out,
+                   sender 100 queued by its arrival in
+                   the window's word, then sender 130
+                   left out, which the next sweep must
+                   find in the high word past 100
+cfg_in_flight      Port A: four class 1 senders loaded     Each write live once, at least half
+                   with no credit, class 1 meter shut      of the applies within 40 cycles of a
+                   (rate and burst 0), every packet at     packet's stamp. Each packet's fate
+                   the window base, so each is OVER, and   depends on the field's value at its
+                   ``trim_enable.1`` written 0 and 1 in    stamp, so an apply that overtakes a
+                   turn 12 times. Port B: every packet     packet changes a FATE line
+                   the first of a new sender (128 bytes,
+                   class 2, meter shut), and
+                   ``default_credit`` written 100 and
+                   4,096 in turn 12 times. Gaps of 0 to
+                   16 words, writes 5 us apart and
+                   shifted by 41 ns (A) and 29 ns (B)
+                   more each time
+=================  ======================================  ======================================
+
+``sweep_requeue`` is the longest short scenario, 1.1 ms simulated. It takes
+the fill (4,096 packets at line rate, 535 us) and one turn of the full queue
+(545 us, because grant operations come about every 133 ns whatever their
+outcome). A wrong sweep only shows once its sender reaches the head, so
+neither part can be cut.
+
+On commit a92c6e0, with each fault planted in a copy of the tree, the short
+run failed in that fault's scenario and in no other, apart from the two
+latency misses listed then. On 742dd42 each fault still fails its scenario
+with the same first line.
+
+=====  ==============  ===================================================================
+Fault  Scenario        First failure lines
+=====  ==============  ===================================================================
+11     sweep_requeue   ``port A: sender 4483, left out of the full queue, was never queued
+                       again by the sweep``, the same for the other six of port A and for
+                       sender 130 of port B, then ``missing GRANT: ... '81669 A GRANT 404
+                       1 63 RESEND'``
+12     cfg_in_flight   ``different FATE: expected ... '5676 A FATE 241 DROP OVER 0',
+                       actual ... '5676 A FATE 241 TRIM OVER 0'``, three such lines on
+                       each port
+=====  ==============  ===================================================================
+
 Figures from this release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -843,6 +934,11 @@ tx_reset    a beat offered while ``tx_running`` is   transmit reset probe
 release     a byte on the release bus during         release bus reset probe
 _reset      ``rel_reset`` taken as a message
             (``release_resets``)
+sweep       the senders meant to be left out ask     left-out sender never queued
+            for nothing (``sweep_requeue``, built    again
+            with the grant path only)
+cfg_quiet   the configuration writes placed after    applies far from the traffic
+            the traffic (``cfg_in_flight``)
 ==========  =======================================  ============================
 
 The link driver, decoder and SRAM model have their own self-test
@@ -863,7 +959,10 @@ parts for the grant path:
   reordering and 2% loss: 200 kB delivered, each sequence number once, no
   packet under ``e - 1`` after one under ``e``, nothing charged. Also the
   grant epoch rules, overruns trimmed and sent again, and a packet within
-  credit that is judged OVER counted as charged.
+  credit that is judged OVER counted as charged. A packet within credit that
+  a later overrun passes in the network, and that finds its credit gone, is
+  counted apart and not charged, while the same packet behind a trimmed
+  overrun is charged.
 - The release bus driver into a pin monitor: 150 MHz, message bytes and
   CRC-8 (check value 0xF4), no message inside a stall, and the rates of
   repeated and lost messages.
@@ -877,18 +976,35 @@ parts for the grant path:
 Running
 -------
 
-``tb/top/run.sh`` builds into ``build/tb_top/`` and runs every scenario in
-its short form, side by side in a pool of ``-j N`` jobs (``TB_JOBS``, by
-default the number of cores up to 8), longest first. Results are printed in
+``tb/top/run.sh`` builds into ``build/tb_top/``, or ``TB_OUT`` if set, and
+runs every scenario in its short form, side by side in a pool of ``-j N``
+jobs (``TB_JOBS``, by default the number of cores up to 8), longest first. Results are printed in
 the list's order once every run has ended. ``--long`` runs the long form,
 ``--plants`` the checker self-test, scenario names pick a subset, and
 ``--seed N`` changes the random choices. The long form of ``short_frames``
 also runs the full ledger initialization. The script ends with one line
 ``N passed, M failed`` and exits non-zero on any failure, a missing tool or a
 missing model binary. Each scenario's log, traces, model output and counter
-listing are kept in ``build/tb_top/``. The short run of all 27 scenarios
-took 3 minutes 38 seconds with the default 8 jobs on a 15-core machine,
-build included, and ``--plants`` 3 minutes 17 seconds.
+listing are kept there. The bench hands its command line to its own
+Verilator context, so the RTL sees plusargs given to ``tb_top``.
+
+We timed the runs on commit a92c6e0 with 5 jobs on a 15-core machine shared
+with other runs, build included, each pair back to back:
+
+=======================================  ========  ==========  ==========
+Run                                      Load      Wall time   CPU time
+=======================================  ========  ==========  ==========
+27 scenarios, before ``sweep_requeue``   5 to 9    4 min 14 s  16.8 min
+and ``cfg_in_flight``
+29 scenarios                             9 to 11   4 min 2 s   16.9 min
+27 scenarios                             17 to 20  5 min 37 s  17.4 min
+29 scenarios                             17 to 20  5 min 15 s  18.7 min
+``--plants``, 20 plants and self-test    15 to 19  6 min 14 s  12.0 min
+=======================================  ========  ==========  ==========
+
+The other runs move the times more than the two scenarios do. In the pool
+``sweep_requeue`` takes 82 to 102 s and ``cfg_in_flight`` 12 to 14 s, about
+20 s of wall time at 5 jobs.
 
 ``make tb`` runs ``scripts/tb_check.py``, which runs the same script and
 sorts the failures into known misses (``tests/known_misses.txt``) and real

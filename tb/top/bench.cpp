@@ -476,6 +476,8 @@ Bench::Bench(const Options& opts, const std::string& scenario)
     context = new VerilatedContext;
     context->debug(0);
     context->randReset(0);
+    if (opts.argv)
+        context->commandArgs(opts.argc, opts.argv);
     top = new Vtb_top(context);
     for (int p = 0; p < 2; p++) {
         driver[p].reset(new LinkDriver(p, opts.seed * 7 + (uint64_t)p));

@@ -130,6 +130,7 @@ struct ModelCounts {
     uint64_t cancels = 0, all_holes = 0;
     uint64_t grants_new = 0, grants_resend = 0;
     uint64_t ecc_corrected = 0, ecc_uncorrectable = 0;
+    uint64_t sweeps = 0;
 };
 
 struct Segment {
@@ -253,6 +254,8 @@ struct Options {
     bool meter = true;
     bool scheduler = true;
     int classes = 4;
+    int argc = 0;                    // command line for the RTL's plusargs
+    char** argv = nullptr;
 };
 
 // BENCH

@@ -373,6 +373,8 @@ void Bench::check_trace()
                     totals.cancels = value;
                 else if (key == "all_holes")
                     totals.all_holes = value;
+                else if (key == "sweeps")
+                    totals.sweeps = value;
             }
             totals.valid = true;
         }
@@ -950,12 +952,13 @@ void Bench::check_releases()
 // epochs ahead of its sender, and every fate belongs to a packet in flight.
 void Bench::check_senders(bool grants_expected)
 {
-    uint64_t charged = 0, ahead = 0, unmatched = 0, taken = 0;
+    uint64_t charged = 0, overtaken = 0, ahead = 0, unmatched = 0, taken = 0;
     std::string first;
     for (auto& sender : senders) {
         if (first.empty())
             first = sender->first_charge;
         charged += sender->charged;
+        overtaken += sender->overtaken;
         ahead += sender->grants_ahead;
         unmatched += sender->unmatched;
         taken += sender->grants_taken;
@@ -963,6 +966,9 @@ void Bench::check_senders(bool grants_expected)
     if (charged)
         result.fail(text_of("%llu packets sent within credit were charged as unsolicited or as protocol errors, "
                             "the first of one sender %s", (unsigned long long)charged, first.c_str()));
+    if (overtaken)
+        result.note(text_of("%llu packets sent within credit were charged after a later overrun of their epoch "
+                            "was forwarded ahead of them", (unsigned long long)overtaken));
     if (ahead)
         result.fail(text_of("%llu grants reached a sender two epochs ahead of its newest", (unsigned long long)ahead));
     if (unmatched)

@@ -11,10 +11,10 @@ picked=()
 jobs=${TB_JOBS:-$(( $(nproc) < 8 ? $(nproc) : 8 ))}
 
 # Longest first, so that the pool ends together
-all=(saturated_backlog incast_spread incast_one_set clock_loss ecc_grants resets tx_resets cfg_writes
+all=(sweep_requeue saturated_backlog incast_spread incast_one_set clock_loss ecc_grants resets tx_resets cfg_writes
      sender_bursts release_stalls clock_loss_grants hit_latency register_port grant_race line_rate_all_miss
-     reactive_senders mixed_lengths stalls release_resets lane_slip r10_all_miss short_frames r12_backlog_drain
-     r2_set_collision crc_retry ecc_inject r1_evict_contention)
+     reactive_senders mixed_lengths stalls release_resets lane_slip cfg_in_flight r10_all_miss short_frames
+     r12_backlog_drain r2_set_collision crc_retry ecc_inject r1_evict_contention)
 
 # The grant path and every unit's rules are on unless turned off
 merge=1
@@ -186,7 +186,7 @@ declare -A plant_scenario=(
     [drop]=short_frames [filler]=register_port [latency]=short_frames [ecc]=short_frames
     [relock]=clock_loss [drain]=r12_backlog_drain [cancel]=short_frames [lost]=short_frames
     [charged]=reactive_senders [grant]=incast_spread [counter]=short_frames [qspi]=register_port
-    [tx_reset]=tx_resets [release_reset]=release_resets
+    [tx_reset]=tx_resets [release_reset]=release_resets [sweep]=sweep_requeue [cfg_quiet]=cfg_in_flight
 )
 declare -A plant_message=(
     [fate]="different FATE" [byte]="differ from the bytes sent" [crc]="ended with a good CRC"
@@ -195,11 +195,13 @@ declare -A plant_message=(
     [drain]="over 20 us" [cancel]="never cancelled" [lost]="never reached the ledger engine"
     [charged]="charged as unsolicited" [grant]="grant at the pins" [counter]="counter .* read as"
     [qspi]="inside its setup and hold window" [tx_reset]="while its transmit domain is in reset"
-    [release_reset]="while the release bus receiver is in reset"
+    [release_reset]="while the release bus receiver is in reset" [sweep]="never queued again by the sweep"
+    [cfg_quiet]="applied far from the traffic"
 )
 plants_run=(fate byte crc order drop filler latency ecc relock drain cancel lost charged counter qspi tx_reset
             release_reset)
-[ $grants -eq 1 ] && plants_run+=(grant)
+[ $merge -eq 1 ] && plants_run+=(cfg_quiet)
+[ $grants -eq 1 ] && plants_run+=(grant sweep)
 for plant in "${plants_run[@]}"; do
     rm -f "$out/plant_$plant.status"
     launch "plant_$plant" "${plant_scenario[$plant]}" "$out/plant_$plant.log" "$out/plant_$plant" --plant "$plant"

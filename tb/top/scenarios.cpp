@@ -4,6 +4,7 @@
 #include <cstring>
 #include <map>
 #include <memory>
+#include <set>
 #include <string>
 
 #include "Vtb_top.h"
@@ -834,6 +835,88 @@ static void cfg_writes(Bench& b, Traffic&)
     });
 }
 
+static const int CFG_TOGGLES = 12;
+
+// Configuration writes that go live while the ports are busy, so that they
+// meet operations still inside the engine. Every packet is judged by the
+// field that is written. On port A every packet of class 1 is over its
+// credit and its meter, so trim_enable trims or drops it. On port B every
+// packet is a new sender's first, whose credit is default_credit.
+static void cfg_in_flight(Bench& b, Traffic& t)
+{
+    ps_t start = b.now + 10 * US;
+    b.write_register(0, 0x40 + 0x10, 0);          // meter_rate and meter_burst of class 1
+    b.write_register(0, 0x44 + 0x10, 0);
+    b.write_register(1, 0x40 + 0x20, 0);          // and of class 2 on port B
+    b.write_register(1, 0x44 + 0x20, 0);
+    for (int k = 0; k < 4; k++)
+        b.load(0, (uint16_t)(0x7A00 + k), ledger(3, 0, 0));
+
+    // Gaps of 0 to 16 words leave the engine idle now and then, which is
+    // where a write may go live
+    ps_t until = start + (ps_t)(20 + 5 * CFG_TOGGLES) * US;
+    double word_ps = 4 * BIT_PS;
+    int count_a = (int)((double)(until - start) / ((18 + 8) * word_ps));
+    int count_b = (int)((double)(until - start) / ((34 + 8) * word_ps));
+    for (int k = 0; k < count_a; k++) {
+        TxFrame* f = b.packet(0, (uint16_t)(0x7A00 + t.pick(4)), 64, 1, 3, 0, 0);
+        f->gap_before = t.pick(17);
+        if (k == 0)
+            f->not_before = start;
+    }
+    for (int k = 0; k < count_b; k++) {
+        TxFrame* f = t.send(1, (uint16_t)(0x8000 + k), 128, 5, 2, 0);
+        f->gap_before = t.pick(17);
+        if (k == 0)
+            f->not_before = start;
+    }
+
+    // The writes step through the packet period at odd offsets. The
+    // cfg_quiet plant puts them after the traffic.
+    ps_t first = b.options.plant == "cfg_quiet" ? until + 20 * US : start + 15 * US;
+    for (int k = 0; k < CFG_TOGGLES; k++) {
+        ps_t when = first + (ps_t)k * 5 * US;
+        b.at(when + (ps_t)k * 41 * NS, [&b, k]() { b.write_register(0, 0x48 + 0x10, k & 1); });
+        b.at(when + 2500 * NS + (ps_t)k * 29 * NS, [&b, k]() { b.write_register(1, 0x08, k & 1 ? 4096 : 100); });
+    }
+}
+
+// Each toggled field must go live once per write, and at least half of the
+// applies within 40 cycles of a packet's stamp, or the writes missed the
+// traffic
+static void check_cfg_in_flight(Bench& b)
+{
+    static const char* fields[2] = {"trim_enable.1", "default_credit"};
+    for (int port = 0; port < 2; port++) {
+        char p = port ? 'B' : 'A';
+        const PortTrace& trace = b.segments.back().port[port];
+        int applies = 0, close = 0;
+        uint32_t nearest = ~0u;
+        size_t next = 0;
+        for (const CfgLine& line : trace.cfg) {
+            if (line.name != fields[port] || line.time < b.ready_time)
+                continue;
+            applies++;
+            while (next < trace.arrivals.size() && trace.arrivals[next].stamp < line.stamp)
+                next++;
+            if (next == 0)
+                continue;
+            uint32_t distance = line.stamp - trace.arrivals[next - 1].stamp;
+            nearest = std::min(nearest, distance);
+            close += distance <= 40;
+        }
+        char text[200];
+        snprintf(text, sizeof text, "port %c: %s went live %d times, %d of them within 40 cycles of a packet's stamp, "
+                 "nearest %u", p, fields[port], applies, close, nearest);
+        if (applies < CFG_TOGGLES)
+            b.result.fail(std::string(text) + ", fewer than the writes");
+        else if (2 * close < applies)
+            b.result.fail(std::string(text) + ", most of them applied far from the traffic");
+        else
+            b.result.note(text);
+    }
+}
+
 // Packets of a class that arrive while its trim_enable is 0 are dropped
 // where they would have been trimmed, and the model drops the same ones
 static void check_trim_window(Bench& b, int port, int traffic_class)
@@ -1226,6 +1309,272 @@ static void saturated_backlog(Bench& b, Traffic& t)
             t.send(port, (uint16_t)(0x9000 + t.pick(256)), k % 16 == 15 ? 1024 : 64, 1, t.pick(4), 65536);
 }
 
+// SWEEP
+// Order of one port's request queue as far as the testbench can tell it:
+// arrivals that push a tracked sender and grant operations that serve it and
+// put it back at the tail, merged by stamp. It only tells which tracked
+// sender comes to the head soon.
+struct QueueOrder {
+    std::set<uint16_t> tracked;
+    std::map<uint16_t, uint64_t> position;   // newest push of each tracked sender
+    std::map<uint64_t, uint16_t> order;
+    std::map<uint16_t, uint32_t> served;     // stamp of the newest grant operation on any sender
+    uint64_t pushes = 0;
+    size_t arrivals_seen = 0, ops_seen = 0;
+
+    void push(uint16_t sender)
+    {
+        auto it = position.find(sender);
+        if (it != position.end())
+            order.erase(it->second);
+        position[sender] = pushes;
+        order[pushes++] = sender;
+    }
+
+    void forget(uint16_t sender)
+    {
+        tracked.erase(sender);
+        auto it = position.find(sender);
+        if (it != position.end()) {
+            order.erase(it->second);
+            position.erase(it);
+        }
+    }
+
+    void update(const PortTrace& trace)
+    {
+        while (arrivals_seen < trace.arrivals.size() || ops_seen < trace.ops.size()) {
+            bool arrival = ops_seen == trace.ops.size() ||
+                           (arrivals_seen < trace.arrivals.size() &&
+                            trace.arrivals[arrivals_seen].stamp <= trace.ops[ops_seen].stamp);
+            if (arrival) {
+                const Arrival& a = trace.arrivals[arrivals_seen++];
+                if (tracked.count(a.sender) && a.remaining > 0 && !position.count(a.sender))
+                    push(a.sender);
+            } else {
+                const OtherOp& op = trace.ops[ops_seen++];
+                if (op.kind == 2)
+                    served[op.sender] = op.stamp;
+                if (op.kind == 2 && tracked.count(op.sender))
+                    push(op.sender);
+            }
+        }
+    }
+
+    // The tracked sender with about this many tracked senders ahead of it
+    uint16_t upcoming(size_t ahead) const
+    {
+        if (order.empty())
+            return 0;
+        auto it = order.begin();
+        std::advance(it, (long)std::min(ahead, order.size() - 1));
+        return it->second;
+    }
+};
+
+// One port's part of sweep_requeue: the steps, polled in turn, and the
+// senders that asked for credit while the queue was full
+struct SweepPort {
+    int port = 0;
+    QueueOrder queue;
+    std::vector<std::function<bool()>> steps;
+    size_t step = 0;
+    size_t arrivals_wanted = 0;
+    std::vector<uint16_t> left_out;
+    std::map<uint16_t, size_t> asked_at;     // index of its request among the arrivals
+    std::vector<ps_t> step_times;
+};
+
+static const int QUEUE_SENDERS = 4096;
+
+static bool served_since(const SweepPort& sp, const PortTrace& trace, uint16_t sender, size_t arrival)
+{
+    auto it = sp.queue.served.find(sender);
+    return arrival < trace.arrivals.size() && it != sp.queue.served.end() &&
+           it->second > trace.arrivals[arrival].stamp;
+}
+
+// Each port's request queue is filled with 4,096 pending senders of class 0.
+// Their class has a pool_size of 0, so none of them gets a new epoch and the
+// egress carries at most a resent grant for each. Senders of class 1 that
+// ask for credit while the queue is full are left out, and every sender
+// withdrawn at the head gives the sweep room to queue one of them again.
+// Each must then be served within one turn of the queue.
+static void sweep_requeue(Bench& b, Traffic& t)
+{
+    auto ports = std::make_shared<std::vector<SweepPort>>(2);
+    ps_t start = b.now + 10 * US;
+    for (int port = 0; port < 2; port++) {
+        SweepPort& sp = (*ports)[port];
+        sp.port = port;
+        b.write_register(port, 0x4C, 0);          // pool_size of class 0
+
+        // Port A's fillers start at sender 0, so the sweep's first window
+        // word holds senders queued by their arrivals. Port B's start at 256.
+        for (int k = 0; k < QUEUE_SENDERS; k++) {
+            uint16_t sender = (uint16_t)(port ? 256 + k : k);
+            TxFrame* f = t.send(port, sender, 64, 1, 0, 4096);
+            if (k == 0)
+                f->not_before = start;
+            sp.queue.tracked.insert(sender);
+        }
+        sp.arrivals_wanted = QUEUE_SENDERS;
+    }
+
+    Bench* bench = &b;
+    Traffic* traffic = &t;
+    bool planted = b.options.plant == "sweep";
+    auto ask = [bench, traffic, ports, planted](int port, const std::vector<uint16_t>& senders) {
+        SweepPort& sp = (*ports)[port];
+        for (uint16_t sender : senders) {
+            traffic->send(port, sender, 64, 1, 1, planted ? 0 : 4096);
+            sp.left_out.push_back(sender);
+            sp.asked_at[sender] = sp.arrivals_wanted++;
+        }
+    };
+    auto withdraw = [traffic, ports](int port, uint16_t sender) {
+        SweepPort& sp = (*ports)[port];
+        traffic->send(port, sender, 64, 1, 0, 0);
+        sp.queue.forget(sender);
+        sp.arrivals_wanted++;
+    };
+    auto arrived = [bench, ports](int port) {
+        SweepPort& sp = (*ports)[port];
+        return bench->segment().port[port].arrivals.size() >= sp.arrivals_wanted;
+    };
+    auto served = [bench, ports](int port, const std::vector<uint16_t>& senders) {
+        SweepPort& sp = (*ports)[port];
+        for (uint16_t sender : senders)
+            if (!served_since(sp, bench->segment().port[port], sender, sp.asked_at[sender]))
+                return false;
+        return true;
+    };
+
+    // Port A: seven senders left out in window words 70 to 72. From the first
+    // sweep on, each is found in the low or the high word of the window, at
+    // bit 63 once, and the window slides.
+    std::vector<uint16_t> left_a = {4483, 4497, 4520, 4549, 4574, 4607, 4612};
+    SweepPort& a = (*ports)[0];
+    a.steps.push_back([=]() {
+        if (!arrived(0))
+            return false;
+        ask(0, left_a);
+        return true;
+    });
+    a.steps.push_back([=]() {
+        if (!arrived(0))
+            return false;
+        SweepPort& sp = (*ports)[0];
+        std::vector<uint16_t> picks;
+        for (size_t k = 0; k < left_a.size(); k++)
+            picks.push_back(sp.queue.upcoming(40 + 12 * k));
+        for (uint16_t sender : picks)
+            withdraw(0, sender);
+        return true;
+    });
+    a.steps.push_back([=]() { return served(0, left_a); });
+
+    // Port B: one sender left out and queued again by the sweep, which moves
+    // the window to word 1. Then a withdrawal leaves room with nobody left
+    // out, sender 100 in that word is queued by its arrival, sender 130 is
+    // left out, and the next sweep must pass 100 and find 130 in the high
+    // word.
+    auto w1 = std::make_shared<uint16_t>(0);
+    auto w2 = std::make_shared<uint16_t>(0);
+    auto mark = std::make_shared<size_t>(0);
+    SweepPort& bp = (*ports)[1];
+    bp.steps.push_back([=]() {
+        if (!arrived(1))
+            return false;
+        ask(1, {70});
+        return true;
+    });
+    bp.steps.push_back([=]() {
+        if (!arrived(1))
+            return false;
+        *w1 = (*ports)[1].queue.upcoming(40);
+        withdraw(1, *w1);
+        return true;
+    });
+    bp.steps.push_back([=]() {
+        const PortTrace& trace = bench->segment().port[1];
+        if (!arrived(1) || !served_since((*ports)[1], trace, *w1, trace.arrivals.size() - 1))
+            return false;
+        *mark = trace.ops.size();
+        return true;
+    });
+    bp.steps.push_back([=]() {
+        if (bench->segment().port[1].ops.size() < *mark + 8)
+            return false;
+        *w2 = (*ports)[1].queue.upcoming(40);
+        withdraw(1, *w2);
+        return true;
+    });
+    bp.steps.push_back([=]() {
+        const PortTrace& trace = bench->segment().port[1];
+        if (!arrived(1) || !served_since((*ports)[1], trace, *w2, trace.arrivals.size() - 1))
+            return false;
+        traffic->send(1, 100, 64, 1, 1, 4096);
+        (*ports)[1].arrivals_wanted++;
+        ask(1, {130});
+        return true;
+    });
+    bp.steps.push_back([=]() {
+        if (!arrived(1))
+            return false;
+        withdraw(1, (*ports)[1].queue.upcoming(40));
+        return true;
+    });
+    bp.steps.push_back([=]() { return served(1, {70, 130}); });
+
+    // Both ports' steps, polled until done or out of time
+    ps_t limit = start + 1500 * US;
+    b.pending_work++;
+    b.when([bench, ports, limit]() {
+        bool done = true;
+        for (SweepPort& sp : *ports) {
+            sp.queue.update(bench->segment().port[sp.port]);
+            while (sp.step < sp.steps.size() && sp.steps[sp.step]()) {
+                sp.step++;
+                sp.step_times.push_back(bench->now);
+            }
+            done &= sp.step == sp.steps.size();
+        }
+        return done || bench->now > limit;
+    }, [bench, ports]() {
+        for (SweepPort& sp : *ports) {
+            const PortTrace& trace = bench->segment().port[sp.port];
+            char p = sp.port ? 'B' : 'A';
+            char text[200];
+            int requeued = 0;
+            for (uint16_t sender : sp.left_out) {
+                if (served_since(sp, trace, sender, sp.asked_at[sender])) {
+                    requeued++;
+                    continue;
+                }
+                snprintf(text, sizeof text, "port %c: sender %u, left out of the full queue, was never queued "
+                         "again by the sweep", p, sender);
+                bench->result.fail(text);
+            }
+            snprintf(text, sizeof text, "port %c: %d of %zu senders left out of the full queue served again, "
+                     "%zu grant operations", p, requeued, sp.left_out.size(), trace.ops.size());
+            bench->result.note(text);
+
+            // The last step waits for the senders left out, which the lines above cover
+            if (sp.step + 1 < sp.steps.size()) {
+                snprintf(text, sizeof text, "port %c: sweep steps stopped at step %zu of %zu", p, sp.step + 1,
+                         sp.steps.size());
+                bench->result.fail(text);
+            }
+            std::string times = std::string("port ") + p + ": sweep steps done at";
+            for (ps_t when : sp.step_times)
+                times += " " + std::to_string(when / US) + " us";
+            bench->result.note(times);
+        }
+        bench->pending_work--;
+    }, 500 * NS);
+}
+
 struct Scenario {
     const char* name;
     void (*setup)(Bench&, Traffic&);
@@ -1259,6 +1608,8 @@ static const Scenario scenarios[] = {
     {"line_rate_all_miss", line_rate_all_miss},
     {"hit_latency", hit_latency},
     {"saturated_backlog", saturated_backlog},
+    {"sweep_requeue", sweep_requeue},
+    {"cfg_in_flight", cfg_in_flight},
 };
 
 // SCENARIO CHECKS BEYOND THE COMMON ONES
@@ -1486,6 +1837,22 @@ static void check_all_miss(Bench& b)
     }
 }
 
+// The model must have swept on both ports, or the queue never filled
+static void check_sweeps(Bench& b)
+{
+    for (int port = 0; port < 2; port++) {
+        uint64_t sweeps = 0;
+        for (auto& seg : b.segments)
+            sweeps += seg.model[port].sweeps;
+        char text[120];
+        snprintf(text, sizeof text, "port %c: %llu sweeps in the model", port ? 'B' : 'A', (unsigned long long)sweeps);
+        if (sweeps == 0)
+            b.result.fail(std::string(text) + ", so no sender was left out of a full queue");
+        else
+            b.result.note(text);
+    }
+}
+
 // Header latency at the end of a saturated run against its start
 static void check_latency_trend(Bench& b)
 {
@@ -1571,6 +1938,8 @@ int main(int argc, char** argv)
         options.all_counters = true;
 
     Verilated::commandArgs(argc, argv);
+    options.argc = argc;
+    options.argv = argv;
     Bench b(options, scenario->name);
     if (options.plant == "ecc")
         b.sram.ecc.mask[6] ^= 1ull << 3;
@@ -1650,6 +2019,10 @@ int main(int argc, char** argv)
             check_all_miss(b);
         if (which == "saturated_backlog")
             check_latency_trend(b);
+        if (which == "sweep_requeue")
+            check_sweeps(b);
+        if (which == "cfg_in_flight")
+            check_cfg_in_flight(b);
         if (reactive) {
 #ifdef POLICER_GRANTS
             b.check_senders(which != "reactive_senders");

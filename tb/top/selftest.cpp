@@ -789,6 +789,9 @@ struct StubPort : SenderHost {
     int protocol_errors = 0, over = 0, forwarded = 0;
     bool mixed_epochs = false;       // a packet under e - 1 after one under e
     int last_epoch_sent = -1;
+    int hold_seq = -1;               // this sequence number is held back in the network
+    ps_t hold_ps = 0;
+    uint32_t default_credit = 4096;
 
     ps_t time() const override { return now; }
     void later(ps_t when, std::function<void()> action) override { events.insert({when, action}); }
@@ -799,6 +802,8 @@ struct StubPort : SenderHost {
         if (last_epoch_sent >= 0 && (((unsigned)last_epoch_sent - header.epoch) & 15) == 1)
             mixed_epochs = true;
         last_epoch_sent = (int)header.epoch;
+        if ((int)header.seq == hold_seq)
+            when += hold_ps;
         later(when, [this, header]() { arrive(header); });
         return when;
     }
@@ -809,7 +814,7 @@ struct StubPort : SenderHost {
         if (!synced) {
             synced = true;
             epoch = h.epoch;
-            credit_cur = credit_prev = 4096;
+            credit_cur = credit_prev = default_credit;
         }
         uint32_t* credit = nullptr;
         bool proto = false;
@@ -957,6 +962,40 @@ static void test_sender_overrun_and_rules()
     t.start();
     loose.run(1500000);
     expect(t.charged == 1, "a packet sent within credit and judged OVER is counted as charged");
+
+    // A packet within credit that the sender's own overrun passes in the
+    // network finds its credit gone, and the overrun takes the charge. An
+    // overrun that was trimmed took nothing, so it excuses nothing.
+    struct Burst {
+        uint64_t overruns, overtaken, charged, trimmed;
+    };
+    auto burst = [](bool hold, uint32_t ledger_credit) {
+        StubPort net;
+        SenderConfig config;
+        config.total_bytes = 5 * 1024;
+        config.sizes = {1024};
+        config.overrun = 1.0;
+        config.stop_ps = 100000000;
+        ReactiveSender r(net, 0, 9, config);
+        net.sender = &r;
+        net.default_credit = ledger_credit;
+        if (hold) {
+            net.hold_seq = 3;
+            net.hold_ps = 10000000;
+        }
+        r.start();
+        net.run(20000000ull);
+        return Burst{r.overruns, r.overtaken, r.charged, r.trimmed};
+    };
+    Burst in_order = burst(false, 4096);
+    Burst passed = burst(true, 4096);
+    Burst short_credit = burst(true, 3072);
+    expect(in_order.overruns >= 1 && in_order.overtaken == 0 && in_order.charged == 0 && in_order.trimmed >= 1,
+           "an overrun behind its packets is trimmed and charges nothing");
+    expect(passed.overruns >= 1 && passed.overtaken == 1 && passed.charged == 0,
+           "a packet within credit passed by a forwarded overrun of its epoch is not counted as charged");
+    expect(short_credit.overtaken == 0 && short_credit.charged == 1,
+           "a packet passed by a trimmed overrun is still charged");
 }
 
 // RELEASE BUS

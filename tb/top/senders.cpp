@@ -342,7 +342,19 @@ void ReactiveSender::fate(const PacketHeader& header, int code, int reason, bool
         return;
     }
     // Reason codes: 0 CREDIT, 1 METER, 2 OVER, 3 DUP, 4 WINDOW
-    if (copy->within && (proto || reason == 1 || reason == 2)) {
+    if (!copy->within && code == 0)
+        overruns_forwarded[copy->serial] = copy->epoch;
+
+    // The ledger charges in arrival order. An overrun of the same epoch that
+    // was sent after this packet and forwarded ahead of it has taken credit
+    // that this packet counted on, so that charge is the overrun's.
+    bool passed_by_overrun = false;
+    if (copy->within && !proto && (reason == 1 || reason == 2))
+        for (auto it = overruns_forwarded.upper_bound(copy->serial); it != overruns_forwarded.end(); ++it)
+            passed_by_overrun |= it->second == copy->epoch;
+    if (passed_by_overrun) {
+        overtaken++;
+    } else if (copy->within && (proto || reason == 1 || reason == 2)) {
         if (!charged++) {
             char text[200];
             snprintf(text, sizeof text, "port %c sender %u seq %u epoch %u, %d bytes, judged %s%s at %.3f us",
@@ -385,6 +397,7 @@ void ReactiveSender::cancel(const PacketHeader& header)
     if (!copy)
         return;
     cancelled++;
+    overruns_forwarded.erase(copy->serial);
     if (copy->forwarded) {
         admitted_bytes -= (uint64_t)copy->length;
         admitted_packets--;

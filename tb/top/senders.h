@@ -136,6 +136,7 @@ public:
     uint64_t grants_taken = 0, grants_ignored = 0, grants_ahead = 0;
     uint64_t charged = 0;            // sent within credit, yet METER, OVER or protocol error
     std::string first_charge;
+    uint64_t overtaken = 0;          // charged after a later overrun of its epoch took the credit
     uint64_t unmatched = 0;          // fates that match no packet in flight
     std::vector<std::string> notes;
 
@@ -152,6 +153,7 @@ private:
         uint64_t handle = 0;
     };
     std::map<uint64_t, Copy> flight; // by serial, oldest first
+    std::map<uint64_t, unsigned> overruns_forwarded;  // epoch by serial
     std::deque<std::pair<uint16_t, int>> resend;  // sequence number and length
     uint64_t unsent = 0;
     uint16_t next_seq = 0;
