@@ -287,7 +287,8 @@ static void resets(Bench& b, Traffic& t)
     b.driver[1]->stop_clock(stop, stop + 2 * US);
 
     // Core domain, with release messages and register reads through the
-    // reset. A read and a release message start in the first cycle after it.
+    // reset. A read starts in the first cycle after the core reset, and a
+    // release message in the first after the release bus domain's reset.
     ps_t reset_at = b.now + 130 * US;
     b.at(reset_at, [&b]() {
         b.reset_core(1 * US);
@@ -314,8 +315,11 @@ static void resets(Bench& b, Traffic& t)
                 else
                     b.result.note(text);
             });
-            b.release.send_first(1, 3, 5000);
         };
+
+        // The release bus domain leaves its reset a few cycles after the
+        // core, on its own clock
+        b.on_release_reset_end = [&b]() { b.release.send_first(1, 3, 5000); };
     });
     b.tolerate[0].push_back({reset_at - 5 * US, reset_at + 3 * US});
     b.tolerate[1].push_back({reset_at - 5 * US, reset_at + 3 * US});
@@ -1286,6 +1290,10 @@ static void hit_latency(Bench& b, Traffic& t)
     Traffic* traffic = &t;
     for (int k = 0; k < rounds; k++)
         b.at(b.now + (ps_t)k * 2500 * NS, [traffic, mirror, k]() { hit_round(*traffic, *mirror, k); });
+
+    // The run waits for the last round, which can come after the senders end
+    b.pending_work++;
+    b.at(b.now + (ps_t)rounds * 2500 * NS, [&b]() { b.pending_work--; });
 
     // Reactive senders, so that grant operations fall between arrivals once the scheduler is built
     for (int port = 0; port < 2; port++)
