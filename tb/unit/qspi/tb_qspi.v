@@ -31,6 +31,13 @@ module tb_qspi;
             else begin
                 failures = failures + 1;
                 $display("FAIL at %0t: %0s", $realtime, what);
+
+                // A broken port fails every check after, and each waits out
+                // its transfer, so the run stops here
+                if (failures == 20) begin
+                    $display("RESULT: FAIL");
+                    $finish;
+                end
             end
         end
     endtask
