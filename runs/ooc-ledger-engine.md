@@ -50,8 +50,27 @@ Each hole age test was a subtraction followed by a compare, the horizon test was
 | 12 | grant class one-hot, epoch increment ahead | 93.4, 96.4, 98.0 (93.3, 98.5) | expiry of a forwarded result in `src`, 10.7 ns |
 | 13 | expiry in `src` and `dir` as compares, fetch offered at accept | 95.8, 96.1, 98.2 (92.3, 88.3) | accept to the `src` stamp copy, 11.3 ns |
 | 14 | operation fields into the free tail slot, written ledger at accept | 92.1, 100.3, 98.8 (98.9, 98.0) | `src_proceed` to the fetch table, 10.9 ns |
+| 15 | `src_proceed` terms of the slot at `src_ptr` registered a cycle ahead | 96.8, 101.7, 102.0 (95.8, 99.1) | write-back queue lookup into the found term `src_known`, 10.4 ns |
+| 16 | and the fetch entry freed by a pass kept one-hot | 94.7, 99.6, 100.0 (94.5, 94.8) | SECDED decode of stage 4, 10.6 ns |
+| 17 | and the meter picks on their own copy of `src_proceed` | 91.5, 95.7, 100.4 | grant decision into `slot_result`, 10.9 ns |
+| 18 | and the accept kept off the new registers but the ready flag | 96.5, 96.7, 97.1 (95.9, 91.0) | expiry of a forwarded result into `tst_expired`, 11.0 ns |
+| 19 | run 15 with the queue lookup in its own register | 92.8, 102.0, 95.2 (90.7, 98.1) | write-back queue head match into `slot_wbq_head`, 11.0 ns |
+| 20 | run 19 with the accept kept off the new registers but the ready flag | 99.1, 94.9, 94.4 (102.8, 101.0) | expiry of a forwarded result into `tst_expired`, 10.6 ns |
 
 Runs 9 to 14 also carry the latency changes of the ledger note: from run 9 the written copy, from run 11 the accept in the cycle after an operation that uses no front stage, from run 13 the fetch offered at accept, and in run 14 the written ledger taken at accept. The spread between seeds of one netlist is 8 MHz, about as much as most single changes, so a change was kept when it removed the path it aimed at and passed the unit test, not for its figure alone.
+
+Runs 15 to 20 took the slot lookups off `src_proceed`. In run 14 it was still made through the slot at `src_ptr`, and on seed 1 the worst path ran from `src_ptr` through the slot's hit and fetch state to `src_proceed` and on through its loads:
+
+```
+clk-to-q  0.40   0.40 src_ptr_TRELLIS_FF_Q_1
+logic     0.18   7.46 src_proceed_LUT4_Z                     (slot terms picked by src_ptr)
+routing   1.14   8.60 src_proceed
+setup     0.00  10.86 fetch_live_TRELLIS_FF_Q_7              total 10.86 ns, routing 8.66 ns
+```
+
+The slot terms of the decision (ready, a result awaited from `upd`, ledger found, push and room, arrival, shown to the meter) are now registered a cycle ahead from the slot at `src_ptr` and its writes of that cycle, like the `src` copies of run 11, so `src_proceed` is a few gates on registers, the returning tag and the meter inputs. No run from 15 on has `src_proceed` on its worst path. The new registers brought two inputs of their own onto worst paths, the queue lookup (run 15, seed 4) and the accept (run 17, seed 2, into the meter copy, 10.5 ns), and run 20 removes both. The fanout split of runs 16 to 18 was dropped, because none of their worst paths went through the fanout and run 18 reached a median of 96.7 MHz on seeds 1 to 7 against 99.2 MHz for run 15. On seeds 1 to 7 run 14 reaches 92.1 to 100.6 MHz (median 98.8, seeds 6 and 7 placed for this comparison) and run 20 reaches 94.4 to 102.8 MHz (median 99.1), with 55 LUT4 fewer and 8 flip-flops more. Runs 15 to 20 gave the same input trace, fates and coverage counts as run 14 on 30 random seeds and the 19 directed cases, byte for byte, and a copy of the RTL that computes the old `src_proceed` beside the new one found them equal in every cycle. The whole device was not placed again.
+
+Run 20 was not taken into the design. Its gain lies within the spread between seeds, and the whole device, where the `src_proceed` path was worst on two seeds of 10141f9, was not placed and routed with it. The engine stays at run 14.
 
 ## Before and after
 
