@@ -117,7 +117,7 @@ available. We use them for every budget and every testbench.
 ======================================  ==========================
 Figure                                  Value (assumed)
 ======================================  ==========================
-Ingress idle words, at least            1 every 4,096 words
+Ingress idle words between frames       at least 1 every 4,096 words
 Ingress training burst                  8 TRAIN words every 512 words,
                                         or after the END of a frame that
                                         is open when the burst falls due
@@ -143,8 +143,10 @@ and a training word for each ingress training word. It has none of its own
 idles to send. Ingress spends at least 1/4,096 (244 ppm) of its words on
 idles, which the egress does not repeat. With the ingress clock 100 ppm
 faster than ours, the egress therefore keeps up with 244 - 100 = 144 ppm to
-spare. Grants ride in START words, so they cost no words, and a grant-only
-frame is sent only into an empty egress. Training words are matched one for
+spare. An IDLE that cuts a frame is not one of these idles, because the
+egress closes the cut frame with an END in its slot. Grants ride in START
+words, so they cost no words, and a grant-only frame is sent only into an
+empty egress. Training words are matched one for
 one, so they neither add nor remove margin, and an egress burst never delays
 a packet because it takes a slot that the ingress left empty.
 

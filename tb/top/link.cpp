@@ -311,10 +311,12 @@ void LinkDriver::frame_word_out(ps_t now)
                 return;
             }
             if (frame->fault == FAULT_CUT) {
+                // An idle that cuts a frame is not one of the idles between
+                // frames that the link guarantees, because the egress must
+                // close the frame in its slot
                 code = CODE_IDLE;
                 data = 0;
                 idle_words++;
-                last_idle = word_index;
                 frame->delivered.resize(4 * (k - 1));
                 finish();
                 return;
