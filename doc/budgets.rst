@@ -106,8 +106,11 @@ and offer it in the next cycle ahead of the parser. When a header was taken
 in the same cycle, the arrival reached the engine just behind the grant's
 lookup and was taken 2 cycles late, which set the worst hits. The merge now
 offers a grant or release only in a cycle where the parser shows no
-operation and takes no item between packets, and stamps it there, so a
-header taken in the offer cycle reaches the engine after the blocked cycle.
+operation and takes no item between packets, and stamps it with the cycle
+before. No header is taken in the offer cycle, and one taken in the next
+reaches the engine after the blocked cycle. An offer in the cycle of a
+packet's last beat, under a receive backlog, still leaves the next good end
+and arrival one cycle late (design review R42).
 A sweep keeps the old scheme, because it must not be passed by an arrival,
 and it is taken only in such a cycle. It blocks no cycle of the engine.
 

@@ -333,3 +333,90 @@ Severity is one of: blocks a requirement, likely defect, minor.
        stops taking beats after 1,024 cycles until the engine drains, and
        packets held then can exceed the latency limit.
      - Top-level scenario ``cfg_writes``; listed in the README
+   * - R38
+     - A fetch marked void when its sender's write-back is taken is issued
+       again behind the write, so the miss on a sender that the arrival just
+       ahead evicted dirty takes a second SRAM round trip, 16 cycles, and
+       the hits behind it leave after 400 ns.
+     - blocks a requirement
+     - Once the controller takes the write-back, every slot on that sender
+       that wants its fetch takes the written ledger as its fetched data,
+       and a return still to come is dropped. That miss now takes 8 cycles.
+     - Ledger unit test cases ``evicted_sender_written``,
+       ``void_not_marked``, ``void_not_reissued``; ledger pipeline Murphi
+       model
+   * - R39
+     - A ledger with no way is pushed to the write-back queue from ``wr``
+       one cycle after the room test of a victim push in ``tst`` has passed,
+       so a victim right behind it can overwrite the oldest entry and a
+       write-back is lost.
+     - blocks a requirement
+     - A straight push still to come is counted for room, and an operation
+       that may push never passes ``src`` while the one in ``upd`` has no
+       way.
+     - Ledger unit test case ``queue_room_straight_push``, which fails on
+       the engine before the fix; queue bound checked in every cycle of the
+       unit test
+   * - R40
+     - 64 senders on one cache set, each sending under its grants after a
+       network delay. Grants to uncached senders come 30 or more cycles
+       apart, one turn of the request queue takes 5.5 age ticks, and a
+       sender that is not past its age gate at its turn waits a whole
+       turn. Over 1 ms the senders' admitted bytes spread to -11.1% and
+       +12.2% of the fair share.
+     - blocks a requirement
+     - None applied. A waiting queue beside the request queue, which serves
+       a sender refused by its age gate once the gate opens, brings the
+       model's loop within 3.4% on one set and 4.8% spread with the
+       testbench's timing. Its choice between the two queues depends on the
+       age tick of the grant's stamp, which the event merge now sets at the
+       offer, after the scheduler has named the sender. Listed in the README.
+     - Top-level scenario ``incast_one_set`` (long form);
+       ``make -C model incast`` with the testbench's timing
+   * - R41
+     - The event merge takes a grant request in the cycle a header beat is
+       taken. The grant reaches the engine first and its lookup blocks the
+       next cycle, so the arrival is taken two cycles late (486 per port in
+       ``hit_latency``). Behind a slow miss the worst hit leaves at
+       392.3 ns, within 400 ns but short of the 20 ns we keep.
+     - likely defect
+     - The merge offers a grant or release only in a cycle where the parser
+       shows no operation and takes no item between packets, stamped with
+       the cycle before the offer. A sweep is taken only in such a cycle
+       and goes ahead of the parser. Worst hit 374.1 ns on seed 1 and
+       376.8 ns over seeds 1 and 3 to 9.
+     - Top-level scenarios ``hit_latency``, ``sender_bursts``,
+       ``sweep_requeue``; model compare of every scenario
+   * - R42
+     - Two packets back to back under a receive backlog. A grant is
+       offered in the cycle that takes the first packet's last beat, which
+       the merge does not exclude. Its lookup blocks the next cycle, so the
+       good end and the next arrival are each taken one cycle late, which
+       puts a hit behind a slow miss at about 390 ns.
+     - minor
+     - None applied. Letting the engine take a good end in the cycle after
+       a lookup, since a good end uses no slot and no front stage, would
+       remove it. Listed in the README.
+     - Stand-alone testbench of the parser and merge with the engine's
+       accept rule; not in the project's testbenches
+   * - R43
+     - A grant held in the event merge when its port freezes stays held
+       until the port relocks, and while it is held no release is taken and
+       no configuration write is applied, on a link that never returns
+       for ever.
+     - minor
+     - None applied. Stamping held requests only at the offer would let a
+       configuration write apply while one is held, and releases could get
+       their own holding register. Listed in the README.
+     - Stand-alone testbench of the merge; not in the project's testbenches
+   * - R44
+     - The top-level testbench sorts events by stamp before the model sees
+       them, so a grant stamped one cycle late, tied with the good end
+       behind it, fails only four of ten grant scenarios, through grant
+       mismatches.
+     - minor
+     - None applied. A check at the engine's accept that stamps never
+       decrease, that ties keep their order and that no grant is stamped in
+       a frozen cycle would catch it directly. Listed in the README.
+     - Planted stamp fault in an export of the design, run outside the
+       project's testbenches

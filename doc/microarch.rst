@@ -119,10 +119,13 @@ Event merge
 The parser's operations go first. A grant or release request is registered
 as soon as the merge's holding register is free, and it waits there for a
 cycle in which the parser shows no operation and takes no item between
-packets. It is offered in that cycle and stamped with the cycle before. A
-header taken in the offer cycle reaches the engine one cycle later, after
-the cycle that a grant's lookup blocks, so no arrival is taken late behind a
-request. A request that the engine does not take in its offer cycle waits
+packets. It is offered in that cycle and stamped with the cycle before. No
+header is taken in the offer cycle, and one taken in the next cycle reaches
+the engine after the cycle that a grant's lookup blocks. The exception is an
+offer in the cycle that takes a packet's last beat. Under a receive backlog
+the next header is taken in the following cycle, the good end waits for the
+blocked cycle, and the arrival behind it is taken one cycle late (design
+review R42). A request that the engine does not take in its offer cycle waits
 for the next such cycle and carries that cycle's stamp.
 
 A sweep is chosen because the queue is empty, and an arrival passing it
@@ -167,9 +170,8 @@ SRAM controller's fetch request through ``op_valid``. A marker between
 packets also raises ``ahead``, which costs a request one cycle.
 
 Under a receive backlog a request still finds a cycle in every packet of
-four beats or more, the one in which the packet's last beat is taken. Back
-to back packets of three beats or fewer hold requests off while the backlog
-lasts. The scheduler keeps one grant or sweep in flight, so a waiting grant
+four beats or more, the one in which the packet's last beat is taken. Only
+bad frames are shorter, and four of them in a row freeze the port. The scheduler keeps one grant or sweep in flight, so a waiting grant
 also delays the next request.
 
 A configuration write is applied in a cycle with the engine idle, the parser

@@ -7,7 +7,7 @@
 29 of 31 scenarios pass (30 plus the infrastructure self-test). Every scenario's fates, grants and ECC lines match the model, and every counter read through the QSPI pins matches. The two failures:
 
 - incast_one_set misses the 5% fairness criterion on both ports (below).
-- crc_retry has hits of up to 397.5 ns, within the 400 ns limit but over the 380 ns we keep. Its short form stays at 364.4 ns. The cause is being traced, and no grant operation or same-set miss is ahead of these hits.
+- crc_retry has hits of up to 397.5 ns, within the 400 ns limit but over the 380 ns we keep. Its short form stays at 364.4 ns.
 
 | Figure | Scenario | 10141f9 | d0d8e75 |
 |---|---|---|---|
@@ -26,6 +26,12 @@ The link's framing limits a saturated port to 8.2 Mpps of 64-byte packets (doc/b
 ## One-set incast
 
 The event merge change made grant operations wait for a quiet parser, and the one-set incast moved from -11.08%/+12.19% to -7.32%/+5.58%, still outside 5%. The cause is in runs/incast-top-level.md: uncached grant operations are 30 or more cycles apart, a turn of the 64-entry request queue takes more than the three age ticks of the gate, and a sender that is not ready at its turn waits a whole turn. Design review R40 has the proposed waiting queue, which is not applied.
+
+## crc_retry
+
+Two things stacked up. The retry of a frame cut a few words after its header (port B tag 700) waited in the engine behind its own sender's miss and that miss's cancel, which itself waited for a result from `upd` that a cancel does not need, so the retry took 13 engine cycles and left at 381.9 ns. After it the port B egress never ran dry, because the testbench's link driver counted each IDLE that cut a frame as its one idle between frames in 4,096 words, so the ingress, 100 ppm fast, sent no idle between frames at all. With no spare egress word, every later hit inherited the 381.9 ns and crept up by 15.6 ns over 156 us, to 397.5 ns.
+
+The link format guarantees idles between frames, and the egress margin of 144 ppm rests on them, so the driver was wrong. With the driver fixed (e4d6ae6) the long crc_retry passes with a worst hit of 367.6 ns, and the short form stays at 364.4 ns. The retry's own 13 cycles remain possible behind an early cut, and the engine change that removes the cancel's wait was tried only in a scratch copy.
 
 ## Runs on 10141f9
 
