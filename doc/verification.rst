@@ -726,41 +726,30 @@ Fault  Scenario        First failure lines
 Figures from this release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These come from the short runs with seed 1 on the working tree of this
-release, with the grant scheduler issuing grants but still being brought to
-the contract. No long form was run for this release.
+The short figures come from the CI run of commit b82958e (29 scenarios,
+seed 1). The long figures are from the long runs of d0d8e75
+(runs/tb-long-d0d8e75.md), and crc_retry's long figure from e4d6ae6.
 
-==========================================  ====================  ==============
-Figure                                      Scenario              Value
-==========================================  ====================  ==============
-Worst hit header latency                    hit_latency           1,245.1 ns
-Worst hit with no grant-only frame          r1_evict_contention   410.8 ns
-Worst miss, all missing                     line_rate_all_miss    365.2 ns
-Rate at the receive pins                    line_rate_all_miss    8.20 Mpps
-Engine rate draining a stall                line_rate_all_miss    24.19 Mpps
-Latency max, first and last tenth, A        saturated_backlog     1,197.4, 1,163.1 ns
-Latency max, first and last tenth, B        saturated_backlog     1,217.0, 1,165.2 ns
-Counter values compared                     all 27                1,148
-Of them exact, ranges, differing            all 27                1,082, 66, 12
-QSPI read nibbles, worst setup slack        all 27                19,208, 9.8 ns
-==========================================  ====================  ==============
+==========================================  ====================  ==============  ==============
+Figure                                      Scenario              Short           Long
+==========================================  ====================  ==============  ==============
+Worst hit header latency                    sender_bursts         374.1 ns        374.1 ns
+Worst hit, crc_retry                        crc_retry             364.4 ns        367.6 ns
+Worst miss                                  incast_one_set        376.3 ns        376.3 ns
+Rate at the receive pins                    line_rate_all_miss    8.20 Mpps       8.20 Mpps
+Engine rate draining a stall                line_rate_all_miss    19.15 Mpps      19.12 Mpps
+Latency max, first and last tenth, A        saturated_backlog     344.1, 309.8    344.1, 311.0
+Latency max, first and last tenth, B        saturated_backlog     350.3, 311.8    350.3, 311.6
+Counter values compared                     all                   1,220
+Of them exact, ranges, differing            all                   1,153, 67, 0
+QSPI read nibbles, worst setup slack        all                   20,360, 9.8 ns
+==========================================  ====================  ==============  ==============
 
-Two causes put hits over 400 ns:
-
-- A hit right behind a miss on its own set that waits for its own queued
-  write-back, 404.2 to 410.8 ns in ``r1_evict_contention``.
-- Grant-only frames between packets. In ``short_frames`` the model and the
-  RTL both resend the grant of sender 807 (epoch 4, 63 units) every 10 or 11
-  stamps, about 1,100 grants per port, and port A sends 731 grant-only
-  frames besides its 500 packets. At line rate the egress then falls
-  behind, and header latency grows by 13.3 ns a packet from 404.2 ns (tag
-  11) to 1,177.7 ns. Every scenario with grants shows it.
-
-The 12 differing counters are all ``grants_issued`` or ``grants_resent``,
-each one or a few off the model's GRANT lines, which differ from the RTL's
-in the same runs. The worst QSPI setup slack matches the 9.7 ns margin of
-the register port's budget, because the transfers sweep every phase of the
-oversampling.
+Every hit of the short runs stays within 380 ns, which keeps 20 ns of the
+400 ns limit. Over seeds 1 and 3 to 9 the worst hit was 376.8 ns
+(sender_bursts, seed 7). The worst QSPI setup slack matches the 9.7 ns
+margin of the register port's budget, because the transfers sweep every
+phase of the oversampling.
 
 Every scenario also runs the common checks: the model comparison, the pin
 checks, the interface rules of the trace capture, the SRAM model's checks
