@@ -13,13 +13,12 @@ bit for bit. Its signals are those of the unit interfaces note, sections
 "Ledger stage to scheduler", "Scheduler to engine" and "Scheduler to event
 merge", with the early inputs and the cycle timing given below.
 
-The design is split into seven files. ``grant_scheduler`` holds the event
+The design is split into six files. ``grant_scheduler`` holds the event
 handling, the queue, the sweep, the class state and the pools.
 ``sched_bitmap`` is a per-sender bitmap with a bit port and a word port,
 ``sched_lanes`` a per-sender field on one port, ``sched_ram`` a block RAM
 with two read-write ports, ``sched_step`` the step of one class's state by
-one sender, ``sched_pool`` the pool arithmetic of one event, and
-``sched_first`` the search for the lowest set bit of a word.
+one sender, and ``sched_first`` the search for the lowest set bit of a word.
 
 State
 -----
@@ -36,8 +35,6 @@ class table            per class: n, shift, spans, base,        LUT RAM, three r
                        flags, share at n + 1
 share, share at n - 1  per class, 10 bits each                  registers
 pool, release count    per class, 40 and 32 bits                LUT RAM
-pool write             class, cap decision, size and uncapped   registers
-                       pool of the last event
 class_pool             per class, 11 bits                       registers
 size copy              per class, pool_size / 64 at the last    registers
                        refresh
@@ -72,12 +69,12 @@ E-1    Port A of the pending, queued and counted-class RAMs reads at
 E      The bits arrive. The event is applied at the end of the cycle: the
        bitmap writes, pushes and pops, the head, depth, unqueued count,
        sweep window and pointer, the share registers of the classes whose
-       count changes, the release count and ``class_pool``. The new pool is
-       registered. A grant reads the new head's pending bit.
+       count changes, the pool and ``class_pool``. A grant reads the new
+       head's pending bit.
 E+1    The step units renew the class state and the shares at n + 1 and
        n - 1 of the classes whose count changed. The own class goes into the
-       class table here, the class that a move leaves in E+2. The pool is
-       written. ``grant_pending`` takes the new head's pending bit.
+       class table here, the class that a move leaves in E+2.
+       ``grant_pending`` takes the new head's pending bit.
 =====  =====================================================================
 
 ============================  ================================================
@@ -195,53 +192,14 @@ from the step.
 Pools
 -----
 
-An event that changes a pool reads the pool and the last release count of
-``event_class`` from LUT RAM and adds pool + a + b + c, with a and b from
-the event and c a carry in:
-
-===========  ========================  ============================  ===
-Kind         a                         b                             c
-===========  ========================  ============================  ===
-release      ``event_count``           ~released                     1
-grant (NEW)  ``event_discarded``       ~(64 x ``event_units``)       1
-arrival      ``~event_unsolicited``    0                             1
-cancel       ``event_unsolicited``     0                             0
-===========  ========================  ============================  ===
-
-A carry-save layer takes the three vectors to two, and one carry chain adds
-them. The cap tests pool + change - pool_size - 1 for a clear sign. It takes
-a second carry-save layer with ~pool_size and has a chain of its own beside
-the sum, so no chain waits for another. The kind is registered from
-``early_kind``, so the operand multiplexers need no decode in the event
-cycle. A release, a cancel and a new grant are capped at pool_size, and an
-arrival is not. The cap reads ``cfg_pool_size`` itself, so a change of
-pool_size caps the next event of its class.
-
-A release's difference is taken modulo 2^32. The b above is ~released with
-its upper bits set, which gives ``event_count`` - released. When
-``event_count`` is below the last count, the difference modulo 2^32 is 2^32
-more, which is b with its upper bits clear. That compare is a carry chain
-itself, so both the plain sum and cap and the wrapped ones are formed, and
-the compare only picks between them behind the chains. The low 32 bits of
-the two sums are the same logic, but the wrapped sum and cap take two more
-chains.
-
-``class_pool`` is ``floor(pool / 64)`` limited to 0 to 1,024. It is formed
-from the sums in the event cycle and written at its end. The new pool is
-registered as the cap decision, the size and the uncapped sum, and written
-to the LUT RAM at the end of E+1. That is safe because nothing but the pool
-update reads the pool, and the next event comes in E+2 at the earliest.
-The first fill of a class in the clear uses the same write port, and it
-never meets a late write because no event is live in the clear.
-
-The release count is not read a cycle ahead like the bitmaps, because the
-early signals carry no class, and a release's class comes only with
-``event_class``.
-
-The pool is 40 bits signed. A loss that would take it below -2^39 holds it
-there, which the model does not do. At the port's 600 MB/s that needs more
-than 900 s of metered bytes with no release. A release or a cancel only
-adds, so the floor is tested on the plain sum alone.
+The pool change is formed and added in the event cycle, and ``class_pool``
+is ``floor(pool / 64)`` limited to 0 to 1,024. The cap compares pool +
+change with pool_size through a carry-save layer and a carry chain beside
+the sum, and it reads ``cfg_pool_size`` itself, so a change of pool_size
+caps the next event of its class. The pool is 40 bits signed. A loss that
+would take it below -2^39 holds it there, which the model does not do. At
+the port's 600 MB/s that needs more than 900 s of metered bytes with no
+release.
 
 pool_size changes
 -----------------
@@ -361,45 +319,49 @@ Results
 -------
 
 Out of context on the LFE5U-85F, speed 8: Yosys ``synth_ecp5 -nowidelut``,
-then nextpnr-ecp5 with the static placer at 100 MHz on seeds 1 to 3.
-"Before" is the design with ``early_ready`` and the release and grant
-subtractions in front of the pool's chains. For the row with registered
-ports, a wrapper outside the repository put every input and output through
-a register, because out of context the module's own ports are not timed.
+then nextpnr-ecp5 with the static placer at 100 MHz on seeds 1 to 3. The
+earlier design updated its outputs in E+1 from block RAM reads started in E,
+so they were current only in E+2.
 
 =====================  ==============  ==============  ==============  ==============
-Figure                 Before, 4       Before, 8       Now, 4          Now, 8
+Figure                 Earlier, 4      Earlier, 8      Now, 4          Now, 8
 =====================  ==============  ==============  ==============  ==============
-LUT4 (Yosys)           3,603           3,996           3,849           4,181
-CCU2C (Yosys)          185             185             219             219
-TRELLIS_COMB (placed)  4,511           4,904           4,829           5,161
-TRELLIS_FF             826             1,041           892             1,107
-LUT RAM (DPR16X4)      72              72              72              72
+LUT4 (Yosys)           3,378           3,681           3,693           3,998
+CCU2C (Yosys)          206             206             185             185
+TRELLIS_COMB (placed)  4,146           4,449           4,601           4,906
+TRELLIS_FF             1,018           1,251           826             1,041
+LUT RAM (DPR16X4)      44              44              72              72
 DP16KD                 20              24              20              24
 MULT18X18D             0               0               0               0
-Fmax, seeds 1, 2, 3    98.8, 101.6,    102.1, 107.1,   107.3, 108.2,   97.4, 104.8,
-                       108.8 MHz       103.7 MHz       107.5 MHz       103.9 MHz
-Registered ports       89.9, 93.5,     not run         99.4, 105.3,    not run
-                       96.5 MHz                        101.2 MHz
+Fmax, seeds 1, 2, 3    76.6, 84.6,     80.2, 72.8,     104.6, 104.5,   102.8, 98.3,
+                       79.9 MHz        77.6 MHz        100.3 MHz       101.0 MHz
 =====================  ==============  ==============  ==============  ==============
 
-Going to eight classes adds 8.6% of the LUT4s and 6.9% of the placed logic
-cells. Every run of four classes meets 100 MHz, and eight classes on seed 1
-reach 97.4 MHz. The worst paths now are the range test of ``class_pool``
-(the registered kind, three LUTs, the sum chain, four LUTs) and the update of
-the sweep window. With registered ports the worst path runs from
-``event_class`` through the release count's LUT RAM, the sum chain and the
-range test into ``class_pool`` (10.07 ns on seed 1), and two of three seeds
-meet 100 MHz. Before, that path held the release's subtraction and the cap's
-chain in series (11.12 ns).
+Going to eight classes adds 8.3% of the LUT4s and 6.6% of the placed logic
+cells. Five of the six runs meet 100 MHz, and eight classes on seed 2 reach
+98.3 MHz. The worst path of every run starts at a register, the share
+refresh's pick or the registered event kind, and ends in the pool update:
+the class's pool_size or the change, the carry-save layer and carry chain of
+the cap, and the new pool or ``class_pool``. No worst path starts at a block
+RAM any more.
 
-The wrapped sum and cap add two chains and the two subtractions are gone,
-which leaves 34 more CCU2C. The design before the outputs followed each
-event in E+1 reached 76.6 to 84.6 MHz with four classes.
+Out-of-context timing does not time paths from the module's inputs. With
+every input and output registered in a wrapper, the worst path is a release
+(``event_class`` to the release count in LUT RAM, the subtraction, the cap
+and the new pool), at 96.2, 91.4 and 93.5 MHz with four classes and 90.2,
+90.8 and 91.5 MHz with eight. That is above the 75 MHz core clock, but below
+the 100 MHz we aimed at.
 
 The figures move with small changes of the source. Versions with the same
 logic and another order of statements gave between 8.3% and 11.6% more
 LUT4s for eight classes, and Fmax between 96 and 108 MHz for one seed.
+
+With ``early_ready`` added, four classes gave 98.8, 101.6 and 108.8 MHz
+on seeds 1 to 3, with 3,603 LUT4 and 826 flip-flops. The source just
+before, run with the same commands, gave 104.9, 107.0 and 98.9 MHz and
+3,604 LUT4, so the change is within the spread between seeds. The worst
+path of seed 1 is again the refresh's pick through the cap's carry chain
+into the pool. Eight classes were not run again.
 
 The architecture estimate was 4,500 LUTs, 8 block RAMs and 12 multipliers
 per scheduler. The pending, queued and counted-class bits of 65,536 senders
@@ -461,12 +423,6 @@ clear_events_taken         ``reset_clear`` (in the clear ``queue_depth`` is 1)
 first_event_dropped        ``reset_first`` (first event after the reset not
                            taken)
 =========================  ====================================================
-
-The arithmetic of ``sched_pool`` and the search of ``sched_first`` were
-proved equal to their earlier forms (the subtractions ahead of the pool's
-chains, and a tree of pairs) for every input, the pool with a one-hot kind,
-by a miter in ABC. The miters are not part of the repository. Each of them
-fails on a copy with a planted fault.
 
 An ``early_ready`` that rises a cycle early, planted by hand, fails all 15
 runs at the ``early_ready`` check. With the earlier 12 runs, planted faults

@@ -87,6 +87,13 @@ module grant_scheduler #(
         end
     endfunction
 
+    // Pool or pool size in 64-byte units, limited to 0 to 1,024, from the
+    // byte count shifted right by six
+    function [10:0] units_of;
+        input [34:0] units;
+        units_of = units[34] ? 11'd0 : |units[33:10] ? 11'd1024 : {1'b0, units[9:0]};
+    endfunction
+
     // CLEAR AFTER RESET
     // The word ports of the pending and queued bitmaps write zeros, 1,024 cycles.
     reg       clearing;
@@ -206,16 +213,11 @@ module grant_scheduler #(
     reg  [9:0]  queued_word_b;
     reg  [63:0] queued_data_b;
 
-    // The new head comes late from the queue RAM, so it takes the last
-    // multiplexer before the lane select.
-    (* keep *) wire [15:0] sender_now = early_valid ? early_sender : event_sender;
-    wire                   head_read  = grant_now && !early_valid;
-
     sched_bitmap pending_bits (
         .clk      (clk),
         .a_access (early_live || live),
         .a_write  (judged && (event_request || event_withdraw)),
-        .a_sender (head_read ? queue_a : sender_now),
+        .a_sender (early_valid ? early_sender : grant_now ? queue_a : event_sender),
         .a_data   (event_request),
         .a_bit    (was_pending),
         .b_write  (pending_write_b),
@@ -260,6 +262,8 @@ module grant_scheduler #(
     (* keep *) wire leaves_out = judged && ((event_request && room) || withdrawn);  // an unqueued sender is pushed or withdraws
 
     wire arrival_push = push_try && !was_queued;
+    wire unqueued_up  = left_out && !was_pending && !was_queued;
+    wire unqueued_dn  = leaves_out && was_pending && !was_queued;
 
     // SWEEP SEARCH
     // Registers hold the two bitmap words that the next sweep examines, kept
@@ -371,15 +375,6 @@ module grant_scheduler #(
     );
 
     // QUEUE, HEAD AND SWEEP POINTER
-    // The unqueued count rises for a new sender left out and falls for an
-    // unqueued sender that leaves or is swept. The three cases never meet,
-    // so two nets from the event tell them apart (both set for a sweep), and
-    // the bits from the RAMs take one LUT to the enable.
-    (* keep *) wire unqueued_left   = left_out || sweep_push;
-    (* keep *) wire unqueued_leaves = leaves_out || sweep_push;
-    wire            unqueued_move   = (unqueued_left && unqueued_leaves) ||
-                                      (!was_queued && (unqueued_left ? !was_pending : unqueued_leaves && was_pending));
-
     wire [12:0] depth_more    = depth + 13'd1;
     wire [12:0] depth_served  = depth + {11'd0, pushes} - {12'd0, served};
     wire [11:0] tail_more     = tail_index + 12'd1;
@@ -387,12 +382,9 @@ module grant_scheduler #(
     wire [16:0] unqueued_more = unqueued + 17'd1;
     wire [16:0] unqueued_less = unqueued - 17'd1;
 
-    // The queued bit from the RAM takes only the last LUT of the head's enable.
-    wire            head_from_queue = served && !queue_single;
-    (* keep *) wire head_swept      = ((serve_pass && queue_single) || (sweep_now && queue_empty)) && sweep_push;
-    (* keep *) wire head_try        = push_try && queue_empty;
-    (* keep *) wire head_other      = head_from_queue || head_swept;
-    wire            head_pushed     = (head_try && !was_queued) || head_swept;
+    wire head_from_queue = served && !queue_single;
+    wire head_pushed     = (arrival_push && queue_empty) ||
+                           (((serve_pass && queue_single) || (sweep_now && queue_empty)) && sweep_push);
 
     reg pending_reload;                         // the new head's pending bit arrives
 
@@ -418,11 +410,15 @@ module grant_scheduler #(
             end
             head_index <= head_index + {11'd0, served};
 
-            if (unqueued_move)
-                unqueued <= left_out ? unqueued_more : unqueued_less;
+            if (unqueued_up)
+                unqueued <= unqueued_more;
+            else if (unqueued_dn || sweep_push)
+                unqueued <= unqueued_less;
 
-            if (head_other || (head_try && !was_queued))
-                head <= head_from_queue ? queue_a : judged ? event_sender : swept;
+            if (head_from_queue)
+                head <= queue_a;
+            else if (head_pushed)
+                head <= judged ? event_sender : swept;
             pending_reload <= head_from_queue;
 
             if (sweep_run) begin
@@ -948,10 +944,10 @@ module grant_scheduler #(
     end
 
     // POOLS
-    // The change and the cap are formed in the event cycle, on one carry
-    // chain each (see sched_pool), and class_pool is written at its end. The
-    // pool itself is written a cycle later, from a register, because no
-    // event reads it before then.
+    // The change is added in the event cycle. The cap compares pool + change
+    // with pool_size through a carry-save layer and one carry chain beside
+    // the sum, so no compare waits for the sum. A pool below -2^39 is held
+    // there.
     (* ram_style = "distributed" *) reg [39:0] pool     [0:CLASSES-1];    // signed bytes
     (* ram_style = "distributed" *) reg [31:0] released [0:CLASSES-1];    // last cumulative count
     reg [10:0] pool_units [0:CLASSES-1];
@@ -960,6 +956,7 @@ module grant_scheduler #(
     // and, in a cycle without an event, the class that a refresh picked. The
     // select holds a register, so synthesis cannot prove it one-hot and
     // keeps the AND-OR, which takes fewer LUTs than a multiplexer tree.
+    wire [39:0] pool_here = pool[event_index];
     wire [CLASSES-1:0] size_hot;
 
     generate
@@ -969,70 +966,56 @@ module grant_scheduler #(
     endgenerate
 
     assign size_here = size_or(size_hot, cfg_pool_size);
+    wire [31:0] freed     = event_count - released[event_index];
+
+    // The arrival's loss enters as its complement with a carry in, so no
+    // chain negates it.
+    wire        change_capped = !seen_arrival;
+    wire [33:0] grant_change  = {18'd0, event_discarded} - {17'd0, event_units, 6'd0};
+    wire [33:0] event_change  = seen_cancel ? {18'd0, event_unsolicited} :
+                                seen_grant ? grant_change : ~{18'd0, event_unsolicited};
+    wire [33:0] change        = seen_release ? {2'd0, freed} : event_change;
 
     // A cancel of nothing does not touch the pool, while a release of
     // nothing still applies the cap.
     wire pool_event = (live && seen_arrival) || (cancel_now && event_unsolicited != 16'd0) || release_now ||
                       (grant_now && event_outcome == OUTCOME_NEW);
 
+    // pool + change - pool_size - 1, whose sign clear means over the cap
+    wire [41:0] cap_a     = {{2{pool_here[39]}}, pool_here};
+    wire [41:0] cap_b     = {{8{change[33]}}, change};
+    wire [41:0] cap_c     = ~{18'd0, size_here};
+    wire [41:0] cap_sum   = cap_a ^ cap_b ^ cap_c;
+    wire [40:0] cap_carry = (cap_a[40:0] & cap_b[40:0]) | (cap_a[40:0] & cap_c[40:0]) | (cap_b[40:0] & cap_c[40:0]);
+    wire        cap_sign;
+    wire [40:0] unused_cap_low;
+
+    assign {cap_sign, unused_cap_low} = cap_sum + {cap_carry, 1'b0};
+
+    wire [40:0] pool_sum;
+    wire        unused_sum_low;
+
+    assign {pool_sum, unused_sum_low} = {pool_here[39], pool_here, 1'b1} + {{7{change[33]}}, change, seen_arrival};
+
+    // Kept as nets, so that each bit of the new pool is one LUT behind them
+    (* keep *) wire over_cap    = change_capped && !cap_sign;
+    (* keep *) wire below_floor = pool_sum[40] && !pool_sum[39];
+
+    wire [39:0] pool_new    = over_cap ? {16'd0, size_here} : below_floor ? {1'b1, 39'd0} : pool_sum[39:0];
+    wire [10:0] units_new   = over_cap ? units_of({17'd0, size_here[23:6]}) : units_of(pool_sum[40:6]);
+
     // The first proposal of a class after reset, in the clear, loads its
     // pool with its size. Nothing stops its capture there, and a repeat
-    // would load the same size. No event is live in the clear, so no late
-    // write falls in the same cycle.
-    wire first_fill = proposed && proposed_new && clearing;
-
-    wire        over_cap;
-    wire [39:0] under_cap;
-    wire [10:0] units_new;
-
-    sched_pool pool_update (
-        .kind_release (seen_release),
-        .kind_grant   (seen_grant),
-        .kind_arrival (seen_arrival),
-        .kind_cancel  (seen_cancel),
-        .pool         (pool[event_index]),
-        .released     (released[event_index]),
-        .size         (size_here),
-        .fill         (first_fill),
-        .fill_base    (stale_size[23:6]),
-        .count        (event_count),
-        .unsolicited  (event_unsolicited),
-        .units        (event_units),
-        .discarded    (event_discarded),
-        .over_cap     (over_cap),
-        .under_cap    (under_cap),
-        .units_new    (units_new)
-    );
-
-    // The new pool waits a cycle for its write, still as the cap's choice,
-    // which keeps its multiplexer out of the event cycle.
-    reg                  pool_late;
-    reg [INDEX_BITS-1:0] pool_late_class;
-    reg                  pool_late_capped;
-    reg [23:0]           pool_late_size;
-    reg [39:0]           pool_late_under;
+    // would load the same size.
+    wire                  first_fill = proposed && proposed_new && clearing;
+    wire                  pool_write = first_fill || pool_event;
+    wire [INDEX_BITS-1:0] pool_class = first_fill ? stale_class : event_index;
 
     always @(posedge clk) begin
-        if (reset)
-            pool_late <= 1'b0;
-        else
-            pool_late <= pool_event;
-        pool_late_class  <= event_index;
-        pool_late_capped <= over_cap;
-        pool_late_size   <= size_here;
-        pool_late_under  <= under_cap;
-    end
-
-    always @(posedge clk) begin
-        if (first_fill)
-            pool[stale_class] <= {16'd0, stale_size};
-        else if (pool_late)
-            pool[pool_late_class] <= pool_late_capped ? {16'd0, pool_late_size} : pool_late_under;
-
-        if (first_fill)
-            released[stale_class] <= 32'd0;
-        else if (release_now)
-            released[event_index] <= event_count;
+        if (pool_write)
+            pool[pool_class] <= first_fill ? {16'd0, stale_size} : pool_new;
+        if (first_fill || release_now)
+            released[pool_class] <= first_fill ? 32'd0 : event_count;
     end
 
     always @(posedge clk) begin : unit_table
@@ -1040,8 +1023,8 @@ module grant_scheduler #(
         for (c = 0; c < CLASSES; c = c + 1)
             if (reset)
                 pool_units[c] <= 11'd0;
-            else if (first_fill ? stale_class == c[INDEX_BITS-1:0] : pool_event && event_index == c[INDEX_BITS-1:0])
-                pool_units[c] <= units_new;
+            else if (pool_write && pool_class == c[INDEX_BITS-1:0])
+                pool_units[c] <= first_fill ? units_of({17'd0, stale_size[23:6]}) : units_new;
     end
 
     // CLASS OUTPUTS

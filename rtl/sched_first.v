@@ -1,59 +1,46 @@
-// Index of the lowest set bit of a 64-bit word, by a tree of fours.
+// Index of the lowest set bit of a 64-bit word, by a tree of pairs.
 module sched_first (
     input  wire [63:0] bits,
     output wire        found,
-    output wire [5:0]  index                 // 63 when no bit is set
+    output wire [5:0]  index
 );
 
-    // First set bit of four, 3 when none
-    function [1:0] first_of_four;
-        input [2:0] set;                     // the fourth bit does not matter
-        first_of_four = set[0] ? 2'd0 : set[1] ? 2'd1 : set[2] ? 2'd2 : 2'd3;
-    endfunction
-
-    function [1:0] pick_pair;
-        input [1:0] select;
-        input [7:0] pairs;
-        case (select)
-            2'd0:    pick_pair = pairs[1:0];
-            2'd1:    pick_pair = pairs[3:2];
-            2'd2:    pick_pair = pairs[5:4];
-            default: pick_pair = pairs[7:6];
-        endcase
-    endfunction
-
-    function [3:0] pick_quad;
-        input [1:0]  select;
-        input [15:0] quads;
-        case (select)
-            2'd0:    pick_quad = quads[3:0];
-            2'd1:    pick_quad = quads[7:4];
-            2'd2:    pick_quad = quads[11:8];
-            default: pick_quad = quads[15:12];
-        endcase
-    endfunction
-
-    reg [15:0] any1;
+    reg [31:0] any1;
     reg [31:0] index1;
-    reg [3:0]  any2;
-    reg [15:0] index2;
+    reg [15:0] any2;
+    reg [31:0] index2;
+    reg [7:0]  any3;
+    reg [23:0] index3;
+    reg [3:0]  any4;
+    reg [15:0] index4;
+    reg [1:0]  any5;
+    reg [9:0]  index5;
 
     always @(*) begin : tree
         integer i;
+        for (i = 0; i < 32; i = i + 1) begin
+            any1[i]   = bits[2*i] | bits[2*i+1];
+            index1[i] = !bits[2*i];
+        end
         for (i = 0; i < 16; i = i + 1) begin
-            any1[i]          = |bits[4*i +: 4];
-            index1[2*i +: 2] = first_of_four(bits[4*i +: 3]);
+            any2[i]         = any1[2*i] | any1[2*i+1];
+            index2[2*i +: 2] = any1[2*i] ? {1'b0, index1[2*i]} : {1'b1, index1[2*i+1]};
+        end
+        for (i = 0; i < 8; i = i + 1) begin
+            any3[i]          = any2[2*i] | any2[2*i+1];
+            index3[3*i +: 3] = any2[2*i] ? {1'b0, index2[4*i +: 2]} : {1'b1, index2[4*i+2 +: 2]};
         end
         for (i = 0; i < 4; i = i + 1) begin
-            any2[i]          = |any1[4*i +: 4];
-            index2[4*i +: 4] = {first_of_four(any1[4*i +: 3]),
-                                pick_pair(first_of_four(any1[4*i +: 3]), index1[8*i +: 8])};
+            any4[i]          = any3[2*i] | any3[2*i+1];
+            index4[4*i +: 4] = any3[2*i] ? {1'b0, index3[6*i +: 3]} : {1'b1, index3[6*i+3 +: 3]};
+        end
+        for (i = 0; i < 2; i = i + 1) begin
+            any5[i]          = any4[2*i] | any4[2*i+1];
+            index5[5*i +: 5] = any4[2*i] ? {1'b0, index4[8*i +: 4]} : {1'b1, index4[8*i+4 +: 4]};
         end
     end
 
-    wire [1:0] pick = first_of_four(any2[2:0]);
-
-    assign found = |any2;
-    assign index = {pick, pick_quad(pick, index2)};
+    assign found = any5[0] | any5[1];
+    assign index = any5[0] ? {1'b0, index5[4:0]} : {1'b1, index5[9:5]};
 
 endmodule

@@ -91,3 +91,7 @@ The levels from the event inputs were counted on the Yosys netlists from `event_
 - The short top-level testbench was run through `scripts/tb_check.py` on a copy of a92c6e0 with the new scheduler files. Of its 27 scenarios 23 pass and 3 fail with known misses. `resets` fails (a release begun in the first cycle after a core reset is never applied), and it fails in the same way on a92c6e0 alone.
 - The equality proofs of the pool arithmetic and the search are not part of the repository or CI. The unit test covers the wrap of the release count, because each run starts the release counts a little below 2^32.
 - Hold and the registered-port runs with eight classes were not run.
+
+## Taken out again
+
+In the whole device, 742dd42 with this scheduler reached core_clk 71.41 MHz on seed 3, through the sweep window update behind the event decode (14.0 ns), and seeds 1, 2 and 4 did not finish routing (runs/pnr-742dd42.md). The design went back to the scheduler of cdc2922, whose pool update in two chains had met 75 MHz on all four seeds of 10141f9.
