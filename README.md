@@ -8,7 +8,7 @@ Verilog for the receive credit and admission policer of a dual-port HPC NIC on a
 make test
 ```
 
-This is the command CI runs (`.ci/run`). It lints the whole design, checks the pin plan against the Trellis database, runs the reference model's self test and its unit tests, the unit testbenches of the link, datapath, SRAM controller, ledger engine, class meters, grant scheduler, release receiver, counters and register port, the short top-level testbench against the reference model, whole-design synthesis and packing, and the planted faults of `tests/mutants.tsv`. The checks run side by side (`CHECK_JOBS`, 8 by default) and the run ends with one line `N passed, M failed`. A check or testbench failure listed in `tests/known_misses.txt` is reported as a known miss. A clean-checkout run of commit e333944 took 24 minutes on 15 cores, most of it in the planted faults that rerun the top-level testbench, against the 20 we aim for.
+This is the command CI runs (`.ci/run`). It lints the whole design, checks the pin plan against the Trellis database, runs the reference model's self test and its unit tests, the unit testbenches of the link, datapath, SRAM controller, ledger engine, class meters, grant scheduler, release receiver, counters and register port, the short top-level testbench against the reference model, whole-design synthesis and packing, and the planted faults of `tests/mutants.tsv`. The checks run side by side (`CHECK_JOBS`, 8 by default) and the run ends with one line `N passed, M failed`. A check or testbench failure listed in `tests/known_misses.txt` is reported as a known miss. A clean-checkout run of commit b82958e with an empty HOME took 16.7 minutes on 15 cores with the default jobs and place and route running beside it, and one of ce9846f took 15.7 minutes with `CHECK_JOBS=5 MUTANT_JOBS=3 TB_JOBS=4` beside place and route. The longest checks are the planted faults, synthesis, the short top-level testbench and the link unit test.
 
 Outside CI:
 
@@ -56,51 +56,56 @@ Outside CI:
 
 Built: link receiver and transmitter per port with grant insertion, header parser, event merge, ledger engine with its ECC-protected 4,096-entry cache, hazard forwarding and 64-packet reorder windows, class meters with trim and drop, grant scheduler with its request queue, cut-through buffer, shared SRAM controller with SECDED and initialization, release-bus receiver, QSPI register port, register file and RAM-based counters, and the top level with every pin, both PLLs and the I/O gearing. The base product has four traffic classes.
 
-Not built: the eight-class upgrade. The meters, scheduler, counters, release receiver and parser take `CLASSES = 8` and their unit tests or lint run at eight classes, but the whole design has not been built or closed at eight.
+Not closed: the eight-class upgrade. The whole design builds with `CLASSES = 8`, and the meters, scheduler, counters, release receiver and parser run their unit tests or lint at eight classes, but it misses core_clk (runs/pnr-classes8-10141f9.md) and no top-level testbench runs it.
 
 Figures below come from the commit each row names.
 
 | Target | Figure | Source | Met |
 |---|---|---|---|
-| Every clock meets its target on the committed seed and at least one other | core_clk 78.39 and 75.53 MHz on seeds 2 and 3, 73.59 and 69.64 MHz on seeds 1 and 4; link clocks 166.3 to 197.2 MHz and rel_clk 274 to 316 MHz against 150 on all four seeds | runs/pnr-d6ac553.md (commit d6ac553) | on seeds 2 and 3 only; see known issues |
-| The same after the first event merge fix | core_clk 55.94, 54.68 and 62.87 MHz on seeds 1, 2 and 4 (seed 3 unfinished); link clocks 163.1 to 190.3 MHz | runs/pnr-b4e6b24.md (commit b4e6b24) | no; fixed in b751169, not yet placed and routed |
-| Core clock margin of about a third | 4.5% on the best seed | runs/pnr-d6ac553.md | no |
-| Hold met | not checked on the integrated design | | not checked |
-| Every clock crossing synchronized and bounded in the routed delays | not checked on the integrated design; the last check passed on abbf185, before the release bus and register port existed | runs/pnr-abbf185.md | not checked |
-| Incast fairness in the model, 64 senders, 1 ms, within 5% | worst -3.27% over eight cases and three seeds, no granted byte counted as unsolicited | runs/incast-model.md (commit 8160f21) | yes |
-| RTL fates and grants equal to the model's | every FATE, GRANT and ECC line of the 27 short top-level scenarios matches, with window, meters and scheduler on | `make tb` (commit 28d3ae1) | yes |
-| Counters equal to the model's counts | every counter read through the QSPI pins at the end of each scenario matches, some read during traffic against a range | `make tb` (commit 28d3ae1) | yes |
-| Header latency at most 400 ns on a cache hit | worst 431.0 ns (sender_bursts), 422.4 ns (incast_one_set), 410.8 ns behind a same-set miss (r1_evict_contention) | `make tb` (commit 28d3ae1) | no |
-| Relock within 100 us | 24.5 us behind 64-byte frames, 43.9 us behind 1 to 4 kB frames, 74.3 us worst case derived | top-level testbench, doc/receiver.rst (commit abbf185) | yes |
-| Each domain's reset alone, with an access in the first cycle after it | receive A and B, transmit A and B, core, release bus and register port each pass in mid-traffic | `make tb` scenarios clock_loss, tx_resets, resets, release_resets, register_port (commit 28d3ae1) | yes |
-| QSPI reads at 15 MHz with the budget's pin delays | 19,208 read nibbles, worst setup slack 9.8 ns against the budget's 9.7 ns margin | `make tb` register_port (commit 28d3ae1) | yes |
-| Line coverage of the RTL by the testbench, 90% | 96.6% of Verilator's coverage points | `make coverage` on the testbench of 28d3ae1 with the RTL of d6ac553 | yes |
-| Smoke test on the synthesized netlist | one packet through port A byte-exact, latency 356.0 ns | `make netlist-smoke`, testbench of 28d3ae1, RTL of d6ac553 | yes |
-| No unknown control output after reset, four-state run | 40 watched outputs and handshakes stay known | `make xstate`, testbench of 28d3ae1, RTL of d6ac553 | yes |
-| SRAM load within 105 M words/s | 75 M needed, 133 M sustained | SRAM unit test (commit 43ded79) | yes |
-| Grant message protocol model-checked | 647,896 states, no error; four variants each fail | `make model` (commit c7dab8c) | yes |
-| Ledger pipeline model-checked | 3,570,118 states, no error; seven planted faults caught | `make model` (commit b605c73) | yes, for the two-cycle ledger stage; see known issues |
-| Resources (estimate 51,700 LUTs, 134 DP16KD, 16 multipliers) | 33,987 LUT4 (48,385 logic cells with carry and LUT RAM), 156 DP16KD, 10 MULT18X18D | runs/pnr-d6ac553.md | estimate only |
+| Every clock meets its target on the committed seed and at least one other | 10141f9: core_clk 81.33, 81.30, 82.67 and 81.61 MHz on seeds 1 to 4; link clocks 158.1 to 199.3 MHz and rel_clk 301 to 321 MHz against 150 | runs/pnr-10141f9.md (10141f9) | yes, on all four seeds |
+| The same with the event merge and release reset of this release | 742dd42 failed: core_clk 71.41 MHz on seed 3 through the scheduler of 742dd42, seeds 1, 2 and 4 unrouted after 85 to 93 minutes; the scheduler went back to cdc2922 in ce9846f | runs/pnr-742dd42.md | no |
+| The same for this commit's design | ce9846f was still routing on all four seeds when this release was cut, 40 minutes into routing against 19 to 23 for 10141f9 | runs/pnr-ce9846f.md | not known |
+| Core clock margin of about a third | 10.2% on the best seed of 10141f9 | runs/pnr-10141f9.md | no |
+| Hold met | worst slack 0.317 to 0.359 ns on all four seeds, on nextpnr's delay model | `make hold` on the routed seeds of 10141f9 | yes, with the limits of known issue 6 |
+| Every clock crossing synchronized and bounded in the routed delays | one failure on 10141f9, the PLL lock into the release bus reset synchronizer at 6.90 ns against 6.67 ns, fixed by 27773ba; release bus pins waived as launched on the forwarded rel_clk | `make cdc` on seed 1 of 10141f9 | not shown for this commit's design |
+| Incast fairness in the model's own loop, 64 senders, 1 ms, within 5% | worst -3.27% over eight cases and three seeds with the loop's own timing; with the testbench's grant timing the four one-set cases miss (-9.10% to +10.74%) | runs/incast-model.md (8160f21), runs/incast-top-level.md (a92c6e0) | no, on one set; see known issues |
+| Incast fairness at the top level, 1 ms, within 5% | spread -2.80% to +3.57%; one set -7.32% to +5.58% | runs/tb-long-d0d8e75.md (d0d8e75) | spread yes, one set no |
+| RTL fates and grants equal to the model's | every FATE, GRANT and ECC line of the 29 short and 30 long top-level scenarios matches, with window, meters and scheduler on | `make tb` (ce9846f), `make tb-long` (d0d8e75) | yes |
+| Counters equal to the model's counts | every counter read through the QSPI pins at the end of each scenario matches, some read during traffic against a range | `make tb`, `make tb-long` (d0d8e75) | yes |
+| Header latency at most 400 ns on a cache hit, with 20 ns kept | short runs: worst 374.1 ns (sender_bursts, seed 1), 376.8 ns over seeds 1 and 3 to 9; long runs: 374.1 ns, and crc_retry 367.6 ns once the link driver kept its idles between frames (397.5 ns before) | `make tb` (b82958e), runs/tb-long-d0d8e75.md, e4d6ae6 | yes in every run; see known issues 3 and 18 |
+| Line rate, 64-byte packets, every packet a miss, no packet lost | 8.20 Mpps per port at the receive pins, the link's framing limit, 0 of 40,000 lost; the engine drains a stall at 19.12 Mpps | runs/tb-long-d0d8e75.md | yes, with the framing limit of doc/budgets.rst |
+| Egress backlog bounded under a saturated ingress 100 ppm fast | latency 350.3 ns in the first tenth of 5.3 ms and 311.6 ns in the last | runs/tb-long-d0d8e75.md | yes |
+| Relock within 100 us | 24.5 us behind 64-byte frames, 43.9 us behind 1 to 4 kB frames, 74.3 us worst case derived | top-level testbench, doc/receiver.rst (abbf185) | yes |
+| Each domain's reset alone, with an access in the first cycle after it | receive A and B, transmit A and B, core, release bus and register port each pass in mid-traffic; the scheduler takes an event in its first ready cycle | `make tb` scenarios clock_loss, tx_resets, resets, release_resets, register_port (c5a9b9b); scheduler unit test (cdc2922) | yes |
+| QSPI reads at 15 MHz with the budget's pin delays | 20,360 read nibbles over the short scenarios, worst setup slack 9.8 ns against the budget's 9.7 ns margin | `make tb` (b82958e) | yes |
+| Line coverage of the RTL by the testbench, 90% | 96.3% of Verilator's coverage points | `make coverage` (d0d8e75) | yes |
+| Smoke test on the synthesized netlist | one packet through port A byte-exact, latency 342.7 ns | `make netlist-smoke` (d0d8e75) | yes |
+| No unknown control output after reset, four-state run | 40 watched outputs and handshakes stay known | `make xstate` (d0d8e75) | yes |
+| SRAM load within 105 M words/s | 75 M needed, 133 M sustained | SRAM unit test (43ded79) | yes |
+| Grant message protocol model-checked | 647,896 states, no error; four variants each fail | `make model` (c06f30a) | yes |
+| Ledger pipeline model-checked | 3,641,729 states in about 190 s, no error; ten planted faults caught | `make model` (c06f30a) | yes, at the reduced size of doc/ledger.rst |
+| Planted faults caught by CI | 11 of 12 caught, row 8 shown equivalent | `scripts/mutants.py run` (12dce38) | yes |
+| Resources (estimate 51,700 LUTs, 134 DP16KD, 16 multipliers) | 36,976 LUT4 (51,936 logic cells with carry and LUT RAM), 156 DP16KD, 10 MULT18X18D | synthesis and placement of ce9846f | estimate only |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built:
 
-1. The core clock meets 75 MHz on two of four seeds of d6ac553 with at most 4.5% to spare, against the third we aim for, and on no finished seed of b4e6b24 (50 to 63 MHz), whose event merge put a stamp compare in front of the engine's accept logic. The merge of b751169 has neither the compare nor the parser's push in its path, and the scheduler of e333944 reaches 98.3 to 104.7 MHz out of context, but neither has been placed and routed. Out of context the ledger engine reaches 82.6 to 85.2 MHz against 100 MHz. Other worst full-device paths run through the grant decision and between the two ports' SRAM handshakes.
-2. Header latency on a hit reaches 431.0 ns against 400 ns. The ledger stage grew from two cycles to three for timing, and hits queued behind a same-set miss or behind a grant operation inherit its delay. Listed in `tests/known_misses.txt`.
-3. The eight-class upgrade is not built or closed.
-4. The requirements place the SRAM on the bottom and the release bus and QSPI on top, which CABGA381 cannot do: its bottom bonds only bank 8 with 13 pins (design review R27). The SRAM is on the top banks and bank 8, the release bus and QSPI on spare 2.5 V side pins.
-5. Hold and the clock crossing check have not been run on the integrated design. nextpnr-ecp5 reports no hold analysis, and our own check gives every clock-tree branch 0 ps.
-6. The Murphi model of the ledger pipeline describes the two-cycle ledger stage. The engine's third cycle, its pin hold and its look-ahead lookups are not in the model.
-7. Long top-level runs with every feature on have not been run: the 1 ms incast at the top level, the both-ports line-rate run with every packet missing, and the saturated ingress 100 ppm fast with the egress backlog bound (design review R9, R15). The netlist smoke test with the full 1.75 ms SRAM initialization has not been run either.
-8. Planted faults 11 (scheduler) and 12 (event merge) survive the top-level testbench, so the planted-fault check is a listed miss. CI takes 24 minutes against the 20 we aim for.
-9. The reactive_senders scenario fails where the testbench's sender counts five packets as sent within credit that the model and the RTL both judge METER (port A sender 12554, seq 7, epoch 15, resent after a loss). Whether the sender model or the credit rules are wrong is not resolved. Listed in `tests/known_misses.txt`.
-10. A configuration write under saturated ingress holds the port's ingress until the engine drains, after 1,024 cycles without a natural gap, and the packets held then can exceed the latency limit (design review R37).
-11. The gearing reset order follows the ECP5 high-speed I/O application note as used in published ECP5 DDR designs. The note's own section text could not be read here, so the order is not checked against it.
-12. The grant scheduler uses 20 DP16KD per port against the architecture's estimate of 8 for the scheduler, because the pending, queued and class bits of 65,536 senders alone take 256 kbit. The window and hole-horizon RAMs of the tracker have no ECC.
-13. The grant scheduler clears its RAMs for 1,024 cycles after reset and ignores events meanwhile. The engine takes no operation in that time, but the scheduler's own event interface does not take an access in the first cycle after its reset, and the unit test's reset_first run fails on it (listed in `tests/known_misses.txt`).
-14. The datapath unit test drives the transmitter's empty flag high, so the rule that a grant-only frame goes only into an empty egress is checked only at the top level.
-15. Link, idle and training figures of the link chip and the NIC engine are assumed (doc/link.rst), as are the SRAM and board timing figures (doc/sram.rst), the QSPI host and board figures (doc/registers.rst) and the 10 us network delay bound (doc/rules.rst).
-16. The receiver's trainer relies on 25 ps DELAYF taps and restarts if the failing zone around a bit boundary is wider than about 16 taps; the simulated channel never tests a wide zone.
-17. The uncorrectable ECC path of the on-chip cache is tested in the ledger unit test only, because the reference model cannot see an error inside the cache.
-18. The default credit gives every incast sender 4,096 bytes at the start, 44% of its 1 ms share. Counting granted bytes alone, the round-robin switch run deviates by -5.86% to +4.04% (runs/incast-model.md).
+1. The design of this commit has not been shown to meet core_clk. The last complete run, 10141f9, met every clock on all four seeds with core_clk at 81.30 to 82.67 MHz, 8.4 to 10.2% to spare against the third we aim for (runs/pnr-10141f9.md). Since then the event merge, the scheduler's `early_ready` and the release bus reset changed. With a scheduler whose pool update was rebuilt (742dd42) the device failed, 71.41 MHz on seed 3 and three seeds that did not converge (runs/pnr-742dd42.md), and that scheduler was taken out. The run of this commit's design (ce9846f) had not finished routing when the release was cut (runs/pnr-ce9846f.md). Out of context the ledger engine reaches 92.1 to 100.3 MHz against 100 MHz, and the worst full-device paths of 10141f9 were the engine's events into the scheduler's pool update and the engine's `src_proceed` into the meter class pick.
+2. The one-set incast misses the 5% fairness criterion: 64 senders per port on one cache set deviate by -7.32% to +5.58% over 1 ms at the top level (runs/tb-long-d0d8e75.md), and the model's own loop with the testbench's grant timing misses on its four one-set cases. Grants to uncached senders come 30 or more cycles apart, a turn of the request queue then outlasts the three age ticks of the gate, and a sender not ready at its turn waits a whole turn (runs/incast-top-level.md, design review R40). A waiting queue for senders refused by the age gate fixes it in a scratch copy of the model, but its choice of queue depends on the age tick of the grant's stamp, which the event merge now sets after the scheduler names the sender. Not applied. `make -C model incast` fails on these four cases, and the long incast_one_set fails.
+3. A retry right behind its own sender's miss and that miss's early cancel (a frame cut just after its header) waits 13 cycles in the engine and can leave at 381.9 ns, over the 380 ns we keep, because the cancel waits for a result from `upd` that it does not need (long crc_retry of d0d8e75). Before e4d6ae6 the testbench's link driver also counted the IDLE that cuts a frame as the link's one idle between frames, so the egress had no spare word and later hits crept to 397.5 ns; with the driver fixed the long crc_retry's worst hit is 367.6 ns. Letting a cancel pass `src` without that wait takes the retry to 368.5 ns in a scratch copy, but the pipeline model and engine timing were not rerun with it, so it is not applied.
+4. The eight-class upgrade is not closed. Built with `CLASSES = 8` the design misses core_clk at 68.01 and 67.58 MHz (seeds 1 and 2 of 10141f9), the doubled counters and the engine's fetch at accept being the worst paths, and the meter and scheduler grow 14% in LUTs against the tenth allowed, because the meter's rate and burst come as flat configuration vectors whose multiplexers double (runs/pnr-classes8-10141f9.md). No top-level testbench runs at eight classes.
+5. The requirements place the SRAM on the bottom and the release bus and QSPI on top, which CABGA381 cannot do: its bottom bonds only bank 8 with 13 pins (design review R27). The SRAM is on the top banks and bank 8, the release bus and QSPI on spare 2.5 V side pins.
+6. Hold is checked by our own script on nextpnr's delay model, which gives every clock-tree branch 0 ps, because nextpnr-ecp5 reports no hold analysis.
+7. The Murphi model of the ledger pipeline runs at a reduced size to stay within 5 minutes: one set, four senders of which one stands for another set, grants to two senders only, writes waiting at most 4 cycles, and no windows, meters, grant outcomes, ECC or pin hold (doc/ledger.rst).
+8. A configuration write under saturated ingress holds the port's ingress until the engine drains, after 1,024 cycles without a natural gap, and the packets held then can exceed the latency limit (design review R37).
+9. The gearing reset order follows the ECP5 high-speed I/O application note as used in published ECP5 DDR designs. The note's own section text could not be read here, so the order is not checked against it.
+10. The grant scheduler uses 20 DP16KD per port against the architecture's estimate of 8 for the scheduler, because the pending, queued and class bits of 65,536 senders alone take 256 kbit. The window and hole-horizon RAMs of the tracker have no ECC.
+11. The datapath unit test drives the transmitter's empty flag high, so the rule that a grant-only frame goes only into an empty egress is checked only at the top level.
+12. Link, idle and training figures of the link chip and the NIC engine are assumed (doc/link.rst), as are the SRAM and board timing figures (doc/sram.rst), the QSPI host and board figures (doc/registers.rst), the release bus pin timing (doc/release.rst) and the 10 us network delay bound (doc/rules.rst).
+13. The receiver's trainer relies on 25 ps DELAYF taps and restarts if the failing zone around a bit boundary is wider than about 16 taps; the simulated channel never tests a wide zone.
+14. The uncorrectable ECC path of the on-chip cache is tested in the ledger unit test only, because the reference model cannot see an error inside the cache.
+15. The default credit gives every incast sender 4,096 bytes at the start, 44% of its 1 ms share. Counting granted bytes alone, the round-robin switch run deviates by -5.86% to +4.04% (runs/incast-model.md).
+16. The scheduler's clear after reset and the engine's reset sweep must stay equally long, because the port leaves the scheduler's `early_ready` unconnected. Only a simulation check in the scheduler watches it.
+17. Planted fault 12 is caught by 3 of the 12 configuration writes per port in cfg_in_flight, so its detection depends on the writes' timing, and sweep_requeue times its withdrawals from a predicted queue order with about 40 grant operations of margin.
+18. Under a receive backlog a grant offered in the cycle of a packet's last beat leaves the next good end and arrival one cycle late, which can put a hit behind a slow miss at about 390 ns (design review R42). A grant held in the event merge when its port freezes holds back releases and configuration writes until the port relocks (R43). The top-level testbench has no direct check that stamps into the engine never decrease (R44).

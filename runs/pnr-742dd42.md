@@ -4,7 +4,7 @@ This run took the design of 742dd42: the event merge that offers a grant only in
 
 ## Result
 
-It failed. Seed 3 routed after 83 minutes of routing (4,992 s) and reached core_clk 71.41 MHz against 75 MHz. Seeds 1, 2 and 4 were still routing after 85 to 93 minutes, with 24,600 to 119,300 arcs left and 450 to 540 overused wires that no longer fell, and we stopped them. On 10141f9 every seed routed in 19 to 23 minutes.
+It failed. Seed 3 routed after 83 minutes of routing (4,992 s) and reached core_clk 71.41 MHz against 75 MHz. Seeds 1, 2 and 4 were still routing after 85 to 93 minutes, with 24,600 to 119,300 arcs left that no longer fell, and about half of each batch of 1,000 arcs routed by ripping up others, and we stopped them. On 10141f9 every seed routed in 19 to 23 minutes.
 
 | Clock | Target | Seed 3 | 10141f9, seed 3 |
 |---|---|---|---|
