@@ -64,10 +64,10 @@ Figures below come from the commit each row names.
 |---|---|---|---|
 | Every clock meets its target on the committed seed and at least one other | 10141f9: core_clk 81.33, 81.30, 82.67 and 81.61 MHz on seeds 1 to 4; link clocks 158.1 to 199.3 MHz and rel_clk 301 to 321 MHz against 150 | runs/pnr-10141f9.md (10141f9) | yes, on all four seeds |
 | The same with the event merge and release reset of this release | 742dd42 failed: core_clk 71.41 MHz on seed 3 through the scheduler of 742dd42, seeds 1, 2 and 4 unrouted after 85 to 93 minutes; the scheduler went back to cdc2922 in ce9846f | runs/pnr-742dd42.md | no |
-| The same for this commit's design | ce9846f was still routing on all four seeds when this release was cut, 40 minutes into routing against 19 to 23 for 10141f9 | runs/pnr-ce9846f.md | not known |
-| Core clock margin of about a third | 10.2% on the best seed of 10141f9 | runs/pnr-10141f9.md | no |
-| Hold met | worst slack 0.317 to 0.359 ns on all four seeds, on nextpnr's delay model | `make hold` on the routed seeds of 10141f9 | yes, with the limits of known issue 6 |
-| Every clock crossing synchronized and bounded in the routed delays | one failure on 10141f9, the PLL lock into the release bus reset synchronizer at 6.90 ns against 6.67 ns, fixed by 27773ba; release bus pins waived as launched on the forwarded rel_clk | `make cdc` on seed 1 of 10141f9 | not shown for this commit's design |
+| The same for this commit's design | ce9846f: seed 4 meets every clock, core_clk 82.92 MHz; seeds 1 to 3 were still routing when the release was cut, about 45 minutes into routing against 19 to 23 for 10141f9 | runs/pnr-ce9846f.md | on seed 4 only; see known issues |
+| Core clock margin of about a third | 10.6% on seed 4 of ce9846f, 8.4 to 10.2% on the seeds of 10141f9 | runs/pnr-ce9846f.md, runs/pnr-10141f9.md | no |
+| Hold met | worst slack 0.317 to 0.359 ns on all four seeds of 10141f9 and 0.359 ns on seed 4 of ce9846f, on nextpnr's delay model | `scripts/hold.py` on the routed seeds | yes, with the limits of known issue 6 |
+| Every clock crossing synchronized and bounded in the routed delays | no failure on seed 4 of ce9846f, worst Gray pointer skew 0.61 ns and worst synchronizer input 2.13 ns against 6.67 ns; release bus pins waived as launched on the forwarded rel_clk. On 10141f9 the PLL lock reached the release bus reset synchronizer in 6.90 ns, fixed by 27773ba | `scripts/crossings.py` on seed 4 of ce9846f | yes |
 | Incast fairness in the model's own loop, 64 senders, 1 ms, within 5% | worst -3.27% over eight cases and three seeds with the loop's own timing; with the testbench's grant timing the four one-set cases miss (-9.10% to +10.74%) | runs/incast-model.md (8160f21), runs/incast-top-level.md (a92c6e0) | no, on one set; see known issues |
 | Incast fairness at the top level, 1 ms, within 5% | spread -2.80% to +3.57%; one set -7.32% to +5.58% | runs/tb-long-d0d8e75.md (d0d8e75) | spread yes, one set no |
 | RTL fates and grants equal to the model's | every FATE, GRANT and ECC line of the 29 short and 30 long top-level scenarios matches, with window, meters and scheduler on | `make tb` (ce9846f), `make tb-long` (d0d8e75) | yes |
@@ -91,7 +91,7 @@ Figures below come from the commit each row names.
 
 Missed targets, failing tests and parts not yet built:
 
-1. The design of this commit has not been shown to meet core_clk. The last complete run, 10141f9, met every clock on all four seeds with core_clk at 81.30 to 82.67 MHz, 8.4 to 10.2% to spare against the third we aim for (runs/pnr-10141f9.md). Since then the event merge, the scheduler's `early_ready` and the release bus reset changed. With a scheduler whose pool update was rebuilt (742dd42) the device failed, 71.41 MHz on seed 3 and three seeds that did not converge (runs/pnr-742dd42.md), and that scheduler was taken out. The run of this commit's design (ce9846f) had not finished routing when the release was cut (runs/pnr-ce9846f.md). Out of context the ledger engine reaches 92.1 to 100.3 MHz against 100 MHz, and the worst full-device paths of 10141f9 were the engine's events into the scheduler's pool update and the engine's `src_proceed` into the meter class pick.
+1. The design of this commit meets every clock on one seed only. Seed 4 of ce9846f reaches core_clk 82.92 MHz, and seeds 1 to 3 were still routing when the release was cut, after about 45 minutes of routing against 19 to 23 minutes for 10141f9, which met every clock on all four seeds at 81.30 to 82.67 MHz (runs/pnr-ce9846f.md, runs/pnr-10141f9.md). Its worst path is the fetch that the engine offers at accept, from the event merge's held request through the engine's slot compare. Neither design keeps the third of margin we aim for. A scheduler with its pool update rebuilt (742dd42) made the device fail, 71.41 MHz on seed 3, and was taken out again (runs/pnr-742dd42.md). Out of context the ledger engine reaches 92.1 to 100.3 MHz against 100 MHz.
 2. The one-set incast misses the 5% fairness criterion: 64 senders per port on one cache set deviate by -7.32% to +5.58% over 1 ms at the top level (runs/tb-long-d0d8e75.md), and the model's own loop with the testbench's grant timing misses on its four one-set cases. Grants to uncached senders come 30 or more cycles apart, a turn of the request queue then outlasts the three age ticks of the gate, and a sender not ready at its turn waits a whole turn (runs/incast-top-level.md, design review R40). A waiting queue for senders refused by the age gate fixes it in a scratch copy of the model, but its choice of queue depends on the age tick of the grant's stamp, which the event merge now sets after the scheduler names the sender. Not applied. `make -C model incast` fails on these four cases, and the long incast_one_set fails.
 3. A retry right behind its own sender's miss and that miss's early cancel (a frame cut just after its header) waits 13 cycles in the engine and can leave at 381.9 ns, over the 380 ns we keep, because the cancel waits for a result from `upd` that it does not need (long crc_retry of d0d8e75). Before e4d6ae6 the testbench's link driver also counted the IDLE that cuts a frame as the link's one idle between frames, so the egress had no spare word and later hits crept to 397.5 ns; with the driver fixed the long crc_retry's worst hit is 367.6 ns. Letting a cancel pass `src` without that wait takes the retry to 368.5 ns in a scratch copy, but the pipeline model and engine timing were not rerun with it, so it is not applied.
 4. The eight-class upgrade is not closed. Built with `CLASSES = 8` the design misses core_clk at 68.01 and 67.58 MHz (seeds 1 and 2 of 10141f9), the doubled counters and the engine's fetch at accept being the worst paths, and the meter and scheduler grow 14% in LUTs against the tenth allowed, because the meter's rate and burst come as flat configuration vectors whose multiplexers double (runs/pnr-classes8-10141f9.md). No top-level testbench runs at eight classes.

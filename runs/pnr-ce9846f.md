@@ -1,21 +1,47 @@
 # Full place and route, commit ce9846f
 
-This run places the design of this release: the event merge of f481367, the scheduler of cdc2922 with `early_ready`, and the release bus reset from `core_reset` of 27773ba. It is the design of 742dd42 with the scheduler taken back to cdc2922 after 742dd42 failed (runs/pnr-742dd42.md). It used the usual flow on seeds 1 to 4 side by side, with a CI run sharing the machine for its first 15 minutes.
+This run places the design of this release: the event merge of f481367, the scheduler of cdc2922 with `early_ready`, and the release bus reset from `core_reset` of 27773ba. It is the design of 742dd42 with the scheduler taken back to cdc2922 after 742dd42 failed (runs/pnr-742dd42.md). It used the usual flow (`synth_ecp5 -nowidelut`, `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static`, seeds 1 to 4 side by side), with a CI run sharing the machine for its first 15 minutes.
 
-## State when the release was cut
+## Result
 
-Placement took about 7 minutes per seed. Routing had run for 40 minutes on every seed and had not finished, which 10141f9 did in 19 to 23 minutes. The router's state at that point:
+Seed 4 routed and meets every clock, with core_clk at 82.92 MHz against 75 MHz (10.6% to spare). Seeds 1 to 3 were still routing when the release was cut, about 45 minutes into routing against 19 to 23 minutes for every seed of 10141f9, so only one seed of this design is known to meet timing, where the release asks for the committed seed and one more.
 
-| Seed | Routing time (s) | Arcs left | Of the last 1,000 arcs, routed with rip-up |
+| Seed | State | core_clk | Routing time (s) | Arcs left |
+|---|---|---|---|---|
+| 1 | stopped at the release | unknown | 2602 | 42,577 |
+| 2 | stopped at the release | unknown | 2633 | 21,273 |
+| 3 | stopped at the release | unknown | 2711 | 78,826 |
+| 4 | routed | 82.92 MHz | 2377 | 0 |
+
+| Clock | Target | Seed 4 | 10141f9, seed 4 |
 |---|---|---|---|
-| 1 | 1293 | 141,152 | 448 |
-| 2 | 1431 | 45,190 | 294 |
-| 3 | 1293 | 127,999 | 223 |
-| 4 | 1295 | 45,503 | 298 |
+| core_clk | 75 MHz | 82.92 | 81.61 |
+| porta_rx_sclk | 150 MHz | 187.93 | 194.86 |
+| porta_tx_sclk | 150 MHz | 167.31 | 168.41 |
+| portb_rx_sclk | 150 MHz | 169.12 | 162.47 |
+| portb_tx_sclk | 150 MHz | 177.59 | 189.61 |
+| rel_clk | 150 MHz | 317.36 | 320.82 |
+
+The worst core path of seed 4 (12.06 ns, 9.51 ns routing) is the fetch that the engine offers at accept: the event merge's `held_first` selects `op_kind` and `op_sender`, the engine compares the sender with its slots (`newest_valid`, five levels), and `fetch_fire` enables a slot's fetch state. The event merge of f481367 added one level in front of it.
+
+```
+clk-to-q  0.40  0.40 core.port_a.merge.held_first
+logic     0.18  2.15 core.port_a.engine.op_sender_LUT4_Z_7
+logic     0.18  6.03 core.port_a.engine.newest_valid_...
+routing   2.37  8.40 ...
+logic     0.18 10.79 core.port_a.engine.fetch_fire_...
+setup     0.00 12.06 core.port_a.engine.slot_fstate[0].CE     2.56 ns logic, 9.51 ns routing
+```
 
 Synthesis gave 36,976 LUT4 (51,936 logic cells with carry and LUT RAM), 19,665 flip-flops, 156 DP16KD and 10 MULT18X18D.
 
+![placement, seed 4](pnr-ce9846f-seed4.png)
+
+## Hold and crossings on seed 4
+
+`scripts/hold.py` found no failure, worst slack 0.359 ns in every clock, on nextpnr's delay model with 0 ps for clock-tree branches. `scripts/crossings.py` found no failure: the release bus reset now comes from `core_clk` in 2.08 ns against the 6.67 ns rel_clk period, the QSPI pins land in pin synchronizers, and the release bus pins are waived as launched on the forwarded rel_clk. The worst Gray pointer skew is 0.61 ns against 6.67 ns, and the worst two-flop synchronizer input 2.13 ns against 6.67 ns.
+
 ## Not checked
 
-- No Fmax, hold or crossing figure exists for this design. Every figure of the README's timing rows comes from 10141f9 or 742dd42.
-- Why this design and 742dd42 route so much slower than 10141f9 was not found. The event merge of f481367 is the one change they share that 10141f9 lacks, and it adds the parser's `ahead` into `op_valid`, which reaches the engine's accept and the SRAM controller's fetch request.
+- Seeds 1 to 3 have no result. Why this design and 742dd42 route so much slower than 10141f9 was not found.
+- The netlist smoke test ran on d0d8e75, whose RTL differs from this one in the scheduler only.
